@@ -1,4 +1,6 @@
 // Shared constants and types of the compound mask search unit
+// Every unit takes only the constants it needs
+// verilator lint_off UNUSEDPARAM
 package cms_pkg;
 
   // Pixel lanes of the replay bus and the tiles (1 or 2)
@@ -113,3 +115,4 @@ package cms_pkg;
   endfunction
 
 endpackage
+// verilator lint_on UNUSEDPARAM
