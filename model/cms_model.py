@@ -40,13 +40,13 @@ AVERAGE_MASK = 32
 # Wedge_Master_Oblique_Odd, Wedge_Master_Vertical)
 WEDGE_MASTER_OBLIQUE_EVEN = (
     [0] * 28
-    + [1, 2, 6, 18, 37, 53, 60, 63]
+    + [1, 4, 11, 27, 46, 58, 62, 63]
     + [64] * 28
 )
 WEDGE_MASTER_OBLIQUE_ODD = (
-    [0] * 29
-    + [1, 4, 11, 27, 46, 58, 62, 63]
-    + [64] * 27
+    [0] * 28
+    + [1, 2, 6, 18, 37, 53, 60, 63]
+    + [64] * 28
 )
 WEDGE_MASTER_VERTICAL = (
     [0] * 29

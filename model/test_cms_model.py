@@ -49,8 +49,8 @@ class MaskTables(unittest.TestCase):
         odd = model.WEDGE_MASTER_OBLIQUE_ODD
         vertical = model.WEDGE_MASTER_VERTICAL
         self.assertEqual([len(even), len(odd), len(vertical)], [64, 64, 64])
-        for i in range(1, 64):
-            self.assertEqual(even[i] + odd[64 - i], 64, i)
+        for i in range(64):
+            self.assertEqual(even[i] + odd[63 - i], 64, i)
         for i in range(64):
             self.assertEqual(vertical[i] + vertical[63 - i], 64, i)
 
@@ -66,6 +66,20 @@ class MaskTables(unittest.TestCase):
         closed = model.build_masters_closed_form()
         for direction in range(6):
             self.assertEqual(built[direction], closed[direction], direction)
+
+    def test_oblique_master_point_symmetry(self):
+        # The oblique edge passes through the master's centre, so opposite
+        # weights add up to 64; swapped or shifted templates break this.
+        master = model.build_masters_av1()[model.WEDGE_OBLIQUE63]
+        for i in range(64):
+            for j in range(64):
+                self.assertEqual(master[i][j] + master[63 - i][63 - j], 64, (i, j))
+
+    def test_oblique_edge_is_monotone_down_the_rows(self):
+        master = model.build_masters_av1()[model.WEDGE_OBLIQUE63]
+        for i in range(63):
+            for j in range(64):
+                self.assertLessEqual(master[i][j], master[i + 1][j], (i, j))
 
     def test_oblique_rows_shift(self):
         master = model.build_masters_av1()[model.WEDGE_OBLIQUE63]

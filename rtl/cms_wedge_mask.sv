@@ -240,7 +240,7 @@ module cms_wedge_mask
         next_index[lane] = INDEX_W'(minor[lane]) + 7'd15;
         next_row_select[lane] = VERTICAL_ROW;
       end else begin
-        next_index[lane] = INDEX_W'(minor[lane]) + INDEX_W'(major[lane][5:1]);
+        next_index[lane] = INDEX_W'(minor[lane]) + INDEX_W'(major[lane][5:1]) + INDEX_W'(major[lane][0]);
         next_row_select[lane] = major[lane][0] ? ODD_ROW : EVEN_ROW;
       end
     end
@@ -272,20 +272,20 @@ module cms_wedge_mask
       end else begin
         case ({row_select[lane], position[lane]})
           {EVEN_ROW, 3'd0}: entry[lane] = master_entry(1);
-          {EVEN_ROW, 3'd1}: entry[lane] = master_entry(2);
-          {EVEN_ROW, 3'd2}: entry[lane] = master_entry(6);
-          {EVEN_ROW, 3'd3}: entry[lane] = master_entry(18);
-          {EVEN_ROW, 3'd4}: entry[lane] = master_entry(37);
-          {EVEN_ROW, 3'd5}: entry[lane] = master_entry(53);
-          {EVEN_ROW, 3'd6}: entry[lane] = master_entry(60);
+          {EVEN_ROW, 3'd1}: entry[lane] = master_entry(4);
+          {EVEN_ROW, 3'd2}: entry[lane] = master_entry(11);
+          {EVEN_ROW, 3'd3}: entry[lane] = master_entry(27);
+          {EVEN_ROW, 3'd4}: entry[lane] = master_entry(46);
+          {EVEN_ROW, 3'd5}: entry[lane] = master_entry(58);
+          {EVEN_ROW, 3'd6}: entry[lane] = master_entry(62);
           {EVEN_ROW, 3'd7}: entry[lane] = master_entry(63);
           {ODD_ROW, 3'd0}: entry[lane] = master_entry(1);
-          {ODD_ROW, 3'd1}: entry[lane] = master_entry(4);
-          {ODD_ROW, 3'd2}: entry[lane] = master_entry(11);
-          {ODD_ROW, 3'd3}: entry[lane] = master_entry(27);
-          {ODD_ROW, 3'd4}: entry[lane] = master_entry(46);
-          {ODD_ROW, 3'd5}: entry[lane] = master_entry(58);
-          {ODD_ROW, 3'd6}: entry[lane] = master_entry(62);
+          {ODD_ROW, 3'd1}: entry[lane] = master_entry(2);
+          {ODD_ROW, 3'd2}: entry[lane] = master_entry(6);
+          {ODD_ROW, 3'd3}: entry[lane] = master_entry(18);
+          {ODD_ROW, 3'd4}: entry[lane] = master_entry(37);
+          {ODD_ROW, 3'd5}: entry[lane] = master_entry(53);
+          {ODD_ROW, 3'd6}: entry[lane] = master_entry(60);
           {ODD_ROW, 3'd7}: entry[lane] = master_entry(63);
           {VERTICAL_ROW, 3'd0}: entry[lane] = master_entry(2);
           {VERTICAL_ROW, 3'd1}: entry[lane] = master_entry(7);
