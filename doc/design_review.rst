@@ -1,0 +1,202 @@
+=========================
+Melfort-CMS design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below was shown with a failing case. A second review of the plan
+later added cases 1 to 6. The fixes are part of the specification, and the
+last column names the bench run or check that covers each one.
+
+Top bench runs are given by their ``+test`` name. The tile bench runs once
+per ``+tile_id`` and once with ``+test=reset``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back 8x8 passes stalled, because the root waited for the
+       select to read block N's sums before issuing N+1's last beat, and
+       that loop took 33 to 36 cycles against a 32-cycle pass.
+     - serious
+     - The gather runs on a fixed schedule from the root's issue of the last
+       beat, and the release rule holds only the next last beat. The loop
+       needs 18 cycles.
+     - ``b2b8x8`` (32 cycles a pass), ``mixed``, ``workload``
+       (``FIGURE pass_cycles``)
+   * - R2
+     - An early ``ld_eop`` at beat 40 of a 16x16 block put every later block
+       8 beats out of step, lost a record and hung the last one. An illegal
+       size code had no beat count at all.
+     - serious
+     - ``ld_sop`` frames the stream and gives exactly one record, in order.
+       Short blocks are padded, extra beats dropped, illegal sizes give a
+       record with no scores, each with ``res_err`` and an ERRORS bit.
+     - ``malformed``, each case followed by good blocks, and the framing
+       tests of ``model/test_cms_model.py``
+   * - R3
+     - After a core reset alone, beats accepted before the register side
+       had re-sent WEDGE_EN were scored with the defaults, and a 2 ns reset
+       pulse was missed by the register side altogether.
+     - serious
+     - The core keeps ``ld_ready`` low until it holds a configuration and
+       asks for one with a level held until served. Defaults are taken only
+       while the register side is in reset.
+     - ``core_reset`` with non-default registers, short and long pulses in
+       mid-traffic
+   * - R4
+     - Ports stayed open for up to three cycles after a reset input fell.
+       Beats were accepted and lost, and ``cfg_ack`` acknowledged a write
+       that the reset then undid.
+     - serious
+     - Each port closes in the cycle its domain's internal reset asserts,
+       and an access taken in the cycle before is not acknowledged. The
+       assertion itself was made synchronous later, by case 3 below.
+     - ``reset_timing``, ``reg_reset``
+   * - R5
+     - With the select's clock gate closed under back-pressure, a core reset
+       left ``res_valid`` high and the stale record came out afterwards. An
+       idle replay bus never carried the reset to the tiles.
+     - serious
+     - Each clock gate is forced on during its domain's reset. Valid bits,
+       full flags, counters and the tile reset pipeline are never gated.
+     - ``backpressure`` (core reset under held back-pressure), tile
+       ``+test=reset``, four-state reset simulation of both levels
+   * - R6
+     - The difference-weighted mask used a truncating shift, which gave
+       m = 38 at \|d\| = 63 where AV1 gives 39.
+     - serious
+     - m = min(64, 38 + Round2(\|d\|, 2) / 16), the AV1 rule with
+       InterPostRound = 0.
+     - model tests at \|d\| = 0, 61, 62, 63, 64 and 1023, and
+       ``res_mask_sse`` against the model in ``workload``, ``mixed`` and
+       ``corner``
+   * - R7
+     - The replay bus carried no r1², \|d\|, pass kind or inter-intra mode,
+       so the unmasked sums and the top slot could not be formed.
+     - minor
+     - A root feed carries them to ``cms_slot`` and ``cms_unmasked``. r1²
+       stays off the tile bus.
+     - ``corner``, with a block of r1 nonzero and d = 0
+   * - R8
+     - The band height disagreed with the tile rows, and the keep-out halo
+       cleared the upper row by only 1 to 2 um, so any inset put tile cells
+       inside it.
+     - minor
+     - The upper row sits flush with the north core edge and tiles are
+       whole rows. The halo clearance and the S1 corridor are checked
+       figures.
+     - floorplan check in CI, which fails if either figure is not positive
+   * - R9
+     - The result port looked 53 ps short once the top's clock was delayed
+       to match the tile's insertion delay.
+     - minor
+     - Port budgets count from the mean clock arrival at the port
+       registers, whose spread must stay within 30 ps. Each interface's
+       registers sit near its edge on one clock branch.
+     - sign-off timing of the top in ``func`` at both corners (port budgets
+       and port-register skew)
+   * - R10
+     - The top's own estimate of 19,000 cells looked low once the slot, the
+       gather stages and the select were counted (26,000 to 28,000).
+     - minor
+     - The count is taken at the first synthesis and the planned size is
+       corrected from it, never padded or cut.
+     - first synthesis cell count per unit, recorded in ``runs/``
+   * - R11
+     - STATUS was said to hold sticky bits that the register table put in
+       ERRORS, and after a register-port reset STATUS read 0 records until
+       the next record arrived.
+     - minor
+     - Sticky bits live in ERRORS only. Status is sent after each record and
+       after either domain leaves reset, and a STATUS read after a
+       register-port reset waits for it.
+     - ``registers``, ``reg_reset`` and ``core_reset`` (STATUS read in the
+       first cycle after each reset ends)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The release rule protected only the tile sums. With block N's
+       selection delayed by back-pressure, N+1's last beat could be released
+       while N's reads were still running, and the slot and unmasked sums
+       next to the root were replaced before N's later masks and distance
+       SSEs used them. A tile faster than the 7-cycle limit broke the rule
+       too.
+     - serious
+     - The select copies the slot and unmasked sums when it starts a block,
+       and the release rule uses the exact TILE_LATENCY of 7.
+     - ``backpressure``, where the result port stalls with further blocks
+       queued, ``b2b8x8``, and ``FIGURE tile_latency`` equal to 7 in every
+       tile run
+   * - 2
+     - DIST_ORDER was a global register, but AV1 sets the weight order per
+       block. Two back-to-back 8x8 passes with opposite orders needed a
+       register write and a status poll between them, about 40 ns against
+       a 32 ns pass.
+     - serious
+     - ``ld_dist_order`` is a header bit carried in the pass context, and
+       CTRL no longer holds DIST_ORDER.
+     - ``mixed`` and ``b2b8x8`` with the order changing from block to block
+   * - 3
+     - The reset synchronizer asserted at once and closed ``ld_ready``,
+       ``res_valid`` and ``cfg_ack`` directly. A reset falling just before
+       a running neighbour's clock edge could leave the neighbour half
+       accepting a beat, and no timing check covered that path.
+     - serious
+     - Two plain flops follow the synchronizer, so assertion is synchronous
+       too. Resets, clock-gate forces and port gating come from the last
+       flop, and ports close at the 2nd or 3rd edge after the input falls.
+     - ``reset_timing`` (ports close at the stated edges), sign-off
+       timing of the top
+   * - 4
+     - A 2 to 3 ns core reset during a status exchange cleared the request
+       but not the register side's acknowledge, so the old acknowledge
+       completed the new request and STATUS kept the old record count.
+     - serious
+     - Synchronizers and held data have no reset, and an initiator waits for
+       the peer's old acknowledge to fall before a new request. The core
+       also waits 15 cycles after its reset before its first status
+       request. The suggested stretch of the reset was not needed.
+     - ``core_reset`` with short pulses during status exchanges, then a
+       STATUS read, and ``reg_reset``
+   * - 5
+     - Errors had no lossless path to ERRORS. A stray beat with the unit
+       idle was dropped with no record behind it, so nothing was sent, and
+       the natural alternatives either lost a waiting error or set a bit
+       again after software had cleared it.
+     - serious
+     - Any error starts a status exchange. The core sends each event once,
+       the register side ORs it into ERRORS, and a new error wins over a
+       clear in the same cycle.
+     - ``malformed`` (stray beat while idle, ERRORS read at the end),
+       ``registers`` (clears racing new errors)
+   * - 6
+     - A surplus beat after a block's count could arrive before or long
+       after the block's record had left, so the same beats gave a
+       different ``res_err`` depending on gaps in ``ld_valid``.
+     - minor
+     - ``res_err`` is decided at the last counted beat, where a missing
+       ``ld_eop`` is a framing error. Later surplus beats set only the
+       sticky FRAMING bit.
+     - ``malformed`` with the surplus beat right behind the block and after
+       its record

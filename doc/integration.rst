@@ -1,0 +1,190 @@
+=============================
+Melfort-CMS integration notes
+=============================
+
+Each encoder core holds one ``cms_top``, a hard macro in ASAP7 that sits
+between motion compensation (load port, west edge) and mode decision
+(result port, east edge), with a register port on the north edge. The
+outline is about 365 x 281 um by estimate. It will be re-derived from the
+first synthesis and frozen with the RTL, and the LEF gives the final figure.
+The eight tiles inside are hardened once and placed by us, so the chip sees
+a single macro.
+
+The function, timing and floorplan are described in the specification, and
+the ports and registers in the interface specification.
+
+
+Views
+=====
+
+===============  ============================================================
+View             Contents
+===============  ============================================================
+GDS              full layout of ``cms_top``, tiles and SRAMs merged in
+LEF              outline, pins, obstructions on M1 to M7 (M1 to M5 left open
+                 inside the keep-out), supply pins on M8 and M9
+Liberty          one timing model per corner: SS (0.63 V, 100 C), TT and FF
+netlist          gate-level Verilog of ``cms_top`` and of ``cms_tile``
+SPEF             parasitics of both levels, for flat timing
+SDC              constraints of ``cms_top`` for ``func`` and ``shift``
+===============  ============================================================
+
+The SRAMs have only a typical view in the kit, so any figure that passes
+through them at SS or FF is an estimate, derated by 10% in our timing.
+
+
+Pins
+====
+
+=====================  ======  =====  ========  ==============================
+Interface              Edge    Pins   Layer     Clock
+=====================  ======  =====  ========  ==============================
+load, ``ld_*``         west    140    M6        ``clk``
+result, ``res_*``      east    261    M6        ``clk``
+register, ``cfg_*``    north   71     M7        ``reg_clk``
+clocks, resets, test   south   51     M7        scan ports on their chain's
+                                                clock
+=====================  ======  =====  ========  ==============================
+
+The west and east pins lie between the two tile rows, roughly the middle
+third of each edge, because the tiles cover the rest. The south pins are
+``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in[22:0]``
+and ``scan_out[22:0]``.
+
+
+Clocks
+======
+
+``clk`` runs at 1.0 GHz and ``reg_clk`` at 250 MHz. The two are
+asynchronous, and all crossings are inside the macro, so the chip needs no
+relation between them. In shift mode both run at 100 MHz.
+
+The macro's own clock tree balances its port registers, SRAMs and tiles.
+Inside, the tile clock pins are reached early by the tile's insertion delay,
+so integration sees only the ``clk`` and ``reg_clk`` pins of the macro. The
+Liberty models give the insertion delay from each clock pin to the port
+registers, and the chip's tree should treat it as the latency of the pin.
+
+Port budgets
+============
+
+Each budget below is the delay allowed outside the macro, counted from the
+mean clock arrival at the macro's port registers, and applies in both
+directions. The minimum outside delay is 0.
+
+=====================  ===========  ================  =====================
+Ports                  Clock        Outside budget    Load assumed
+=====================  ===========  ================  =====================
+``ld_*``               ``clk``      400 ps            5 fF on ``ld_ready``
+``res_*``              ``clk``      550 ps            10 fF
+``cfg_*``              ``reg_clk``  2.0 ns            10 fF
+``scan_*``, 0 to 21    ``clk``      half a period     5 fF
+``scan_*``, 22         ``reg_clk``  half a period     5 fF
+=====================  ===========  ================  =====================
+
+The inputs are assumed to be driven by BUFx2 LVT cells. Motion compensation
+must abut the west edge, because 400 ps leaves little wire. The reset inputs
+are asynchronous and need no budget.
+
+
+Keep-out
+========
+
+The chip's process and thermal monitor goes into a keep-out of 30 x 30 um
+inside the macro, centred 40% across and 60% up from the macro's lower-left
+corner, with a 2 um halo. The macro places no cells in the halo and routes
+nothing on M1 to M5 inside it. The macro's M6 and M7 signals and its M8 and
+M9 mesh may cross it, and no M6 or M7 tracks are reserved there, so any
+connection that the monitor needs from above must be agreed before the
+macro's routing is final. The exact corners follow from the final outline
+and are given in the LEF as the gap in the M1 to M5 obstructions.
+
+
+Power
+=====
+
+The macro has one supply, VDD and VSS, with no power gating. Its supply pins
+are the straps of an M8 and M9 mesh over the whole die, and the chip grid
+connects to them from above.
+
+The static IR drop inside the macro is limited to 3% per rail, measured from
+its supply pins, and it is shared as 2% in the top level and 1% in each
+tile. The SRAMs count 5
+mW each, an estimate. The drop in the chip's own grid comes on top of this.
+The macro's power is measured on the sustained 32x32 workload of the top
+bench, and until the first routed run the only figures are the SRAM
+estimates.
+
+
+Test
+====
+
+The macro has full scan in both clock domains. The chains are:
+
+==================  ===========  ============================================
+Chain               Clock        Contents
+==================  ===========  ============================================
+0 to 15             ``clk``      chain k of tile t is chain 2t + k
+16 to 21            ``clk``      the top's own core flops
+22                  ``reg_clk``  the register-port flops
+==================  ===========  ============================================
+
+``scan_en`` = 1 selects shift, with both clocks at 100 MHz, and ``scan_en`` =
+0 is functional mode. Capture runs in functional mode. The only flops off
+the chains are the two asynchronous stages of each reset synchronizer, four
+in all. Clock gates open under ``scan_en``. The SRAMs are not scanned. Hold
+both reset inputs constant while shifting. The chain lengths are given by
+the stitched netlist of each level.
+
+
+Resets
+======
+
+* ``rst_n`` resets the core domain and ``reg_rst_n`` the register port. Both
+  are asynchronous and active low, and either may be asserted alone at any
+  time, also in the middle of traffic.
+* The clock of a domain must run while its reset is low and for at least
+  four rising edges after it rises, because assertion and release both pass
+  through flops.
+* Any pulse that meets the minimum pulse width of the synchronizer cell's
+  asynchronous pins is enough. The macro stretches it to an internal reset of
+  at least two cycles.
+* The ports close at the 2nd or 3rd rising edge after the reset input falls,
+  not at once. After a core reset ``ld_ready`` stays low until the core has
+  fetched its configuration from the register side, about 25 core cycles.
+  The chip must not assume a fixed delay.
+* At power-up, both resets should stay low until both clocks run.
+
+
+Results for mode decision
+=========================
+
+Every ``ld_sop`` beat gives exactly one record, and records leave in order,
+so ``res_tag`` is only a check. An SSE is the sum over the block of the
+squared error between the source and the unrounded blend, in 10-bit sample
+units, rounded to an integer. It can differ slightly from the error of the
+rounded prediction that the decoder forms, which does not matter for
+ranking. Rate is not included.
+
+===================  =========================================================
+Field                Meaning for mode decision
+===================  =========================================================
+wedge index, sign    the AV1 ``wedge_index`` and ``wedge_sign`` of the best
+                     enabled wedge, sign always 0 in an inter-intra pass
+mask sign, SSE       in a compound pass the ``mask_type`` of the
+                     difference-weighted mask (0 DIFFWTD_38, 1 DIFFWTD_38_INV)
+                     and its SSE, in an inter-intra pass the SSE of the smooth
+                     mode given in ``ld_ii_mode``
+distance SSEs        all four distance-weight pairs for the order given in
+                     ``ld_dist_order``, weakest pair first. The block's frame
+                     distances select which pair AV1 uses.
+average SSE          the plain average of P0 and P1
+===================  =========================================================
+
+A record with ``res_err`` = 1 belongs to a malformed block, and its scores,
+if any, are those of the padded block, so mode decision should not use
+them. ``res_kind`` = 0 on an inter-intra request of 8x32 or 32x8 means that
+it was scored as a compound pass. ``res_wedge_valid`` = 0 means that WEDGE_EN
+enabled no wedge when the block opened. To change the candidate wedges for
+a known block, write WEDGE_EN and wait until STATUS.CFG_PENDING reads 0
+before sending that block.

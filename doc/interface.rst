@@ -1,0 +1,486 @@
+===================================
+Melfort-CMS interface specification
+===================================
+
+The macro ``cms_top`` has three interfaces and a group of clock, reset and
+test pins. The load port takes blocks from motion compensation, the result
+port returns one record per block to mode decision, and the register port
+sets the wedge enables and reads status. The load and result ports run on
+``clk``, the register port on ``reg_clk``. The outputs come straight from
+flops, gated only by the domain's internal reset, and the inputs reach
+their first flops within the port budget.
+
+The arithmetic behind the scores is given in the specification.
+
+
+Ports of cms_top
+================
+
+Load port (west edge)
+---------------------
+
+=================  ===  =====  =====  ========================================
+Name               Dir  Width  Clock  Meaning
+=================  ===  =====  =====  ========================================
+``ld_valid``       in   1      clk    a beat is offered
+``ld_ready``       out  1      clk    the unit takes a beat in this cycle if
+                                      ``ld_valid`` is high
+``ld_data``        in   120    clk    four pixels, pixel i in bits 30i + 29 to 30i (S in
+                                      the low 10 bits, then P0, then P1)
+``ld_sop``         in   1      clk    first beat of a block, header fields valid
+``ld_eop``         in   1      clk    last beat of a block
+``ld_bsize``       in   4      clk    block size code, 0 to 8 legal (8x8, 8x16, 16x8,
+                                      16x16, 16x32, 32x16, 32x32, 8x32, 32x8)
+``ld_kind``        in   1      clk    0 compound pass, 1 inter-intra pass
+``ld_ii_mode``     in   2      clk    inter-intra mode, 0 II_DC, 1 II_V, 2 II_H and
+                                      3 II_SMOOTH
+``ld_dist_order``  in   1      clk    1 gives the larger distance weight to P0, 0 to P1
+``ld_tag``         in   8      clk    returned unchanged in the block's record
+=================  ===  =====  =====  ========================================
+
+The header fields (``ld_bsize``, ``ld_kind``, ``ld_ii_mode``,
+``ld_dist_order``, ``ld_tag``) are read only on a beat with ``ld_sop``.
+
+Result port (east edge)
+-----------------------
+
+===================  ===  =====  =====  ========================================
+Name                 Dir  Width  Clock  Meaning
+===================  ===  =====  =====  ========================================
+``res_valid``        out  1      clk    a record is offered
+``res_ready``        in   1      clk    the receiver takes the record in this cycle if
+                                        ``res_valid`` is high
+``res_tag``          out  8      clk    ``ld_tag`` of the block
+``res_bsize``        out  4      clk    ``ld_bsize`` of the block, as received
+``res_kind``         out  1      clk    the kind as scored (0 for an inter-intra header on
+                                        8x32 or 32x8)
+``res_err``          out  1      clk    the block was malformed (see the framing rules)
+``res_wedge_valid``  out  1      clk    at least one wedge index was enabled and scored
+``res_wedge_index``  out  4      clk    index of the best wedge
+``res_wedge_sign``   out  1      clk    sign of the best wedge
+``res_wedge_sse``    out  34     clk    SSE of the best wedge
+``res_mask_sign``    out  1      clk    sign of the slot mask reported, 0 for DIFFWTD_38
+                                        and 1 for DIFFWTD_38_INV, always 0 in an
+                                        inter-intra pass
+``res_mask_sse``     out  34     clk    SSE of the difference-weighted mask, or of the
+                                        smooth inter-intra mask in an inter-intra pass
+``res_dist_sse``     out  136    clk    SSEs of the four distance pairs, pair p in bits
+                                        34p + 33 to 34p, in the order (9, 7), (11, 5),
+                                        (12, 4), (13, 3)
+``res_avg_sse``      out  34     clk    SSE of the plain average (m = 32)
+===================  ===  =====  =====  ========================================
+
+Register port (north edge)
+--------------------------
+
+=============  ===  =====  =======  ========================================
+Name           Dir  Width  Clock    Meaning
+=============  ===  =====  =======  ========================================
+``cfg_req``    in   1      reg_clk  request, held until ``cfg_ack``
+``cfg_ack``    out  1      reg_clk  one-cycle acknowledge
+``cfg_write``  in   1      reg_clk  1 write, 0 read
+``cfg_addr``   in   4      reg_clk  register address
+``cfg_wdata``  in   32     reg_clk  write data
+``cfg_rdata``  out  32     reg_clk  read data, valid while ``cfg_ack`` is high, 0
+                                    otherwise
+=============  ===  =====  =======  ========================================
+
+Clocks, resets and test (south edge)
+------------------------------------
+
+=============  ===  =====  =====  ========================================
+Name           Dir  Width  Clock  Meaning
+=============  ===  =====  =====  ========================================
+``clk``        in   1      none   core clock, 1.0 ns
+``rst_n``      in   1      async  core reset, active low
+``reg_clk``    in   1      none   register clock, 4.0 ns, asynchronous to ``clk``
+``reg_rst_n``  in   1      async  register-port reset, active low
+``scan_en``    in   1      none   scan shift enable, 0 in functional mode
+``scan_in``    in   23     shift  chain inputs, 2t + k for chain k of tile t, 16 to
+                                  21 for the top's core chains and 22 for the
+                                  register-domain chain
+``scan_out``   out  23     shift  chain outputs, numbered as ``scan_in``
+=============  ===  =====  =====  ========================================
+
+
+Ports of cms_tile
+=================
+
+All tile pins lie on the west long edge in R0. The inputs are registered
+at the pins, including ``rst_n`` and ``tile_id``, and the outputs come
+straight from flops. The widths are for LANES = 2.
+
+==================  ===  =====  =====  ========================================
+Name                Dir  Width  Clock  Meaning
+==================  ===  =====  =====  ========================================
+``clk``             in   1      none   core clock
+``rst_n``           in   1      clk    synchronous reset, active low, taken through the
+                                       tree like a beat
+``tile_id``         in   3      clk    tile number, tied at the top
+``scan_en``         in   1      none   scan shift enable
+``scan_in``         in   2      shift  chain inputs
+``scan_out``        out  2      shift  chain outputs (tied low in the RTL, stitched in
+                                       the layout)
+``rp_valid``        in   1      clk    a replay beat (LANES pixels) is present
+``rp_first``        in   1      clk    first beat of a block
+``rp_last``         in   1      clk    last beat of a block
+``rp_bsize``        in   4      clk    block size code
+``rp_x``, ``rp_y``  in   5, 5   clk    column and row of lane 0's pixel, lane 1 is at (x
+                                       + 1, y)
+``rp_r1d``          in   42     clk    r1·d of lane 1 and lane 0, 21 bits signed each,
+                                       lane 0 low
+``rp_d2``           in   40     clk    d² of lane 1 and lane 0, 20 bits each, lane 0 low
+``acc_valid``       out  1      clk    one-cycle pulse with a block's final sums
+``acc_mrd``         out  88     clk    Σ(m·r1·d) of mask slot 1 and slot 0, 44 bits each,
+                                       slot 0 low
+``acc_md2``         out  88     clk    Σ(m·d²), same layout
+``acc_m2d2``        out  88     clk    Σ(m²·d²), same layout
+==================  ===  =====  =====  ========================================
+
+Replay cycle c of a block carries pixels 2c (lane 0) and 2c + 1 (lane 1) in
+raster order. ``rp_valid`` may drop between the beats of a block, and the
+tile then holds its accumulators. Slot s of tile t uses the sign-0 wedge
+mask of index 2t + s.
+
+If a block's last beat is on the tile pins in cycle L, ``acc_valid`` is high
+in cycle L + 7 and the ``acc_*`` buses carry that block's sums. They hold
+them until the next block's sums replace them, which is no earlier than
+cycle L' + 7 for the next last beat in cycle L'. The tile's internal reset is
+``rst_n`` as registered at its pins, so the tile enters and leaves reset one
+cycle after ``rst_n`` changes at its pins. During reset ``acc_valid`` is low.
+
+
+Load port
+=========
+
+Handshake
+---------
+
+A beat moves in each cycle in which ``ld_valid`` and ``ld_ready`` are both
+high at the rising edge of ``clk``. ``ld_ready`` comes from a flop and does
+not depend on ``ld_valid``, so the sender may raise or drop ``ld_valid`` at any
+time. An accepted beat is not lost, except by a core reset.
+
+Beat k of a block carries pixels 4k to 4k + 3 in raster order, and a block of
+w x h pixels has w·h/4 beats (16 to 256). For example, a 16x8 block has 32
+beats, and beat 5 carries row 1, columns 4 to 7.
+
+``ld_ready`` is low while the core is in reset, after a core reset until the
+core holds a configuration, and whenever the load stage's two-entry queue is
+full because both source banks are taken. In a sustained stream of 32x32
+blocks the port takes on average one beat in two cycles.
+
+Framing
+-------
+
+``ld_sop`` frames the stream. Every beat with ``ld_sop`` gives exactly one
+record, and records leave in the order of their ``ld_sop`` beats. A block
+ends at its last counted beat, at a beat with ``ld_eop``, or at the next
+``ld_sop``, whichever comes first. An open block waits for its next beat as
+long as it takes.
+
+A well-formed block has ``ld_sop`` on its first beat, ``ld_eop`` on its last
+counted beat and neither in between. For example, an 8x8 block with tag 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``ld_sop``
+     - ``ld_eop``
+     - Header
+   * - 0
+     - 1
+     - 0
+     - ``ld_bsize`` = 0, ``ld_tag`` = 5
+   * - 1 to 14
+     - 0
+     - 0
+     -
+   * - 15
+     - 0
+     - 1
+     -
+
+Its record has ``res_tag`` = 5, ``res_bsize`` = 0 and ``res_err`` = 0.
+
+Malformed blocks
+----------------
+
+Each malformed case below is handled so that the next well-formed block
+is scored correctly. ERRORS names the sticky bit that the case sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Example stream (8x8 unless stated)
+     - Outcome
+   * - ``ld_eop`` missing on the last counted beat
+     - sop at beat 0, beats 1 to 15 without eop, then a new sop
+     - The block ends at beat 15 and is scored as received.
+       ``res_err`` = 1, FRAMING.
+   * - early ``ld_eop``
+     - sop at beat 0, eop at beat 9
+     - The block ends at beat 9, and words 10 to 15 are scored as zero
+       residuals. ``res_err`` = 1, FRAMING.
+   * - new ``ld_sop`` before the count
+     - sop at beat 0, beats 1 to 6, sop of the next block
+     - The block ends after beat 6 and is padded with zero residuals.
+       ``res_err`` = 1, FRAMING. The new ``ld_sop`` beat is the first beat
+       of the next block.
+   * - ``ld_sop`` and ``ld_eop`` on one beat, legal size
+     - one beat with sop and eop
+     - A block of one word, padded. ``res_err`` = 1, FRAMING.
+   * - beats past the count
+     - a well-formed block, then two beats without sop
+     - The extra beats are dropped and set FRAMING only. The record keeps
+       ``res_err`` = 0 because it may already have left.
+   * - beat without ``ld_sop`` while no block is open
+     - a beat without sop after reset
+     - Dropped, FRAMING, no record.
+   * - illegal size code (9 to 15)
+     - sop with ``ld_bsize`` = 12, beats without sop, the last with eop
+     - One record with no scores. Beats are dropped up to and including
+       ``ld_eop``, or up to the next ``ld_sop``. ``res_err`` = 1, SIZE.
+   * - inter-intra on 8x32 or 32x8
+     - sop with ``ld_kind`` = 1, ``ld_bsize`` = 7
+     - Scored as a compound pass, ``res_kind`` = 0, ``res_err`` = 1,
+       II_SIZE.
+
+Cases combine. For example, an inter-intra 32x8 block that ends early gives
+one record with ``res_err`` = 1 and sets both II_SIZE and FRAMING. Zero
+residuals add nothing to any sum, so a padded block scores like the part
+that arrived.
+
+A record with no scores carries ``res_tag``, ``res_bsize`` and ``res_kind``
+as received and ``res_err`` = 1, and every other field, ``res_wedge_valid``
+included, is 0.
+
+
+Result port
+===========
+
+A record moves in each cycle in which ``res_valid`` and ``res_ready`` are
+both high at the rising edge of ``clk``. ``res_valid`` does not depend on
+``res_ready``. While ``res_valid`` is high and the record is not taken,
+all ``res_*`` outputs hold their values.
+
+The receiver may hold ``res_ready`` low for as long as it likes. The select
+unit then starts no further block, the replay holds the next block's last
+beat, the banks fill, and ``ld_ready`` falls. No record is lost or
+reordered, and scoring resumes when ``res_ready`` rises. With
+``res_ready`` held high, back-to-back blocks give one record every pass
+time, for example every 512 cycles for 32x32 blocks and every 32 cycles for
+8x8 blocks.
+
+The scores follow the rules of the specification (section Scores). The
+WEDGE_EN value that enables the wedge candidates is the snapshot taken when
+the block opened, and the distance SSEs use the block's own
+``ld_dist_order``.
+
+
+Register port
+=============
+
+Access
+------
+
+The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` stable, and holds all four until ``cfg_ack`` is high. The
+port takes the request at the first rising edge of ``reg_clk`` at which it
+sees ``cfg_req`` high, and ``cfg_ack`` is high for the next cycle only,
+with the read data on ``cfg_rdata``. A write takes effect at that same
+edge. The host then drops ``cfg_req``, and the port takes no further request
+until it has seen ``cfg_req`` low at one rising edge.
+
+A request waits in two cases. No request is taken while the register port
+is in reset, and a STATUS read after a register-port reset waits until fresh
+status has arrived from the core (see Resets).
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 18 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Contents
+   * - 0
+     - ID
+     - R
+     - 0x434D0102
+     - [31:16] 0x434D ("CM"), [15:8] version 0x01, [3:0] LANES
+   * - 1
+     - CTRL
+     - R
+     - 0x00000000
+     - reserved, reads 0, writes ignored
+   * - 2
+     - WEDGE_EN
+     - R/W
+     - 0x0000FFFF
+     - [15:0] bit i enables both signs of wedge index i
+   * - 3
+     - STATUS
+     - R
+     - 0x00010000
+     - [15:0] RECORDS, [16] CFG_PENDING, [17] CORE_RESET
+   * - 4
+     - ERRORS
+     - R/W1C
+     - 0x00000000
+     - [0] FRAMING, [1] SIZE, [2] II_SIZE, sticky
+   * - 5 to 15
+     -
+     - R
+     - 0x00000000
+     - reads 0, writes ignored
+
+Unlisted bits read 0. All writes are acknowledged, including writes that
+are ignored.
+
+* RECORDS counts the records delivered on the result port since the last
+  core reset, modulo 2^16. It is a copy sent by the core after each record,
+  so it can lag the port by one status exchange.
+* CFG_PENDING is 1 from a WEDGE_EN write, or from a register-port reset,
+  until the core has acknowledged a transfer of the latest value. When it
+  reads 0, the core holds the value that WEDGE_EN reads.
+* CORE_RESET is the core's internal reset as seen through a two-flop
+  synchronizer on ``reg_clk``. RECORDS reads 0 from the cycle after
+  CORE_RESET rises until the core sends status again after its reset.
+* ERRORS bits are set by the events of the framing rules and cleared by
+  writing 1. An error reaches ERRORS through a status exchange, a few
+  register-clock cycles after the offending beat. When RECORDS first
+  counts a block's record, every error raised at the load port before that
+  record was delivered is already in ERRORS, unless software has cleared it
+  since.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - WEDGE_EN write and a block start
+     - A block takes its WEDGE_EN snapshot when it opens, as its ``ld_sop``
+       beat leaves the load port's two-entry queue. A block whose ``ld_sop``
+       beat is accepted after CFG_PENDING reads 0 uses the new value. A block
+       whose ``ld_sop`` beat was accepted earlier may use the old or the new
+       value, because it may wait in the queue while both banks are taken. A
+       host that needs a known value writes WEDGE_EN, polls STATUS until
+       CFG_PENDING is 0, and only then sends the next ``ld_sop``.
+   * - two WEDGE_EN writes in a row
+     - The latest value wins. An intermediate value may never reach the
+       core, and CFG_PENDING stays 1 until the latest one has.
+   * - WEDGE_EN write during a core reset
+     - The write is acknowledged at once. CFG_PENDING stays 1 until the core
+       has left reset and taken the value, and no block opens before that.
+   * - ERRORS write 1 to clear and a new error of the same bit
+     - The new error wins and the bit stays 1. Other bits of the same
+       write are cleared. An error already on its way from the core when the
+       clear is taken sets the bit again when it arrives.
+   * - STATUS read and a record delivery
+     - The order is free. RECORDS shows the count of the latest status
+       exchange.
+   * - ``res_valid`` held and a core reset
+     - A record taken before the internal reset asserts is delivered. The
+       record still held is dropped, and ``res_valid`` is low from the cycle
+       the internal reset asserts. No stale record appears after the reset.
+   * - ``ld_valid`` and a core reset
+     - A beat accepted before the internal reset asserts is dropped with the
+       rest of its block. ``ld_ready`` is low from the cycle the internal
+       reset asserts.
+   * - register access and a register-port reset
+     - A request taken in the cycle before the internal reset asserts is not
+       acknowledged, and a write in it is undone by the reset. A host that
+       still holds ``cfg_req`` when the reset ends is served afterwards, as a
+       new request.
+   * - both resets together
+     - Each domain resets as described below. A core that leaves reset while
+       the register side is still in reset takes the default WEDGE_EN of
+       0xFFFF.
+
+
+Resets
+======
+
+Timing
+------
+
+Each reset input is asynchronous and active low, and enters its domain
+through a synchronizer. The clocks must run during reset. Any low pulse that
+meets the minimum pulse width of the synchronizer's asynchronous pins resets
+the whole domain, because the synchronizer stretches it to an internal reset
+of at least two cycles.
+
+==========================  ================================================
+Event                       Internal reset of the domain
+==========================  ================================================
+reset input falls           asserted at the 2nd or 3rd rising edge after the
+                            fall (synchronous assertion through two plain
+                            flops after the synchronizer)
+reset input rises           released at the 4th rising edge after the rise
+==========================  ================================================
+
+A rise within the recovery window of the first flop can add one edge to the
+release. The ports of a domain close in the cycle its internal reset
+asserts, and not before. The tiles follow the core domain four core cycles
+later, because their reset travels through the root, the junction, the stub
+and the tile input register.
+
+Core reset alone
+----------------
+
+* The reset drops the contents of all banks, all passes in flight, the
+  select queue, any record not yet taken, error events not yet sent to the
+  register side, the core's copy of WEDGE_EN and the record count.
+* It keeps all registers of the register port. The register port keeps
+  serving accesses throughout.
+* ``ld_ready`` is low from the cycle the internal reset asserts. After the
+  release it stays low until the core holds a configuration, which takes
+  one configuration exchange (about four register-clock cycles and a few
+  core cycles). The core asks with a level, so this works however short the
+  reset was.
+* ``res_valid`` is low from the cycle the internal reset asserts until the
+  first new record.
+* STATUS reads CORE_RESET = 1 and RECORDS = 0 within three register-clock
+  cycles after the internal reset asserts. After the release the core sends
+  status again, and RECORDS counts from 0.
+* In the first cycle after the release ``ld_ready`` is low, so an offered
+  beat waits. ``res_valid`` is low. A register access is served as usual, and a
+  STATUS read may still show CORE_RESET = 1.
+
+Register-port reset alone
+-------------------------
+
+* The reset returns all registers to their reset values (WEDGE_EN 0xFFFF,
+  ERRORS 0, CFG_PENDING 1) and drops the copy of the status.
+* It keeps all passes in flight, each with the WEDGE_EN snapshot it opened
+  with.
+  The load and result ports keep running.
+* The core sees the register side in reset within three core cycles after
+  its internal reset asserts, and from then on uses the default WEDGE_EN of
+  0xFFFF for blocks that open. When the register side leaves reset it sends
+  the defaults again, and CFG_PENDING falls once the core has them.
+* ``cfg_ack`` is low from the cycle the internal reset asserts until the
+  release.
+* Status exchanges pause while the register side is in reset. Error events
+  raised by the core in that time are kept in the core and reach ERRORS
+  after the release. An error whose exchange had completed just before the
+  reset is lost with ERRORS, and one whose exchange was still open is
+  delivered again after it, so an error in the last few cycles before the
+  reset may or may not read back.
+* In the first cycle after the release a request is taken as usual, and a
+  read of WEDGE_EN returns 0xFFFF. A STATUS read is held, with ``cfg_ack``
+  low, until the core's status has arrived, about four register-clock
+  cycles later. The host keeps ``cfg_req`` high meanwhile.

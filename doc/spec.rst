@@ -1,0 +1,888 @@
+=========================
+Melfort-CMS specification
+=========================
+
+Melfort-CMS scores the compound and inter-intra masks of AV1 for one encoder
+core. Motion compensation streams a block's source S and its two predictions
+P0 and P1. For each candidate mask m (the weight of P0, 0 to 64) the unit
+finds the error of the blend (m·P0 + (64 - m)·P1) / 64 against the source,
+and it returns the best wedge together with the errors of the other compound
+modes, one record per block.
+
+The macro is hardened in ASAP7 for a 1.0 GHz core clock at the SS corner. The
+top level ``cms_top`` holds four SRAMs, the load, residual and replay stages,
+the top mask slot, the unmasked sums, the select unit and the register block.
+Eight copies of one hard tile ``cms_tile`` (instances ``u_tile0`` to
+``u_tile7``) score the wedges. A block is called a pass while it moves
+through the unit.
+
+The ports, the register map and the ordering rules seen from outside are
+given in the interface specification.
+
+
+Arithmetic
+==========
+
+Residuals and the error of a mask
+---------------------------------
+
+The top forms two residuals per pixel, r1 = S - P1 and d = P1 - P0. The blend
+error of one pixel is then
+
+.. math::
+
+   S - \frac{m P_0 + (64-m) P_1}{64} = \frac{64 r_1 + m d}{64}
+
+so the rounded SSE of a mask over a block is
+
+.. math::
+
+   \mathrm{SSE}(m) = \left(\sum (64 r_1 + m d)^2 + 2048\right) \gg 12
+                   = (4096 R + 128 A + C + 2048) \gg 12
+
+with R = Σr1², A = Σ(m·r1·d) and C = Σ(m²·d²). The result is unsigned and is
+never clamped. Note that this is the error of the unrounded blend, which is
+what the team's model computes.
+
+For example, take S = 500, P0 = 400, P1 = 520 and m = 40. Then r1 = -20 and
+d = 120, and (64·(-20) + 40·120) / 64 = 55, which is 500 minus the blend
+(40·400 + 24·520) / 64 = 445.
+
+The flipped mask 64 - m needs no second pass over the block. Expanding the
+sums gives
+
+.. math::
+
+   \sum (64-m) r_1 d = 64 \sum r_1 d - A
+
+   \sum (64-m)^2 d^2 = 4096 \sum d^2 - 128 \sum m d^2 + C
+
+so each masked slot keeps Σ(m·r1·d), Σ(m·d²) and Σ(m²·d²), and the top
+keeps the unmasked sums Σr1², Σr1·d and Σd². Both signs of each mask are
+scored from these six numbers.
+
+Widths
+------
+
+Samples are 10-bit unsigned. The widths below follow from the ranges, and
+the accumulators are sized as product width plus log2 of the term count, the
+rule given in "A New Concept for Parallel Neurocomputer Architectures",
+section 2.
+
+=======================  ==============================  ===================
+Quantity                 Range                           Width
+=======================  ==============================  ===================
+r1, d                    -1023 to 1023                   11 bits signed
+r1·d                     ±1,046,529                      21 bits signed
+r1², d²                  0 to 1,046,529                  20 bits unsigned
+\|d\|                    0 to 1023                       10 bits unsigned
+m                        0 to 64                         7 bits unsigned
+m·r1·d                   ±66,977,856                     27 bits signed
+m·d²                     0 to 66,977,856                 26 bits unsigned
+m²·d²                    0 to 4,286,582,784              32 bits unsigned
+sum over a block         below 2^42 in magnitude         44-bit accumulator
+SSE numerator            0 to 4,389,460,772,864          formed modulo 2^46
+SSE                      0 to 1,071,645,696              34-bit field
+=======================  ==============================  ===================
+
+The widest product is m²·d², which needs 33 bits as a two's complement
+number. A 32x32 block adds 1,024 terms, so log2(1024) = 10 bits more give
+43 bits. We keep 44 bits in all 54 accumulators, so that a
+single accumulator design serves all sums with one bit to spare, and no sum
+of a legal block can overflow.
+
+The numerator is a sum of squares, Σ(64·r1 + m·d)² + 2048, and each term
+is at most 64² · 1023² because the blend lies between 0 and 1023. Over 1,024
+pixels it stays below 2^42. The select unit therefore forms it modulo 2^46,
+and its partial terms (4096·R, 128·A, the closed form of the flipped sign)
+may wrap on the way without harm. The final SSE is at most 1024 · 1023²,
+so the upper bits of the 34-bit field read 0 for legal input. Even for
+arbitrary 11-bit residuals, which the top never forms, the SSE stays below
+2^32 and fits the field.
+
+
+Masks
+=====
+
+Block sizes
+-----------
+
+The unit scores the nine block sizes that have wedges in AV1. The size code
+is the ``ld_bsize`` header field. Codes 9 to 15 are illegal.
+
+====  =====  ==============  =====================
+Code  Size   Words (beats)   Wedge codebook class
+====  =====  ==============  =====================
+0     8x8    16              heqw
+1     8x16   32              hgtw
+2     16x8   32              hltw
+3     16x16  64              heqw
+4     16x32  128             hgtw
+5     32x16  128             hltw
+6     32x32  256             heqw
+7     8x32   64              hgtw
+8     32x8   64              hltw
+====  =====  ==============  =====================
+
+Sizes are width by height. Beat k of a block carries pixels 4k to 4k + 3 in
+raster order, so a beat stays within one row.
+
+Wedge masks
+-----------
+
+The wedges are built as the AV1 Bitstream and Decoding Process
+Specification builds them in section 7.11.3.11 (Wedge mask process). There
+are 16 wedges per size, each with a sign. The tile scores the sign-0 mask and
+the select unit derives sign 1 in closed form.
+
+The three master templates (Wedge_Master_Oblique_Even,
+Wedge_Master_Oblique_Odd and Wedge_Master_Vertical in the AV1 specification)
+have 64 entries each. An entry not listed is 0 below the listed run and
+64 above it.
+
+==================  ===============================================
+Template            Entries
+==================  ===============================================
+Oblique even        0 to 27 are 0, then 28 to 35 are
+                    1, 4, 11, 27, 46, 58, 62, 63, and 36 to 63 are 64
+Oblique odd         0 to 27 are 0, then 28 to 35 are
+                    1, 2, 6, 18, 37, 53, 60, 63, and 36 to 63 are 64
+Vertical            0 to 28 are 0, then 29 to 34 are
+                    2, 7, 21, 43, 57, 62, and 35 to 63 are 64
+==================  ===============================================
+
+The six directions are HORIZONTAL (0), VERTICAL (1), OBLIQUE27 (2),
+OBLIQUE63 (3), OBLIQUE117 (4) and OBLIQUE153 (5). The AV1 process fills the
+64x64 oblique-63 master by shifted copies of the even and odd templates. The
+tile generates the same master from its closed form, which is exact for
+all rows i and columns j (0 to 63):
+
+.. math::
+
+   O_{63}[i][j] = T_i[\mathrm{clip}(j - 16 + \lceil i/2 \rceil, 0, 63)]
+
+where T_i is the even template for even i and the odd template for odd i.
+The other masters follow from it:
+
+* O27[r][c] = O63[c][r]
+* O117[r][c] = 64 - O63[r][63 - c]
+* O153[r][c] = 64 - O63[c][63 - r]
+* V[r][c] = Vertical[c] and H[r][c] = Vertical[r]
+
+A quick check of the templates is that O63 is point symmetric,
+O63[i][j] + O63[63 - i][63 - j] = 64 for all entries, and the same holds for
+each vertical row.
+
+The codebook (Wedge_Codebook in the AV1 specification) gives each wedge its
+direction and its offsets xoff and yoff in eighths of the block. The class of
+a size is hgtw for tall blocks, hltw for wide blocks and heqw for square ones.
+
+=====  ===============  ===============  ===============
+Wedge  hgtw             hltw             heqw
+=====  ===============  ===============  ===============
+0      OBLIQUE27 4 4    OBLIQUE27 4 4    OBLIQUE27 4 4
+1      OBLIQUE63 4 4    OBLIQUE63 4 4    OBLIQUE63 4 4
+2      OBLIQUE117 4 4   OBLIQUE117 4 4   OBLIQUE117 4 4
+3      OBLIQUE153 4 4   OBLIQUE153 4 4   OBLIQUE153 4 4
+4      HORIZONTAL 4 2   VERTICAL 2 4     HORIZONTAL 4 2
+5      HORIZONTAL 4 4   VERTICAL 4 4     HORIZONTAL 4 6
+6      HORIZONTAL 4 6   VERTICAL 6 4     VERTICAL 2 4
+7      VERTICAL 4 4     HORIZONTAL 4 4   VERTICAL 6 4
+8      OBLIQUE27 4 2    OBLIQUE27 4 2    OBLIQUE27 4 2
+9      OBLIQUE27 4 6    OBLIQUE27 4 6    OBLIQUE27 4 6
+10     OBLIQUE153 4 2   OBLIQUE153 4 2   OBLIQUE153 4 2
+11     OBLIQUE153 4 6   OBLIQUE153 4 6   OBLIQUE153 4 6
+12     OBLIQUE63 2 4    OBLIQUE63 2 4    OBLIQUE63 2 4
+13     OBLIQUE63 6 4    OBLIQUE63 6 4    OBLIQUE63 6 4
+14     OBLIQUE117 2 4   OBLIQUE117 2 4   OBLIQUE117 2 4
+15     OBLIQUE117 6 4   OBLIQUE117 6 4   OBLIQUE117 6 4
+=====  ===============  ===============  ===============
+
+For a block of width w and height h, wedge index n reads a w by h window of
+its direction's master starting at row 32 - ((yoff·h) >> 3) and column
+32 - ((xoff·w) >> 3). The flip sign of the wedge is 1 when the rounded mean
+of the window's first row and first column is below 32. With
+T = w + h - 1 entries in that L shape, the mean is (sum + (T - 1) / 2) / T in
+integer division. The mask of sign s is the window itself when s equals the
+flip sign, and 64 minus the window otherwise.
+
+For example, wedge 1 of an 8x8 block (OBLIQUE63, 4, 4) reads rows and
+columns 28 to 35 of O63. Its flip sign is 1, so the first row of its sign-0
+mask is 64, 64, 63, 60, 53, 37, 18, 6, and the last row is 58, 46, 27, 11,
+4, 1, 0, 0.
+
+The flip signs that this rule gives are listed here for checking. All
+other entries are 1.
+
+=====  ==========  ===================
+Code   Size        Wedges with flip 0
+=====  ==========  ===================
+0      8x8         10, 14
+1      8x16        4, 10, 14
+2      16x8        4, 10, 14
+3      16x16       10, 14
+4      16x32       4, 10, 14
+5      32x16       4, 10, 14
+6      32x32       10, 14
+7      8x32        4, 8, 10, 14
+8      32x8        4, 10, 12, 14
+=====  ==========  ===================
+
+Tile t (strap ``tile_id``) scores wedge indices 2t in its mask slot 0 and
+2t + 1 in its mask slot 1, with the sign-0 masks.
+
+Difference-weighted mask
+------------------------
+
+In a compound pass the top slot scores DIFFWTD_38 (sign 0) and
+DIFFWTD_38_INV (sign 1) as in section 7.11.3.12 (Difference weight mask
+process). The weight of P0 for one pixel is
+
+.. math::
+
+   m = \min(64, 38 + (((|d| + 2) \gg 2) \gg 4))
+
+and sign 1 is 64 - m. The AV1 process applies Round2(diff, BitDepth - 8 +
+InterPostRound) to predictions that still carry InterPostRound extra bits.
+The unit sees rounded 10-bit samples, so it applies the same rule with
+InterPostRound = 0. A plain shift (\|d\| >> 6) differs from it, first at
+\|d\| = 62.
+
+=======  ====
+\|d\|    m
+=======  ====
+0        38
+61       38
+62       39
+63       39
+64       39
+1023     54
+=======  ====
+
+Smooth inter-intra mask
+-----------------------
+
+In an inter-intra pass P0 is the intra prediction, and the top slot scores
+the mask of section 7.11.3.13 (Intra mode variant mask process) that the
+header field ``ld_ii_mode`` names. With sizeScale = 128 / max(w, h), the
+weight at row i and column j is:
+
+==========  ====  ==================================
+Mode        Code  m
+==========  ====  ==================================
+II_DC       0     32
+II_V        1     Ii_Weights_1d[i·sizeScale]
+II_H        2     Ii_Weights_1d[j·sizeScale]
+II_SMOOTH   3     Ii_Weights_1d[min(i, j)·sizeScale]
+==========  ====  ==================================
+
+Ii_Weights_1d has 128 entries, listed here 16 to a row.
+
+=====  ===============================================================
+Index  Entries
+=====  ===============================================================
+0      60 58 56 54 52 50 48 47 45 44 42 41 39 38 37 35
+16     34 33 32 31 30 29 28 27 26 25 24 23 22 22 21 20
+32     19 19 18 18 17 16 16 15 15 14 14 13 13 12 12 12
+48     11 11 10 10 10  9  9  9  8  8  8  8  7  7  7  7
+64      6  6  6  6  6  5  5  5  5  5  4  4  4  4  4  4
+80      4  4  3  3  3  3  3  3  3  3  3  2  2  2  2  2
+96      2  2  2  2  2  2  2  2  2  2  1  1  1  1  1  1
+112     1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1
+=====  ===============================================================
+
+Only sign 0 is a candidate in an inter-intra pass, for the slot and for the
+wedges, because AV1 codes no sign there. Inter-intra is defined for 8x8 to
+32x32 only. An inter-intra header on 8x32 or 32x8 is scored as a compound
+pass and flagged as an error.
+
+Distance weights and the average
+--------------------------------
+
+The four distance-weight pairs of AV1 are (9, 7), (11, 5), (12, 4) and
+(13, 3) in sixteenths, and the average is an even split. Each is a constant
+mask m = 4·w, with w the weight of P0. Which prediction gets the larger
+weight follows from frame distances that only the encoder knows, so it comes
+with each block in the header bit ``ld_dist_order``.
+
+=================  ======  =======  =======  =======
+``ld_dist_order``  (9, 7)  (11, 5)  (12, 4)  (13, 3)
+=================  ======  =======  =======  =======
+1                  m = 36  m = 44   m = 48   m = 52
+0                  m = 28  m = 20   m = 16   m = 12
+=================  ======  =======  =======  =======
+
+The average uses m = 32. With a constant mask, A = m·Σr1·d and C = m²·Σd²,
+so these five SSEs come from the unmasked sums alone, in both pass kinds.
+
+
+Scores
+======
+
+The select unit scores both signs of all 16 wedges, both signs of the slot
+mask, the four distance pairs and the average, and writes one record.
+
+* Best wedge. Among the enabled candidates (index, sign) the one with the
+  lowest SSE wins. Ties go to the lower index and then to sign 0. Bit i of
+  the WEDGE_EN snapshot enables both signs of index i, and in an inter-intra
+  pass only sign 0 is a candidate. If no index is enabled, the record has
+  ``res_wedge_valid`` = 0 and the wedge index, sign and SSE fields are 0.
+* Mask slot. In a compound pass the better of sign 0 and sign 1 is reported,
+  and a tie reports sign 0. In an inter-intra pass sign 0 is reported.
+* Distance pairs and average. All four pair SSEs are reported, the weakest
+  pair (9, 7) first, and the average SSE.
+
+A block with an illegal size code gives a record with no scores. The record
+fields are listed in the interface specification.
+
+The model in ``model/`` is this arithmetic written in Python, and results
+are judged bit-exact against it.
+
+
+Pipeline
+========
+
+Stages
+------
+
+A pass moves through three buffered stages, so that three passes overlap.
+Each stage owns one SRAM bank at a time and hands it on with the pass
+context (tag, size, kind, inter-intra mode, distance order, WEDGE_EN
+snapshot, error flags and the count of words received) by a full flag. No
+SRAM is read and written in the same cycle.
+
+==========================  ========================  ===============  ========
+Stage                       Cycles per pass           32x32, LANES=2   Work
+==========================  ========================  ===============  ========
+load (``cms_load``)         w·h/4 beats               256              load port to a source/prediction bank,
+                                                                       120 of 128 bits a word
+residual (``cms_resid``)    w·h/4 words               256              source/prediction bank to a residual
+                                                                       bank, r1 and d of four pixels a word
+replay (``cms_replay``)     w·h/LANES                 512              residual bank to the replay bus,
+                                                                       LANES pixels a cycle
+tiles (``cms_tile``)        the pass + 2 + 7          512 + 9          replay bus to final sums
+slot and unmasked           the pass + at most 7      512 + 7          root feed to final sums
+select (``cms_select``)     26 from the first read    26               gathered sums to one record
+==========================  ========================  ===============  ========
+
+The replay moves LANES pixels a cycle, and it is the slowest stage, so a
+32x32 pass leaves each 1024 / LANES cycles, 512 at the planned LANES = 2.
+The load port then accepts on average one beat in two cycles. The replay
+issues blocks back to back with no idle cycle, so the shortest pass, 8x8,
+takes 32 cycles. LANES is a constant in ``cms_pkg`` (1 or 2), and it is
+never a parameter override on the tile.
+
+Memories
+--------
+
+Four ``fakeram_256x128`` macros (16.72 x 84 um, single port, typical view
+only) sit behind the wrapper ``cms_sram``. ``u_sp_buf0`` and ``u_sp_buf1``
+are the source/prediction pair and ``u_res_buf0`` and ``u_res_buf1`` the
+residual pair. A 32x32 block fills 256 words of one bank. A source word holds
+``ld_data`` in bits 119 to 0. A residual word holds pixel i with r1 in bits
+22i + 10 to 22i and d in bits 22i + 21 to 22i + 11, and bits 127 to 88 are 0.
+The read data of the macro is valid only in the cycle after a read.
+
+The residual stage writes zero residuals for the words that a short block
+did not deliver. Zero residuals add nothing to any sum, so a padded block
+scores like the part that arrived.
+
+Tiles
+-----
+
+A tile registers its inputs at its pins and drives its outputs straight
+from flops. Its pipeline has seven stages: input, two mask stages, two
+multiply and lane-sum stages, accumulator and output. A block's final sums
+therefore reach the tile outputs exactly TILE_LATENCY = 7 cycles after its
+last beat reaches the pins, and the gather schedule below depends on that
+exact value, not only on the requirement's upper limit.
+
+An accumulator loads instead of adding on a block's first beat, so blocks
+of any size follow each other with no gap. The add-and-load loop is one
+cycle, a 44-bit add plus the load multiplexer. There are 54 of them: six in
+each tile, three in the slot and three for the unmasked sums. The multiplies
+and the lane sum are pipelined ahead of the loop. ``rp_valid`` may drop
+between the beats of a block, and the accumulators then hold.
+
+Top slot and unmasked sums
+--------------------------
+
+``cms_slot`` and ``cms_unmasked`` sit beside the replay root and take the
+root feed, which adds r1², \|d\|, the pass kind and the inter-intra mode to
+the tile bus. No tile uses r1², so it stays off the tile bus and saves
+20·LANES wires at each stub. Both units have their final sums registered no
+later than cycle L + 7, where L is the cycle in which the root holds the
+block's last beat, and they hold them until the next block's sums replace
+them.
+
+
+Replay tree and gather
+======================
+
+The replay bus is a balanced register tree. The replay output register (the
+root) drives a junction register on each spine, and each junction drives two
+stub registers, one for each row. ``u_junction0`` on S1 feeds ``u_stub0``
+and ``u_stub1``, ``u_junction1`` on S2 feeds ``u_stub2`` and ``u_stub3``,
+and stub s feeds tiles 2s and 2s + 1. TREE_DEPTH = 2 counts the register
+stages after the root, so a beat that the root holds in cycle L is on the
+tile pins in cycle L + 2. The tiles' ``rst_n`` takes the same stages.
+
+The select unit reads the tile sums back through a gather, one mask of 132
+bits a cycle. Mask k is slot k mod 2 of tile k / 2. The select issues
+``gt_index`` in cycle c, the stub's 4:1 register samples the tile outputs in
+cycle c + GATHER_OUT, and the junction's and root's 2:1 registers bring the
+sums to the select in cycle c + GATHER_LATENCY. The schedule constants are
+in ``cms_pkg``.
+
+==================  =====  ==============================================
+Constant            Value  Meaning
+==================  =====  ==============================================
+TREE_DEPTH          2      register stages from the root to the tile pins
+TILE_LATENCY        7      last beat on the tile pins to final sums at the
+                           tile outputs
+GATHER_OUT          2      select issue to the stub sampling the tiles
+GATHER_LATENCY      5      select issue to the sums at the select
+SELECT_START_DELAY  7      TREE_DEPTH + TILE_LATENCY - GATHER_OUT
+RELEASE_DELAY       9      16 + GATHER_OUT - TREE_DEPTH - TILE_LATENCY
+==================  =====  ==============================================
+
+Fixed schedule
+--------------
+
+The gather runs on a fixed schedule counted from the root's issue of
+the last beat, never on ``acc_valid`` travelling back. Let L_N be the cycle
+in which the root holds block N's last beat. In that cycle the replay also
+pushes the block's pass context into the select unit's queue of four
+entries. The tile sums of block N are valid from cycle L_N + 9
+(TREE_DEPTH + TILE_LATENCY) until cycle L_{N+1} + 8, when the next block's
+sums replace them.
+
+The select starts block N when its context is at the head of the queue, the
+previous block is finished, and the previous record has been taken, because
+the record is built in place in the result register. Let c be the cycle in
+which it then issues mask 0, no earlier than L_N + SELECT_START_DELAY.
+In cycle c it also copies the slot and unmasked sums into its
+registers, and it issues masks 1 to 15 in cycles c + 1 to c + 15. The stub
+samples mask k in cycle c + k + 2, so the first sample falls in cycle
+L_N + 9 at the earliest, the first cycle of valid sums. The record is
+complete and ``res_valid`` rises in cycle c + 26.
+
+Release rule
+------------
+
+The hazard is a tile output taking block N+1's sums before the select has
+read block N's. The replay therefore issues a block's last beat only while
+``release_last`` from the select is high, and otherwise keeps that beat in
+its word register and holds the stream behind it. ``release_last`` is high
+after reset, falls in the cycle after the replay pushes a context, and rises
+again in cycle c + RELEASE_DELAY for the block that the select started in
+cycle c. A beat released in cycle x still passes the replay's pixel register
+and reaches the root in cycle x + 2.
+
+The rule needs L_{N+1} to be no earlier than c + RELEASE_DELAY. The last
+read of block N samples the tiles in cycle c + 15 + GATHER_OUT = c + 17, and
+a last beat at the root in cycle c + 9 would reach the tile outputs in
+cycle c + 9 + 9 = c + 18, one cycle after that sample. RELEASE_DELAY is
+chosen so that the earliest overwrite falls just after the last sample. The
+two register stages of the replay add two cycles, so as built
+L_{N+1} >= c + 11 and the margin is three cycles.
+
+The slot and unmasked sums of block N are valid from L_N + 7 at the latest
+until N+1's last beat reaches them, which is after c + 11. The select copies
+them in cycle c, which lies inside that window however long block N waited
+to start. So a stalled block is never scored with the next block's slot or
+unmasked sums. Note that both rules rely on TILE_LATENCY being exactly 7. A
+faster tile would overwrite its outputs early, so the tile bench checks the
+latency for equality.
+
+Cycle budget
+------------
+
+Without back-pressure the select starts block N at c = L_N + 7, and
+``release_last`` rises at L_N + 16. The loop from one last beat to the next
+therefore needs SELECT_START_DELAY + RELEASE_DELAY + 2 = 18 cycles, while
+the shortest pass at two lanes takes 32. The select itself is busy for 26
+cycles a block and frees its result register one cycle after the record is
+taken, which also fits in 32. The table follows two back-to-back 8x8 passes
+with L_N = 0.
+
+=====  ==========================================================
+Cycle  Event
+=====  ==========================================================
+0      root holds block N's last beat, context pushed
+1      ``release_last`` falls
+2      the last beat is on the tile pins
+7      the select issues mask 0 and copies the slot and unmasked
+       sums (c = 7)
+9      tile outputs show N's sums, the stub samples mask 0
+12     mask 0 reaches the select
+16     ``release_last`` rises (c + 9)
+18     earliest cycle in which the root could hold N+1's last beat
+22     the select issues mask 15
+24     the stub samples mask 15
+27     mask 15 reaches the select
+32     root holds block N+1's last beat (back to back)
+33     ``res_valid`` rises with N's record (c + 26)
+39     the select issues mask 0 of block N+1
+41     tile outputs show N+1's sums
+=====  ==========================================================
+
+Back-to-back 8x8 passes therefore run at 32 cycles a pass with 14 cycles to
+spare, and no stall. With one lane the 8x8 pass takes 64 cycles and the
+margin grows, and larger blocks only widen it.
+
+Back-pressure
+-------------
+
+When ``res_ready`` is low the record stays in the result register, so the
+select does not start the next block, ``release_last`` stays low, and the
+replay holds the next last beat. The residual stage then finds no free
+residual bank, the load stage finds no free source bank, and ``ld_ready``
+falls. No sum is overwritten before it is read, and no record is lost.
+
+A block with an illegal size has no beats. Its context is pushed to the
+select in order, and its record leaves without a gather and without
+touching ``release_last``.
+
+
+Clocks, modes and resets
+========================
+
+Clocks and modes
+----------------
+
+============  ==============  ============  ===============================
+Clock         ``func``        ``shift``     Notes
+============  ==============  ============  ===============================
+``clk``       1.0 ns          10 ns         core, all stages and the tiles
+``reg_clk``   4.0 ns          10 ns         register port, asynchronous to
+                                            ``clk``
+============  ==============  ============  ===============================
+
+There are two modes. Functional mode (``func``) holds ``scan_en`` at 0, and
+shift mode (``shift``) holds it at 1 with both clocks at 10 ns (100 MHz).
+
+Resets
+------
+
+Each reset input (``rst_n`` for the core, ``reg_rst_n`` for the register
+port, both active low) enters its domain through ``cms_reset_sync``. Two
+DFFASRHQNx1 flops assert at once and release on the second edge. Two plain
+flops follow them, so that assertion is synchronous too, and the last flop's
+output drives all resets, clock-gate forces and port gating of the
+domain. The ports of a domain therefore close on a clock edge, in the
+cycle its internal reset asserts, and a neighbour that is still running sees
+a clean, synchronous handshake. The latencies that result are given in the
+interface specification.
+
+The two asynchronous flops in each synchronizer are the only registers with
+an asynchronous reset and the only ones off the scan chains, because no
+ASAP7 scan flop has one. All other registers reset synchronously. The
+clocks must run during reset. The enable of each clock gate is forced on while
+its domain is in reset, and valid bits, full flags, counters and the tile
+reset pipeline stay off clock gates, so a gated unit cannot keep a
+stale valid bit through a reset.
+
+A core reset alone empties all banks and drops the passes in flight and any
+record not yet taken, while the register port keeps its values. A
+register-port reset alone returns the registers to their defaults and leaves
+the passes in flight alone. The interface specification gives each port's
+behaviour cycle by cycle.
+
+Crossings
+---------
+
+Each exchange between the domains is a four-phase handshake on held data,
+with two-flop synchronizers (``cms_sync``) on the request and the
+acknowledge only.
+
+==========  ==================  ==================================  =======================================
+Exchange    Direction           Data                                Sent
+==========  ==================  ==================================  =======================================
+config      register to core    WEDGE_EN (16 bits)                  after each WEDGE_EN write, after the
+                                                                    register side leaves reset, and while
+                                                                    the core's ``need_cfg`` level is high
+status      core to register    record count (16 bits), error       after each record, after either domain
+                                bits (3 bits)                       leaves reset, and while errors are
+                                                                    pending
+==========  ==================  ==================================  =======================================
+
+The rules below keep the exchanges sound when either side is reset in the
+middle of one.
+
+* The sender holds the data stable from the rise of its request until it
+  sees the acknowledge. The held data registers have no reset, so a reset
+  on the sending side cannot change data that the receiver is sampling.
+* Request and acknowledge flops reset low. The synchronizer flops have no
+  reset, and they flush within two edges because the clock runs during
+  reset.
+* After a reset of its side, an initiator that still sees the peer's old
+  acknowledge high waits for it to fall before it raises a new request. A
+  short core reset in the middle of a status exchange therefore cannot let
+  the old acknowledge complete the new request. The core also waits 15
+  cycles after its reset before it starts a status exchange, because the
+  register side can still capture a request cut short by the reset up to
+  three register-clock cycles later, and the held data must not change
+  under that capture.
+* The core leaves reset without a configuration. It raises ``need_cfg``, a
+  level held until it holds one, so the register side answers however short
+  the core reset was. ``ld_ready`` stays low until then. While the register
+  side is itself in reset, the core takes the default WEDGE_EN of 0xFFFF.
+* For status the latest value wins, and the core does not wait for the
+  register side. No status exchange starts while the register side is in reset.
+* The core collects error events (framing, size, inter-intra size) until a
+  status exchange starts. The bits then travel in the held data until the
+  exchange is acknowledged, and events that arrive meanwhile wait for the
+  next exchange. Any pending error starts an exchange, so an error with no
+  record behind it still reaches ERRORS. The register side ORs the received
+  bits into ERRORS.
+* Each side synchronizes the other's internal reset level. The register side
+  shows it as STATUS.CORE_RESET.
+
+Each path between the clocks is bounded in the constraints by a maximum
+delay of one period of the receiving clock, and has no hold check. Each
+reset input is bounded likewise by one period of its clock.
+
+
+Test
+====
+
+The macro has full scan in both domains, and no chain mixes clocks. A tile
+has two chains. The top brings all chains out on ``scan_in`` and
+``scan_out``, 23 in all.
+
+================  ===========================================
+Chain index       Contents
+================  ===========================================
+2t + k (0 to 15)  chain k of tile t
+16 to 21          six chains of the top's own core flops
+22                the register-domain flops
+================  ===========================================
+
+In the RTL the top's own ``scan_out`` bits and the tile's ``scan_out`` are
+tied low, and the chains are stitched by location in the layout. The tile
+chains are wired straight through ``cms_top`` to the tile instances. No chain
+ends on the first stage of a synchronizer, and ``scan_en`` is
+distributed on a buffer tree. The reset inputs must be held constant during
+shift.
+
+Clock gates sit behind the wrapper ``cms_clock_gate`` (ICGx1_ASAP7_75t_R,
+test enable on ``scan_en``) on the tile pipeline, the top slot, the select
+unit and the load and residual stages. The SRAM clocks are gated by their
+chip enables. SRAMs, clock gates and synchronizers are only ever
+instantiated through their wrappers.
+
+
+Floorplan
+=========
+
+The sizes in this section come from the estimates (25,000 cells a tile,
+19,000 of the top's own, about 0.115 um² a cell in ASAP7 and 15% growth
+through scan, the clock tree and repair). They will be re-derived from the
+first synthesis, when the floorplan scripts size each outline from the
+synthesized cell area by the same rules. If the top's own count proves
+higher, as the slot, the gather and the select may make it, the planned size
+is corrected, never padded or cut. Both outlines are whole rows (0.27 um)
+and whole sites (0.054 um), with a core margin of 0.54 um.
+
+Tile
+----
+
+A tile needs 25,000 · 0.115 · 1.15 = 3,306 um² of cells, so at 58%
+utilization its core is 5,700 um². A portrait 1.5:1 core in whole rows and
+sites has 342 rows (92.34 um) of 1,143 sites (61.72 um), and with the margin
+the outline is 62.80 x 93.42 um.
+
+All pins sit on the west long edge in R0, on M4. The tile has 107 input
+pins and 267 output pins, 374 in all, at a mean pitch of 0.25 um along the
+edge, about five M4 tracks a pin. Data enters and leaves on the same edge,
+so the input and output registers line that edge and the mask, multiply and
+accumulator logic lies behind them. Signals route on M2 to M5. The supply
+pins are M5 straps, so M6 and above stay free for the top.
+
+Top
+---
+
+The top outline counts the tiles and SRAMs at their full outline.
+
+===================================  =============
+Item                                 Area (um²)
+===================================  =============
+own cells, 19,000 · 0.115 · 1.15     2,513
+eight tiles, 62.80 x 93.42 each      46,936
+four SRAMs, 16.72 x 84 each          5,618
+total                                55,066
+core at 54% utilization              101,975
+===================================  =============
+
+A landscape 1.3:1 core of 101,975 um² has 1,037 rows (279.99 um) of 6,745
+sites (364.23 um), and the outline is 365.3 x 281.1 um. From west to east
+the plan is:
+
+=================  ================  =========================================
+Region             x (um)            Contents
+=================  ================  =========================================
+west SRAM stack    0.5 to 17.3       ``u_sp_buf0`` and ``u_sp_buf1``, MY,
+                                     pins east
+SRAM channel       17.3 to 43.6      load and residual logic
+east SRAM stack    43.6 to 60.3      ``u_res_buf0`` and ``u_res_buf1``, R0,
+                                     pins west
+column 1           60.3 to 123.1     tiles, MY, pins east
+spine S1           123.1 to 147.7    stubs for columns 1 and 2
+column 2           147.7 to 210.5    tiles, R0, pins west
+plain channel      210.5 to 214.5    no logic, 4 um
+column 3           214.5 to 277.3    tiles, MY, pins east
+spine S2           277.3 to 301.9    stubs for columns 3 and 4
+column 4           301.9 to 364.7    tiles, R0, pins west
+=================  ================  =========================================
+
+Both SRAM pin edges face the channel with the load and residual logic, and
+the stacks are centred in height. Column 4 ends at the east core edge. The
+channel between the stacks is what remains once column 1 ends a corridor
+west of the keep-out (see below), and the two spines share what remains east
+of column 1 after four tiles and the plain channel. The plain channel must
+stay at most 10 um.
+
+The tiles form two rows of four, the lower row on the south core edge
+(y 0.5 to 94.0) and the upper row flush with the north core edge (y 187.1 to
+280.5). Between them a band of 93.1 um holds the replay root beside the
+SRAMs, the top slot and the unmasked sums next to it, the trunk to S1 and
+S2, the register block under S2 and the select unit at the east end next to
+the result pins. Each spine holds one junction in the band and one stub for
+each row, and each stub feeds the two tiles that face it, so all tiles see
+the same tree depth.
+
+Keep-out
+--------
+
+The chip's process and thermal monitor needs a keep-out of 30 x 30 um,
+centred 40% across and 60% up from the lower-left corner of the outline,
+with a 2 um halo. No cells and no routing on M1 to M5 may lie inside it, and
+M6 and M7 may cross it. Placement is blocked on the halo outline, and the
+rows are cut around it so that no rail crosses it.
+
+===================================  ==========================
+Edge                                 Position (um)
+===================================  ==========================
+keep-out centre                      (146.1, 168.6)
+keep-out                             x 131.1 to 161.1,
+                                     y 153.6 to 183.6
+halo                                 x 129.1 to 163.1,
+                                     y 151.6 to 185.6
+bottom of the upper tile row         y 187.1
+===================================  ==========================
+
+The keep-out falls at the top of the band, over spine S1 and the west part
+of column 2's span. Its halo top lies 0.4·H - 17 um below the die top, only
+1.5 um below the upper row at these sizes. This is why the upper row sits
+flush with the north edge and tile heights are whole rows. The S1 stub of
+the upper row is reached through a corridor west of the halo, at least 6 um
+wide (here 6.0 um), and over the keep-out on M6 and M7. The trunk passes
+under it. The floorplan check in CI reports the halo clearance and the S1
+corridor width, and fails if either is not positive.
+
+Pins
+----
+
+The load pins (140) sit on the west edge and the result pins (261) on the
+east edge, both on M6 and between the tile rows, because the tile columns
+cover the rest of those edges. At 261 pins along about 89 um the result
+pins still have about five M6 tracks each. The register pins sit on the
+north edge and the clock, reset and test pins on the south edge, both on M7.
+The integration notes list them.
+
+Routing and power
+-----------------
+
+The top routes signals on M2 to M7, and M8 and M9 carry power. The top grid
+is a mesh on M8 and M9 over the whole die, and its straps are the macro's
+supply pins. It reaches the tiles' M5 straps through via stacks and the
+SRAMs' M4 pins through M5 straps, and the standard-cell areas have rails on
+M1 and M2.
+
+The requirement allows a static IR drop of 3% per rail, measured from the
+macro's supply pins. The drops of the two levels add, so the budget is
+shared as 2% for the top and 1% for the tile. Each SRAM counts 5 mW, an
+estimate, because only a typical view exists. By estimate the tile meets 1%
+with M5 straps at a pitch of 50 um or less, and its grid uses a much finer
+pitch.
+
+
+Timing
+======
+
+Constraints
+-----------
+
+The core clock is 1.0 ns at the SS corner (0.63 V, 100 C), and hold is also
+checked at FF. Uncertainty is 30 ps for setup and 8 ps for hold. Cells and
+nets get 5% derates early and late, and the SRAMs get 10% because they have
+only a typical view.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers, so the
+clock latency of the top does not eat them. The registers of each interface
+must lie within 30 ps of each other at each corner, so each interface's
+registers sit near its edge on one clock branch.
+
+===========  ===========  ================  ==================================
+Interface    Clock        Outside budget    Left inside, before derates
+===========  ===========  ================  ==================================
+``ld_``      ``clk``      0.40 ns           1.0 - 0.40 - 0.03 = 0.57 ns
+``res_``     ``clk``      0.55 ns           1.0 - 0.55 - 0.03 = 0.42 ns
+``cfg_``     ``reg_clk``  2.0 ns            4.0 - 2.0 - 0.03 = 1.97 ns
+===========  ===========  ================  ==================================
+
+Each budget applies both ways, to inputs as input delay and to outputs as
+output delay, and the minimum delay outside is 0 for the hold checks. Each
+output comes straight from a flop, gated only by the domain's reset, and
+every input meets its first flop through little logic, so these paths are
+short. The scan ports get half a period of their clock outside in each
+direction.
+
+Tile boundary
+-------------
+
+Each tile input and output is registered, so a path between a stub and a
+tile flop has a full period. The tile side needs little (a port buffer, the
+wire to the edge row, and setup or clock-to-output), while the top side has
+the stub register, the wires along the spine and their buffers. We therefore
+give the top 650 ps each way. The tile is constrained with 650 ps of input
+and output delay, counted from the mean clock arrival at its port registers,
+which leaves 1000 - 30 - 650 = 320 ps inside the tile. The minimum input
+delay is 30 ps.
+
+The top's clock tree must reach the tile clock pins early by the tile's
+insertion delay, so that tile flops and stub flops are clocked together.
+Only flat timing of the whole macro confirms this, and it is part of the
+project's own checks.
+
+Critical paths
+--------------
+
+The 54 accumulator loops set the clock. Our estimate gives about 430 ps of
+slack for a 44-bit add and load multiplexer at LVT at SS. The SRAM read
+paths close with the 10% derate on the typical view, also by estimate. Both
+figures rest on estimates until the first layouts measure them. The
+deliverable report gives the worst slack of each accumulator loop in each
+tile instance from flat timing.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT, RVT and SLVT cells, with LVT first, so flops, clock
+buffers and ties are LVT. LVT and RVT are unrestricted. SLVT may be used only
+where timing needs it, and at most 25% of the cells at each level. The
+wrapper cells of the reset synchronizer and the clock gate are RVT. The SLVT
+share is measured by the project's own script on the final layout of each
+level.
+
+
+Status
+======
+
+The RTL is not frozen yet. At freeze the outline joins the locked limits,
+and after it an RTL change needs a reason from a report, a review finding or
+a failing test.
