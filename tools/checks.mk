@@ -1,0 +1,151 @@
+# The project's own checks beside sign-off (make -f tools/checks.mk checks)
+include tools/tools.mk
+
+BUILD ?= build/flow
+CHECKS ?= build/checks
+LOGS := $(CHECKS)/logs
+PYTHON ?= python3
+
+RTL_FILES ?= rtl/cms_pkg.sv $(filter-out rtl/cms_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_RTL := rtl/cms_pkg.sv rtl/cms_clock_gate.sv rtl/cms_accumulator.sv rtl/cms_wedge_mask.sv \
+	rtl/cms_mask_sums.sv rtl/cms_tile.sv
+SRAM_MODEL := tb/models/fakeram_256x128.sv
+
+# Cell models
+# The platform models RVT cells only, so LVT and SLVT cells get generated wrappers of them.
+CELL_DIR := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+RVT_MODELS := $(addprefix $(CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+VT_WRAPPERS := $(CHECKS)/cells/vt_wrappers.v
+CELL_MODELS := $(RVT_MODELS) $(CELL_DIR)/empty.v $(VT_WRAPPERS)
+
+$(VT_WRAPPERS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py $(RVT_MODELS) $(CELL_DIR)/empty.v --output $@ > /dev/null
+
+# Simulator, two threads at most
+simulate = $(SIMULATOR) sim --threads 1 --build-threads 1 --seed 1 -nospecify $(addprefix -v ,$(CELL_MODELS))
+
+# $(call judge,NAME,LOG,PASS LINE,COMMAND): one PASS or FAIL line for a check that must pass
+judge = mkdir -p $(LOGS); \
+	if ( $(4) ) > $(2) 2>&1 && grep -q '$(3)' $(2); then \
+	  echo "PASS $(1): $$(grep -h '$(3)' $(2) | tail -n 1)"; \
+	else \
+	  tail -n 8 $(2); echo "FAIL $(1) (log $(2))"; exit 1; \
+	fi
+
+# $(call refuse,NAME,LOG,FAIL LINE,COMMAND): a check that must fail, and with the given line
+refuse = mkdir -p $(LOGS); \
+	if ( $(4) ) > $(2) 2>&1; then \
+	  echo "FAIL $(1): the check passed (log $(2))"; exit 1; \
+	elif grep -q '$(3)' $(2); then \
+	  echo "PASS $(1): $$(grep -h '$(3)' $(2) | head -n 1)"; \
+	else \
+	  tail -n 8 $(2); echo "FAIL $(1): failed, but without '$(3)' (log $(2))"; exit 1; \
+	fi
+
+.PHONY: checks check-negative xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist \
+	scan-tile scan-top vt-tile vt-top negative-xcheck negative-xcheck-missing negative-scan-trace \
+	negative-scan-shift negative-scan-unparsed negative-vt negative-vt-truncated
+
+checks: xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist scan-tile scan-top vt-tile vt-top \
+	check-negative
+
+# Reset in four states
+xcheck-tile-rtl: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,XCHECK PASS,\
+	  $(simulate) --top cms_tile_xcheck_tb $(TILE_RTL) tests/xcheck/cms_tile_xcheck_tb.sv)
+
+xcheck-top-rtl: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,XCHECK PASS,\
+	  $(simulate) --top cms_top_xcheck_tb $(RTL_FILES) $(SRAM_MODEL) tests/xcheck/cms_top_xcheck_tb.sv)
+
+xcheck-tile-netlist: NETLIST ?= $(BUILD)/cms_tile/synth.v
+xcheck-tile-netlist: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,XCHECK PASS,\
+	  test -f $(NETLIST) && $(simulate) --top cms_tile_xcheck_tb $(NETLIST) tests/xcheck/cms_tile_xcheck_tb.sv)
+
+# The top's netlist holds the tiles as hard blocks, so it needs the tile netlist too.
+xcheck-top-netlist: NETLIST ?= $(BUILD)/cms_top/synth.v
+xcheck-top-netlist: TILE_NETLIST ?= $(BUILD)/cms_tile/synth.v
+xcheck-top-netlist: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,XCHECK PASS,\
+	  test -f $(NETLIST) && test -f $(TILE_NETLIST) && \
+	  $(simulate) --top cms_top_xcheck_tb $(NETLIST) $(TILE_NETLIST) $(SRAM_MODEL) tests/xcheck/cms_top_xcheck_tb.sv)
+
+# Scan shift
+# $(call chains,LEVEL,NETLISTS,EXPECT)
+chains = $(PYTHON) scripts/scan_chains.py $(2) --top $(1) --cells $(CELL_MODELS) $(SRAM_MODEL) --expect $(3)
+
+scan-tile: NETLIST ?= $(BUILD)/cms_tile/6_placed.v
+scan-tile: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,SCAN PASS,\
+	  $(call chains,cms_tile,$(NETLIST),$(CHECKS)/scan/cms_tile.hex) && \
+	  $(simulate) --top cms_scan_tb $(NETLIST) tests/scan/cms_scan_tb.sv +chains=$(CHECKS)/scan/cms_tile.hex)
+
+scan-top: NETLIST ?= $(BUILD)/cms_top/6_placed.v
+scan-top: TILE_NETLIST ?= $(BUILD)/cms_tile/6_placed.v
+scan-top: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,SCAN PASS,\
+	  $(call chains,cms_top,$(NETLIST) $(TILE_NETLIST),$(CHECKS)/scan/cms_top.hex) && \
+	  $(simulate) -DSCAN_TOP --top cms_scan_tb $(NETLIST) $(TILE_NETLIST) $(SRAM_MODEL) tests/scan/cms_scan_tb.sv \
+	    +chains=$(CHECKS)/scan/cms_top.hex)
+
+# SLVT share of each level's own cells
+vt-tile: INPUT ?= $(BUILD)/cms_tile/6_placed.def
+vt-tile:
+	@$(call judge,$@,$(LOGS)/$@.log,VT PASS,$(PYTHON) scripts/vt_share.py $(INPUT))
+
+vt-top: INPUT ?= $(BUILD)/cms_top/6_placed.def
+vt-top:
+	@$(call judge,$@,$(LOGS)/$@.log,VT PASS,$(PYTHON) scripts/vt_share.py $(INPUT))
+
+# Negative tests
+# Each runs a check on a broken copy of the tile, or on an input it can't read, and must see it fail.
+check-negative: negative-xcheck negative-xcheck-missing negative-scan-trace negative-scan-shift \
+	negative-scan-unparsed negative-vt negative-vt-truncated
+
+TILE_SYNTH := $(BUILD)/cms_tile/synth.v
+TILE_STITCHED := $(BUILD)/cms_tile/6_placed.v
+TILE_LAYOUT := $(BUILD)/cms_tile/6_placed.def
+NEGATIVE := $(CHECKS)/negative
+
+negative-xcheck: $(VT_WRAPPERS)
+	@mkdir -p $(NEGATIVE)
+	@sed -f tests/cases/xcheck/cut_reset.sed $(TILE_SYNTH) > $(NEGATIVE)/cut_reset.v
+	@$(call refuse,$@,$(LOGS)/$@.log,XCHECK FAIL,\
+	  $(simulate) --top cms_tile_xcheck_tb $(NEGATIVE)/cut_reset.v tests/xcheck/cms_tile_xcheck_tb.sv)
+
+negative-xcheck-missing: $(VT_WRAPPERS)
+	@$(call refuse,$@,$(LOGS)/$@.log,FAIL xcheck-tile-netlist,\
+	  $(MAKE) --no-print-directory -f tools/checks.mk xcheck-tile-netlist NETLIST=$(NEGATIVE)/missing.v LOGS=$(NEGATIVE))
+
+negative-scan-trace: $(VT_WRAPPERS)
+	@mkdir -p $(NEGATIVE)
+	@$(PYTHON) tests/cases/scan/break_chain.py $(TILE_STITCHED) $(NEGATIVE)/broken_chain.v > /dev/null
+	@$(call refuse,$@,$(LOGS)/$@.log,SCAN FAIL: chain,\
+	  $(call chains,cms_tile,$(NEGATIVE)/broken_chain.v,$(NEGATIVE)/broken_chain.hex))
+
+# The bench must also see the break on its own, with the lengths of the whole netlist.
+negative-scan-shift: $(VT_WRAPPERS)
+	@mkdir -p $(NEGATIVE)
+	@$(PYTHON) tests/cases/scan/break_chain.py $(TILE_STITCHED) $(NEGATIVE)/broken_chain.v > /dev/null
+	@$(call chains,cms_tile,$(TILE_STITCHED),$(NEGATIVE)/whole_chain.hex) > /dev/null
+	@$(call refuse,$@,$(LOGS)/$@.log,SCAN FAIL,\
+	  $(simulate) --top cms_scan_tb $(NEGATIVE)/broken_chain.v tests/scan/cms_scan_tb.sv \
+	    +chains=$(NEGATIVE)/whole_chain.hex)
+
+negative-scan-unparsed: $(VT_WRAPPERS)
+	@mkdir -p $(NEGATIVE)
+	@head -n 200 $(TILE_STITCHED) > $(NEGATIVE)/cut_netlist.v
+	@$(call refuse,$@,$(LOGS)/$@.log,SCAN FAIL,\
+	  $(call chains,cms_tile,$(NEGATIVE)/cut_netlist.v,$(NEGATIVE)/cut_netlist.hex))
+
+negative-vt:
+	@mkdir -p $(NEGATIVE)
+	@sed -f tests/cases/vt/all_slvt.sed $(TILE_LAYOUT) > $(NEGATIVE)/all_slvt.def
+	@$(call refuse,$@,$(LOGS)/$@.log,VT FAIL,$(PYTHON) scripts/vt_share.py $(NEGATIVE)/all_slvt.def)
+
+negative-vt-truncated:
+	@mkdir -p $(NEGATIVE)
+	@head -n 2000 $(TILE_LAYOUT) > $(NEGATIVE)/cut_layout.def
+	@$(call refuse,$@,$(LOGS)/$@.log,VT FAIL,$(PYTHON) scripts/vt_share.py $(NEGATIVE)/cut_layout.def)

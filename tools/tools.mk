@@ -1,0 +1,18 @@
+# Tool commands of the flow
+
+# Threads are pinned, so runs repeat exactly
+THREADS ?= 4
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# $(call synthesize,TOP,NETLIST,REPORTS,BLACKBOX,MODULES,LOG)
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(THREADS) "$(4)" $(5) > $(6) 2>&1
+
+# $(call lay_out,SCRIPT,LOG)
+lay_out = $(LAYOUT) -log $(2) $(1) > /dev/null
+
+# $(call log_clean,LOG): an SDC line that matches nothing is only a warning, so it fails the stage here
+log_clean = ! grep -E '\[WARNING STA-[0-9]+\] .* not found|\[WARNING STA-0471\]' $(1)
