@@ -1,0 +1,141 @@
+# Melfort-CMS build: synthesis and layout of the tile and the top
+include tools/tools.mk
+
+BUILD ?= build/flow
+PLATFORM := /opt/orfs/flow/platforms/asap7
+
+# RTL of each level, as its design description lists it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_cms_tile := $(call design_files,designs/cms_tile.json)
+RTL_cms_top := $(call design_files,design.json)
+
+LEVELS := cms_tile cms_top
+
+.PHONY: all place synth modules ci-place views pictures check clean FORCE \
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) \
+	  place-$(level) stitch-$(level) timing-$(level) check-$(level) picture-$(level))
+.DELETE_ON_ERROR:
+
+all: place views pictures check
+place: timing-cms_tile timing-cms_top
+synth: synth-cms_tile synth-cms_top
+
+# CI: the tile through global placement, repair and the floorplan check
+ci-place: timing-cms_tile check-cms_tile test-check
+
+# Content stamps
+# A stage reruns only when the sum of its inputs changes, never for a newer date alone.
+# $(call stamp,STAMP,FILES)
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+
+# Synthesis
+$(eval $(call stamp,$(BUILD)/cms_tile/synth.sha,designs/cms_tile.json $(RTL_cms_tile) constraints/cms_tile.sdc tools/synth.tcl))
+$(eval $(call stamp,$(BUILD)/cms_top/synth.sha,design.json $(RTL_cms_top) constraints/cms_top.sdc tools/synth.tcl))
+
+$(BUILD)/cms_tile/synth.v: $(BUILD)/cms_tile/synth.sha
+	RTL_FILES="$(RTL_cms_tile)" $(call synthesize,cms_tile,$@,$(BUILD)/cms_tile/reports/synth,,,$(BUILD)/cms_tile/synth.log)
+	touch $@
+
+$(BUILD)/cms_top/synth.v: $(BUILD)/cms_top/synth.sha
+	RTL_FILES="$(RTL_cms_top)" $(call synthesize,cms_top,$@,$(BUILD)/cms_top/reports/synth,cms_tile,,$(BUILD)/cms_top/synth.log)
+	touch $@
+
+# Cell counts by module, from a second build that keeps the hierarchy
+modules: $(BUILD)/cms_tile/modules/modules.rpt $(BUILD)/cms_top/modules/modules.rpt
+$(BUILD)/cms_tile/modules/modules.rpt: $(BUILD)/cms_tile/synth.sha
+	mkdir -p $(@D)
+	RTL_FILES="$(RTL_cms_tile)" $(call synthesize,cms_tile,$(@D)/modules.v,$(@D),,modules,$(@D)/synth.log)
+$(BUILD)/cms_top/modules/modules.rpt: $(BUILD)/cms_top/synth.sha
+	mkdir -p $(@D)
+	RTL_FILES="$(RTL_cms_top)" $(call synthesize,cms_top,$(@D)/modules.v,$(@D),cms_tile,modules,$(@D)/synth.log)
+
+# Layout stages
+# $(call stage,LEVEL,STAGE,SCRIPT,INPUT,OTHER FILES)
+define stage
+$(eval $(call stamp,$(BUILD)/$(1)/$(2).sha,$(4) $(3) flow/$(1)/setup.tcl flow/common/views.tcl \
+  flow/common/lef.tcl flow/common/supplies.tcl constraints/$(1).sdc $(5)))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) \
+	FLOW_REPORTS=$(BUILD)/$(1)/reports $(if $(filter %.odb,$(4)),FLOW_INPUT=$(4)) \
+	$$(call lay_out,$(3),$(BUILD)/$(1)/$(2).log)
+	$$(call log_clean,$(BUILD)/$(1)/$(2).log)
+	touch $$@
+endef
+
+TILE_VIEWS := $(BUILD)/cms_tile/views/cms_tile.lef $(BUILD)/cms_tile/views/cms_tile_SS.lib
+
+$(eval $(call stage,cms_tile,1_floorplan,flow/cms_tile/floorplan.tcl,$(BUILD)/cms_tile/synth.v))
+$(eval $(call stage,cms_top,1_floorplan,flow/cms_top/floorplan.tcl,$(BUILD)/cms_top/synth.v,$(TILE_VIEWS)))
+VIEWS_cms_tile :=
+VIEWS_cms_top := $(TILE_VIEWS)
+$(foreach level,$(LEVELS),\
+  $(eval $(call stage,$(level),2_pdn,flow/$(level)/pdn.tcl,$(BUILD)/$(level)/1_floorplan.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),3_scan,flow/common/scan_swap.tcl,$(BUILD)/$(level)/2_pdn.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),4_place,flow/$(level)/place.tcl,$(BUILD)/$(level)/3_scan.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),5_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(level)/4_place.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),6_placed,flow/common/placed_timing.tcl,$(BUILD)/$(level)/5_stitch.odb,$(VIEWS_$(level)))))
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/1_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval pdn-$(level): $(BUILD)/$(level)/2_pdn.odb))
+$(foreach level,$(LEVELS),$(eval scan-$(level): $(BUILD)/$(level)/3_scan.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_place.odb))
+$(foreach level,$(LEVELS),$(eval stitch-$(level): $(BUILD)/$(level)/5_stitch.odb))
+$(foreach level,$(LEVELS),$(eval timing-$(level): $(BUILD)/$(level)/6_placed.odb))
+
+# Tile abstract and timing views, one session a corner
+views: $(BUILD)/cms_tile/views/cms_tile.lef $(foreach corner,SS TT FF,$(BUILD)/cms_tile/views/cms_tile_$(corner).lib)
+
+$(eval $(call stamp,$(BUILD)/cms_tile/views/abstract.sha,$(BUILD)/cms_tile/6_placed.odb flow/common/write_abstract.tcl))
+$(BUILD)/cms_tile/views/cms_tile.lef: $(BUILD)/cms_tile/views/abstract.sha
+	FLOW_LEVEL=cms_tile FLOW_BUILD=$(BUILD)/cms_tile FLOW_INPUT=$(BUILD)/cms_tile/6_placed.odb FLOW_OUTPUT=$@ \
+	$(call lay_out,flow/common/write_abstract.tcl,$(BUILD)/cms_tile/views/abstract.log)
+	touch $@
+
+define corner_view
+$(eval $(call stamp,$(BUILD)/cms_tile/views/model_$(1).sha,$(BUILD)/cms_tile/6_placed.odb flow/common/write_model.tcl \
+  flow/common/views.tcl constraints/cms_tile.sdc))
+$(BUILD)/cms_tile/views/cms_tile_$(1).lib: $(BUILD)/cms_tile/views/model_$(1).sha
+	FLOW_LEVEL=cms_tile FLOW_CORNER=$(1) FLOW_INPUT=$(BUILD)/cms_tile/6_placed.odb FLOW_OUTPUT=$$@ \
+	$$(call lay_out,flow/common/write_model.tcl,$(BUILD)/cms_tile/views/model_$(1).log)
+	touch $$@
+endef
+$(foreach corner,SS TT FF,$(eval $(call corner_view,$(corner))))
+
+# Floorplan and scan check of each placed level
+# $(call check_run,LEVEL,LOG,EDIT)
+check_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/6_placed.odb $(if $(3),CHECK_EDIT=$(3)) \
+	$(call lay_out,scripts/check_floorplan.tcl,$(2))
+
+check: check-cms_tile check-cms_top test-check
+$(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/6_placed.odb ; \
+	$$(call check_run,$(level),$(BUILD)/$(level)/check_floorplan.log) || { grep -E '^(FAIL|Error)' $(BUILD)/$(level)/check_floorplan.log ; false ; }))
+
+# The check must fail on a pin off its edge
+.PHONY: test-check
+test-check: $(BUILD)/cms_tile/6_placed.odb
+	! $(call check_run,cms_tile,$(BUILD)/cms_tile/check_case.log,tests/cases/floorplan_pin_north.tcl)
+	grep -q '^FAIL signal pins' $(BUILD)/cms_tile/check_case.log
+
+# Pictures
+PICTURE_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+pictures: picture-cms_tile picture-cms_top
+picture-cms_tile: $(BUILD)/cms_tile/cms_tile_placed.png
+picture-cms_top: $(BUILD)/cms_top/cms_top_placed.png
+$(BUILD)/cms_tile/cms_tile_placed.png: $(BUILD)/cms_tile/6_placed.odb scripts/picture.py
+	python3 scripts/picture.py $(BUILD)/cms_tile/6_placed.def $@ 500 $(PICTURE_LEFS)
+$(BUILD)/cms_top/cms_top_placed.png: $(BUILD)/cms_top/6_placed.odb scripts/picture.py
+	python3 scripts/picture.py $(BUILD)/cms_top/6_placed.def $@ 1000 $(PICTURE_LEFS) \
+	  $(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

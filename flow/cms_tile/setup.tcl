@@ -1,0 +1,32 @@
+# Tile design, views and settings for every stage
+set build $::env(FLOW_BUILD)
+source flow/common/views.tcl
+
+if {[info exists ::env(FLOW_INPUT)]} {
+  read_db $::env(FLOW_INPUT)
+} else {
+  source flow/common/lef.tcl
+  read_verilog $build/synth.v
+  link_design cms_tile
+}
+
+read_sdc constraints/cms_tile.sdc
+source $platform/setRC.tcl
+
+# Cells left to repair
+# Flops stay LVT and plain until the scan swap, and clock gates come only from the RTL.
+set_dont_use {*DFFHQx4_* *DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*}
+
+# Floorplan
+set utilization 0.58
+set growth 0.12
+set aspect 1.5
+set core_margin 0.54
+set pin_layer M4
+set routing_layers M2-M5
+
+# Scan chains by clock: scan_in and scan_out bits of each
+set scan_chains {clk {0 1}}
+
+# Placement
+set place_density 0.66

@@ -1,0 +1,8 @@
+# Top placement: timing-driven around the fixed tiles and SRAMs, pins as the floorplan left them
+source flow/cms_top/setup.tcl
+
+global_placement -timing_driven -density $place_density
+
+source flow/common/supplies.tcl
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

@@ -1,0 +1,48 @@
+# Top design, views and settings for every stage
+set build $::env(FLOW_BUILD)
+set tile_views [file dirname $build]/cms_tile/views
+source flow/common/views.tcl
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $tile_views/cms_tile_$corner.lib
+
+if {[info exists ::env(FLOW_INPUT)]} {
+  read_db $::env(FLOW_INPUT)
+} else {
+  source flow/common/lef.tcl
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $tile_views/cms_tile.lef
+  read_verilog $build/synth.v
+  link_design cms_top
+}
+
+read_sdc constraints/cms_top.sdc
+source $platform/setRC.tcl
+
+# Cells left to repair
+# Flops stay LVT and plain until the scan swap, and clock gates come only from the RTL.
+set_dont_use {*DFFHQx4_* *DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*}
+
+# Floorplan
+set utilization 0.54
+set growth 0.12
+set aspect 1.3
+set core_margin 0.54
+set routing_layers M2-M7
+set horizontal_pin_layer M6
+set vertical_pin_layer M7
+
+# Channel between tile columns 2 and 3, and the least S1 corridor beside the keep-out
+set tile_channel 4.0
+set corridor 6.0
+
+# Keep-out for the process and thermal monitor, from the lower-left corner of the die
+set keep_out_size 30.0
+set keep_out_x 0.40
+set keep_out_y 0.60
+set keep_out_halo 2.0
+
+# Placement
+set place_density 0.62
+
+# Scan chains by clock: scan_in and scan_out bits of each
+set scan_chains {clk {16 17 18 19 20 21} reg_clk {22}}

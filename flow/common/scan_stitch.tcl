@@ -1,0 +1,93 @@
+# Scan stitch by location: chains of one clock each, in a serpentine over bands of rows
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+set block [ord::get_db_block]
+source flow/common/netlist_trace.tcl
+
+# Scan flops by clock
+set flops {}
+set root_of {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend flops $root $inst
+    dict set root_of [$inst getName] $root
+  }
+}
+foreach root [dict keys $flops] {
+  if {![dict exists $scan_chains $root]} {
+    error "Scan flops on clock '$root' have no chain"
+  }
+}
+
+dict for {clock bits} $scan_chains {
+  if {![dict exists $flops $clock]} {
+    error "No scan flops on clock $clock"
+  }
+
+  # Serpentine order over bands about one flop spacing high
+  set core [$block getCoreArea]
+  set band [expr {max(1, round(sqrt(double([$core dx]) * [$core dy] / [llength [dict get $flops $clock]])))}]
+  set placed {}
+  foreach inst [dict get $flops $clock] {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend placed [list $row $key $inst]
+  }
+  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {lindex $item 2}]
+
+  set count [llength $bits]
+  set total [llength $order]
+  for {set k 0} {$k < $count} {incr k} {
+    set chain [lrange $order [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+
+    # Move a first stage off the chain's end
+    set last [expr {[llength $chain] - 1}]
+    for {set i $last} {$i >= 0} {incr i -1} {
+      if {![first_stage [lindex $chain $i]]} break
+    }
+    if {$i < 0} {
+      error "Chain $k of $clock holds only synchronizer first stages"
+    }
+    if {$i != $last} {
+      set tail [lindex $chain $i]
+      set chain [concat [lreplace $chain $i $i] [list $tail]]
+    }
+
+    # Stitch
+    set bit [lindex $bits $k]
+    set in [$block findBTerm "scan_in\[$bit\]"]
+    set net [$in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$bit\]"]
+      $in connect $net
+    }
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+
+    # The RTL ties scan_out low. Its tie cell goes once nothing else reads it.
+    set out [$block findBTerm "scan_out\[$bit\]"]
+    set old [$out getNet]
+    $out disconnect
+    $out connect $net
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+      set tie [[lindex [$old getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+    puts "Scan chain $bit on $clock: [llength $chain] flops"
+  }
+}
+
+source flow/common/supplies.tcl
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
