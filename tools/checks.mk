@@ -7,9 +7,8 @@ LOGS := $(CHECKS)/logs
 PYTHON ?= python3
 
 RTL_FILES ?= rtl/cms_pkg.sv $(filter-out rtl/cms_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TILE_RTL := rtl/cms_pkg.sv rtl/cms_clock_gate.sv rtl/cms_accumulator.sv rtl/cms_wedge_mask.sv \
-	rtl/cms_mask_sums.sv rtl/cms_tile.sv
 SRAM_MODEL := tb/models/fakeram_256x128.sv
+export PYTHONDONTWRITEBYTECODE := 1
 
 # Cell models
 # The platform models RVT cells only, so LVT and SLVT cells get generated wrappers of them.
@@ -33,6 +32,9 @@ judge = mkdir -p $(LOGS); \
 	  tail -n 8 $(2); echo "FAIL $(1) (log $(2))"; exit 1; \
 	fi
 
+# $(call prepare,NAME,COMMAND): make a bad input, or fail with one line
+prepare = mkdir -p $(NEGATIVE); ( $(2) ) > /dev/null || { echo "FAIL $(1): could not make its input"; exit 1; }
+
 # $(call refuse,NAME,LOG,FAIL LINE,COMMAND): a check that must fail, and with the given line
 refuse = mkdir -p $(LOGS); \
 	if ( $(4) ) > $(2) 2>&1; then \
@@ -53,7 +55,7 @@ checks: xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist sc
 # Reset in four states
 xcheck-tile-rtl: $(VT_WRAPPERS)
 	@$(call judge,$@,$(LOGS)/$@.log,XCHECK PASS,\
-	  $(simulate) --top cms_tile_xcheck_tb $(TILE_RTL) tests/xcheck/cms_tile_xcheck_tb.sv)
+	  $(simulate) --top cms_tile_xcheck_tb $(RTL_FILES) $(SRAM_MODEL) tests/xcheck/cms_tile_xcheck_tb.sv)
 
 xcheck-top-rtl: $(VT_WRAPPERS)
 	@$(call judge,$@,$(LOGS)/$@.log,XCHECK PASS,\
@@ -110,8 +112,7 @@ TILE_LAYOUT := $(BUILD)/cms_tile/6_placed.def
 NEGATIVE := $(CHECKS)/negative
 
 negative-xcheck: $(VT_WRAPPERS)
-	@mkdir -p $(NEGATIVE)
-	@sed -f tests/cases/xcheck/cut_reset.sed $(TILE_SYNTH) > $(NEGATIVE)/cut_reset.v
+	@$(call prepare,$@,sed -f tests/cases/xcheck/cut_reset.sed $(TILE_SYNTH) > $(NEGATIVE)/cut_reset.v)
 	@$(call refuse,$@,$(LOGS)/$@.log,XCHECK FAIL,\
 	  $(simulate) --top cms_tile_xcheck_tb $(NEGATIVE)/cut_reset.v tests/xcheck/cms_tile_xcheck_tb.sv)
 
@@ -120,32 +121,27 @@ negative-xcheck-missing: $(VT_WRAPPERS)
 	  $(MAKE) --no-print-directory -f tools/checks.mk xcheck-tile-netlist NETLIST=$(NEGATIVE)/missing.v LOGS=$(NEGATIVE))
 
 negative-scan-trace: $(VT_WRAPPERS)
-	@mkdir -p $(NEGATIVE)
-	@$(PYTHON) tests/cases/scan/break_chain.py $(TILE_STITCHED) $(NEGATIVE)/broken_chain.v > /dev/null
+	@$(call prepare,$@,$(PYTHON) tests/cases/scan/break_chain.py $(TILE_STITCHED) $(NEGATIVE)/broken_trace.v)
 	@$(call refuse,$@,$(LOGS)/$@.log,SCAN FAIL: chain,\
-	  $(call chains,cms_tile,$(NEGATIVE)/broken_chain.v,$(NEGATIVE)/broken_chain.hex))
+	  $(call chains,cms_tile,$(NEGATIVE)/broken_trace.v,$(NEGATIVE)/broken_trace.hex))
 
 # The bench must also see the break on its own, with the lengths of the whole netlist.
 negative-scan-shift: $(VT_WRAPPERS)
-	@mkdir -p $(NEGATIVE)
-	@$(PYTHON) tests/cases/scan/break_chain.py $(TILE_STITCHED) $(NEGATIVE)/broken_chain.v > /dev/null
-	@$(call chains,cms_tile,$(TILE_STITCHED),$(NEGATIVE)/whole_chain.hex) > /dev/null
+	@$(call prepare,$@,$(PYTHON) tests/cases/scan/break_chain.py $(TILE_STITCHED) $(NEGATIVE)/broken_shift.v && \
+	  $(call chains,cms_tile,$(TILE_STITCHED),$(NEGATIVE)/whole_chain.hex))
 	@$(call refuse,$@,$(LOGS)/$@.log,SCAN FAIL,\
-	  $(simulate) --top cms_scan_tb $(NEGATIVE)/broken_chain.v tests/scan/cms_scan_tb.sv \
+	  $(simulate) --top cms_scan_tb $(NEGATIVE)/broken_shift.v tests/scan/cms_scan_tb.sv \
 	    +chains=$(NEGATIVE)/whole_chain.hex)
 
 negative-scan-unparsed: $(VT_WRAPPERS)
-	@mkdir -p $(NEGATIVE)
-	@head -n 200 $(TILE_STITCHED) > $(NEGATIVE)/cut_netlist.v
+	@$(call prepare,$@,head -n 200 $(TILE_STITCHED) > $(NEGATIVE)/cut_netlist.v)
 	@$(call refuse,$@,$(LOGS)/$@.log,SCAN FAIL,\
 	  $(call chains,cms_tile,$(NEGATIVE)/cut_netlist.v,$(NEGATIVE)/cut_netlist.hex))
 
 negative-vt:
-	@mkdir -p $(NEGATIVE)
-	@sed -f tests/cases/vt/all_slvt.sed $(TILE_LAYOUT) > $(NEGATIVE)/all_slvt.def
+	@$(call prepare,$@,sed -f tests/cases/vt/all_slvt.sed $(TILE_LAYOUT) > $(NEGATIVE)/all_slvt.def)
 	@$(call refuse,$@,$(LOGS)/$@.log,VT FAIL,$(PYTHON) scripts/vt_share.py $(NEGATIVE)/all_slvt.def)
 
 negative-vt-truncated:
-	@mkdir -p $(NEGATIVE)
-	@head -n 2000 $(TILE_LAYOUT) > $(NEGATIVE)/cut_layout.def
+	@$(call prepare,$@,head -n 2000 $(TILE_LAYOUT) > $(NEGATIVE)/cut_layout.def)
 	@$(call refuse,$@,$(LOGS)/$@.log,VT FAIL,$(PYTHON) scripts/vt_share.py $(NEGATIVE)/cut_layout.def)
