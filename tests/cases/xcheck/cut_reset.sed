@@ -1,0 +1,2 @@
+# Tile netlist whose reset input reaches no cell
+s/(rst_n)/(1'b1)/g
