@@ -39,6 +39,7 @@ module cms_load import cms_pkg::*; (
     logic [1:0] ii_mode;
     logic dist_order;
     logic [7:0] tag;
+    logic [15:0] wedge_en;
     logic [119:0] data;
   } beat_t;
 
@@ -58,7 +59,9 @@ module cms_load import cms_pkg::*; (
   logic [1:0] entries;
   logic [1:0] entries_worst;
 
-  assign incoming = {ld_sop, ld_eop, ld_bsize, ld_kind, ld_ii_mode, ld_dist_order, ld_tag, ld_data};
+  // WEDGE_EN is taken with the beat as the port accepts it, not when the block opens behind the
+  // queue, so that a register write after the first beat never reaches that block.
+  assign incoming = {ld_sop, ld_eop, ld_bsize, ld_kind, ld_ii_mode, ld_dist_order, ld_tag, wedge_en, ld_data};
   assign ld_ready = ready_reg & ~rst;
   assign accept = ld_valid & ld_ready;
   assign head_load = (accept & (~head_valid | (pop & ~tail_valid))) | (pop & tail_valid);
@@ -197,7 +200,7 @@ module cms_load import cms_pkg::*; (
     start_ctx.kind = head.kind & ~ii_size_error;
     start_ctx.ii_mode = head.ii_mode;
     start_ctx.dist_order = head.dist_order;
-    start_ctx.wedge_en = wedge_en;
+    start_ctx.wedge_en = head.wedge_en;
     start_ctx.err = ~legal | ii_size_error | head.eop;
     start_ctx.no_scores = ~legal;
     start_ctx.words = {8'd0, legal};
