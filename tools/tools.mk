@@ -12,7 +12,9 @@ EQUIVALENCE := eqcheck
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(THREADS) "$(4)" $(5) > $(6) 2>&1
 
 # $(call lay_out,SCRIPT,LOG)
-lay_out = $(LAYOUT) -log $(2) $(1) > /dev/null
+# The flow's scripts take options of the placer's own from the hooks.
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
+lay_out = FLOW_HOOKS=tools/hooks $(LAYOUT) -log $(2) $(1) > /dev/null
 
 # $(call log_clean,LOG): an SDC line that matches nothing is only a warning, so it fails the stage here
 log_clean = ! grep -E '\[WARNING STA-[0-9]+\] .* not found|\[WARNING STA-0471\]' $(1)
