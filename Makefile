@@ -11,13 +11,17 @@ RTL_cms_top := $(call design_files,design.json)
 
 LEVELS := cms_tile cms_top
 
-.PHONY: all place synth modules ci-place views pictures check clean FORCE \
+.PHONY: all place route gds handoff synth modules ci-place views pictures check clean FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) \
-	  place-$(level) stitch-$(level) timing-$(level) check-$(level) picture-$(level))
+	  place-$(level) stitch-$(level) timing-$(level) clock-$(level) route-$(level) eco-$(level) \
+	  final-$(level) gds-$(level) handoff-$(level) check-$(level) picture-$(level))
 .DELETE_ON_ERROR:
 
 all: place views pictures check
 place: timing-cms_tile timing-cms_top
+route: final-cms_tile final-cms_top
+gds: gds-cms_tile gds-cms_top
+handoff: handoff-cms_tile handoff-cms_top
 synth: synth-cms_tile synth-cms_top
 
 # CI: the tile through global placement, repair and the floorplan check
@@ -59,7 +63,7 @@ $(BUILD)/cms_top/modules/modules.rpt: $(BUILD)/cms_top/synth.sha
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUT,OTHER FILES)
 define stage
 $(eval $(call stamp,$(BUILD)/$(1)/$(2).sha,$(4) $(3) flow/$(1)/setup.tcl flow/common/views.tcl \
-  flow/common/lef.tcl flow/common/supplies.tcl constraints/$(1).sdc $(5)))
+  flow/common/lef.tcl flow/common/supplies.tcl constraints/$(1).sdc $(LAYOUT_HOOKS) $(5)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) \
 	FLOW_REPORTS=$(BUILD)/$(1)/reports $(if $(filter %.odb,$(4)),FLOW_INPUT=$(4)) \
@@ -68,7 +72,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	touch $$@
 endef
 
-TILE_VIEWS := $(BUILD)/cms_tile/views/cms_tile.lef $(BUILD)/cms_tile/views/cms_tile_SS.lib
+CORNERS := SS TT FF
+TILE_VIEWS := $(BUILD)/cms_tile/views/cms_tile.lef $(foreach corner,$(CORNERS),$(BUILD)/cms_tile/views/cms_tile_$(corner).lib)
 
 $(eval $(call stage,cms_tile,1_floorplan,flow/cms_tile/floorplan.tcl,$(BUILD)/cms_tile/synth.v))
 $(eval $(call stage,cms_top,1_floorplan,flow/cms_top/floorplan.tcl,$(BUILD)/cms_top/synth.v,$(TILE_VIEWS)))
@@ -79,7 +84,11 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),3_scan,flow/common/scan_swap.tcl,$(BUILD)/$(level)/2_pdn.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),4_place,flow/$(level)/place.tcl,$(BUILD)/$(level)/3_scan.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),5_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(level)/4_place.odb,$(VIEWS_$(level)))) \
-  $(eval $(call stage,$(level),6_placed,flow/common/placed_timing.tcl,$(BUILD)/$(level)/5_stitch.odb,$(VIEWS_$(level)))))
+  $(eval $(call stage,$(level),6_placed,flow/common/placed_timing.tcl,$(BUILD)/$(level)/5_stitch.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),7_clock,flow/$(level)/clock.tcl,$(BUILD)/$(level)/6_placed.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
+  $(eval $(call stage,$(level),8_route,flow/common/route.tcl,$(BUILD)/$(level)/7_clock.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
+  $(eval $(call stage,$(level),8_eco,flow/$(level)/eco.tcl,$(BUILD)/$(level)/8_route.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
+  $(eval $(call stage,$(level),9_final,flow/common/final.tcl,$(BUILD)/$(level)/8_eco.odb,$(VIEWS_$(level)) flow/common/reports.tcl)))
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/1_floorplan.odb))
@@ -88,25 +97,79 @@ $(foreach level,$(LEVELS),$(eval scan-$(level): $(BUILD)/$(level)/3_scan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_place.odb))
 $(foreach level,$(LEVELS),$(eval stitch-$(level): $(BUILD)/$(level)/5_stitch.odb))
 $(foreach level,$(LEVELS),$(eval timing-$(level): $(BUILD)/$(level)/6_placed.odb))
+$(foreach level,$(LEVELS),$(eval clock-$(level): $(BUILD)/$(level)/7_clock.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_route.odb))
+$(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD)/$(level)/8_eco.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
 
-# Tile abstract and timing views, one session a corner
-views: $(BUILD)/cms_tile/views/cms_tile.lef $(foreach corner,SS TT FF,$(BUILD)/cms_tile/views/cms_tile_$(corner).lib)
+# Abstract, timing views and constraints of each routed level, one session a corner
+views: $(TILE_VIEWS)
 
-$(eval $(call stamp,$(BUILD)/cms_tile/views/abstract.sha,$(BUILD)/cms_tile/6_placed.odb flow/common/write_abstract.tcl))
-$(BUILD)/cms_tile/views/cms_tile.lef: $(BUILD)/cms_tile/views/abstract.sha
-	FLOW_LEVEL=cms_tile FLOW_BUILD=$(BUILD)/cms_tile FLOW_INPUT=$(BUILD)/cms_tile/6_placed.odb FLOW_OUTPUT=$@ \
-	$(call lay_out,flow/common/write_abstract.tcl,$(BUILD)/cms_tile/views/abstract.log)
-	touch $@
+define level_views
+$(eval $(call stamp,$(BUILD)/$(1)/views/abstract.sha,$(BUILD)/$(1)/9_final.odb flow/common/write_abstract.tcl \
+  flow/common/views.tcl))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/abstract.sha
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/9_final.odb FLOW_OUTPUT=$$@ \
+	$$(call lay_out,flow/common/write_abstract.tcl,$(BUILD)/$(1)/views/abstract.log)
+	touch $$@
 
-define corner_view
-$(eval $(call stamp,$(BUILD)/cms_tile/views/model_$(1).sha,$(BUILD)/cms_tile/6_placed.odb flow/common/write_model.tcl \
-  flow/common/views.tcl constraints/cms_tile.sdc))
-$(BUILD)/cms_tile/views/cms_tile_$(1).lib: $(BUILD)/cms_tile/views/model_$(1).sha
-	FLOW_LEVEL=cms_tile FLOW_CORNER=$(1) FLOW_INPUT=$(BUILD)/cms_tile/6_placed.odb FLOW_OUTPUT=$$@ \
-	$$(call lay_out,flow/common/write_model.tcl,$(BUILD)/cms_tile/views/model_$(1).log)
+$(eval $(call stamp,$(BUILD)/$(1)/views/constraints.sha,$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/9_final.spef \
+  flow/common/write_constraints.tcl flow/$(1)/setup.tcl flow/common/views.tcl constraints/$(1).sdc $(VIEWS_$(1))))
+$(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/views/constraints.sha
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/9_final.odb FLOW_SPEF=$(BUILD)/$(1)/9_final.spef \
+	FLOW_OUTPUT=$$@ $$(call lay_out,flow/common/write_constraints.tcl,$(BUILD)/$(1)/views/constraints.log)
 	touch $$@
 endef
-$(foreach corner,SS TT FF,$(eval $(call corner_view,$(corner))))
+
+define corner_view
+$(eval $(call stamp,$(BUILD)/$(1)/views/model_$(2).sha,$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/9_final.spef \
+  flow/common/write_model.tcl flow/$(1)/setup.tcl flow/common/views.tcl constraints/$(1).sdc $(VIEWS_$(1))))
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views/model_$(2).sha
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_CORNER=$(2) FLOW_INPUT=$(BUILD)/$(1)/9_final.odb \
+	FLOW_SPEF=$(BUILD)/$(1)/9_final.spef FLOW_OUTPUT=$$@ \
+	$$(call lay_out,flow/common/write_model.tcl,$(BUILD)/$(1)/views/model_$(2).log)
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))) \
+  $(foreach corner,$(CORNERS),$(eval $(call corner_view,$(level),$(corner)))))
+
+# GDS, from the final DEF with the platform's cell layouts and, at the top, the tile's own.
+# The SRAMs have no layout in the platform and stay empty cells.
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+merge_gds = python3 scripts/merge_gds.py $(1) $(2) --technology $(PLATFORM)/KLayout/asap7.lyt \
+	--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(3) --cells $(CELL_GDS) $(4) $(5) > $(2:.gds=.log)
+
+gds-cms_tile: $(BUILD)/cms_tile/cms_tile.gds
+gds-cms_top: $(BUILD)/cms_top/cms_top.gds
+$(BUILD)/cms_tile/cms_tile.gds: $(BUILD)/cms_tile/9_final.odb scripts/merge_gds.py
+	$(call merge_gds,$(BUILD)/cms_tile/9_final.def,$@)
+$(BUILD)/cms_top/cms_top.gds: $(BUILD)/cms_top/9_final.odb $(BUILD)/cms_tile/cms_tile.gds scripts/merge_gds.py
+	$(call merge_gds,$(BUILD)/cms_top/9_final.def,$@,$(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef,\
+	  $(BUILD)/cms_tile/cms_tile.gds,--empty 'fakeram_*')
+
+# Hand-off views of each level
+# The platform has one set of extraction rules, so the SPEF is the same at every corner.
+HANDOFF ?= build/handoff
+
+# $(call handoff_file,LEVEL,NAME,PREREQUISITE,SOURCE)
+define handoff_file
+$(HANDOFF)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $(4) $$@
+endef
+
+define handoff_level
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+$(eval $(call handoff_file,$(1),$(1).gds,$(BUILD)/$(1)/$(1).gds,$(BUILD)/$(1)/$(1).gds))
+$(eval $(call handoff_file,$(1),$(1).lef,$(BUILD)/$(1)/views/$(1).lef,$(BUILD)/$(1)/views/$(1).lef))
+$(eval $(call handoff_file,$(1),$(1).sdc,$(BUILD)/$(1)/views/$(1).sdc,$(BUILD)/$(1)/views/$(1).sdc))
+$(eval $(call handoff_file,$(1),$(1).v,$(BUILD)/$(1)/9_final.odb,$(BUILD)/$(1)/9_final.v))
+$(foreach corner,$(CORNERS),\
+  $(eval $(call handoff_file,$(1),$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib)) \
+  $(eval $(call handoff_file,$(1),$(1)_$(corner).spef,$(BUILD)/$(1)/9_final.odb,$(BUILD)/$(1)/9_final.spef)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 # Floorplan and scan check of each placed level
 # $(call check_run,LEVEL,LOG,EDIT)

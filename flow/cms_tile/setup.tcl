@@ -11,6 +11,10 @@ if {[info exists ::env(FLOW_INPUT)]} {
 }
 
 read_sdc constraints/cms_tile.sdc
+# Behind the tree the clocks are propagated, and port budgets count from their mean arrival
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # Cells left to repair
@@ -30,3 +34,18 @@ set scan_chains {clk {0 1}}
 
 # Placement
 set place_density 0.66
+
+# Clock tree, skew limit in ps
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew 20
+set clock_layers M4-M5
+
+# Repair, in ps
+set setup_margin 10
+set hold_margin 6
+
+# Routing
+set layer_adjustments {M2-M5 0.25}
+
+# Interfaces whose registers share one clock arrival, for the reports
+set port_groups {replay rp_* sums acc_*}

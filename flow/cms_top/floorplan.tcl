@@ -76,18 +76,19 @@ lassign $halo_box halo_left halo_bottom halo_right halo_top
 
 # SRAM column
 # Column 1 must end a corridor short of the halo, and that sets the channel between the stacks.
-set sram_channel [expr {$halo_left - $corridor - $tile_width - $core_left - 2 * $sram_width}]
+set sram_channel [expr {$halo_left - $corridor - $tile_width - $core_left - 2 * $sram_width - $sram_gap}]
 if {$sram_channel < 6.0} {
   error [format "The SRAM channel would be %.2f um" $sram_channel]
 }
 set sram_channel [expr {floor($sram_channel / $site_width) * $site_width}]
-set stack_bottom [expr {$core_bottom + round(($core_top - $core_bottom - 2 * $sram_height) / 2 / $row_height) * $row_height}]
+set stack_bottom [expr {$core_bottom + round(($core_top - $core_bottom - 2 * $sram_height - $sram_gap) / 2 / $row_height) * $row_height}]
+set stack_upper [expr {$stack_bottom + $sram_height + $sram_gap}]
 set residual_x [expr {$core_left + $sram_width + $sram_channel}]
-foreach inst $source_srams y [list $stack_bottom [expr {$stack_bottom + $sram_height}]] {
+foreach inst $source_srams y [list $stack_bottom $stack_upper] {
   # Source and prediction banks face east, into the channel
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
 }
-foreach inst $residual_srams y [list $stack_bottom [expr {$stack_bottom + $sram_height}]] {
+foreach inst $residual_srams y [list $stack_bottom $stack_upper] {
   # Residual banks face west, into the channel
   place_macro -macro_name [$inst getName] -location [list $residual_x $y] -orientation R0
 }
@@ -95,7 +96,7 @@ set column_right [expr {$residual_x + $sram_width}]
 
 # Tile rows
 # Columns 1 and 2 face spine S1, columns 3 and 4 face S2, and column 4 ends at the east core edge.
-set column1 [expr {$core_left + 2 * $sram_width + $sram_channel}]
+set column1 [expr {$core_left + 2 * $sram_width + $sram_channel + $sram_gap}]
 set column4 [expr {$core_right - $tile_width}]
 set spine [expr {($column4 - $column1 - 3 * $tile_width - $tile_channel) / 2}]
 set spine [expr {floor($spine / $site_width) * $site_width}]
@@ -134,8 +135,10 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set step [$site getWidth]
   lassign [$row getOrigin] x y
-  set left_sites [expr {(round($halo_left * $dbu) - $x) / $step}]
-  set right_x [expr {$x + int(ceil((round($halo_right * $dbu) - $x) / double($step))) * $step}]
+  # One site more on each side keeps the rails' line ends clear of the M2 blockage's end-of-line
+  # keep-out.
+  set left_sites [expr {(round($halo_left * $dbu) - $x) / $step - 1}]
+  set right_x [expr {$x + (int(ceil((round($halo_right * $dbu) - $x) / double($step))) + 1) * $step}]
   set right_sites [expr {([$box xMax] - $right_x) / $step}]
   odb::dbRow_destroy $row
   if {$left_sites > 0} {

@@ -2,8 +2,10 @@
 set build $::env(FLOW_BUILD)
 set tile_views [file dirname $build]/cms_tile/views
 source flow/common/views.tcl
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $tile_views/cms_tile_$corner.lib
+foreach corner $corners {
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $tile_views/cms_tile_$corner.lib
+}
 
 if {[info exists ::env(FLOW_INPUT)]} {
   read_db $::env(FLOW_INPUT)
@@ -16,6 +18,10 @@ if {[info exists ::env(FLOW_INPUT)]} {
 }
 
 read_sdc constraints/cms_top.sdc
+# Behind the tree the clocks are propagated, and port budgets count from their mean arrival
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # Cells left to repair
@@ -30,6 +36,11 @@ set core_margin 0.54
 set routing_layers M2-M7
 set horizontal_pin_layer M6
 set vertical_pin_layer M7
+
+# Macros never abut. The lowest pin of an upper SRAM (rd_out[0], 0.048 um from its edge) is out
+# of the router's reach when it sits on the lower SRAM's obstruction, so the gap parts the SRAMs
+# of a stack, and the residual stack from tile column 1.
+set sram_gap 1.08
 
 # Channel between tile columns 2 and 3, and the least S1 corridor beside the keep-out
 set tile_channel 4.0
@@ -46,3 +57,20 @@ set place_density 0.62
 
 # Scan chains by clock: scan_in and scan_out bits of each
 set scan_chains {clk {16 17 18 19 20 21} reg_clk {22}}
+
+# Clock tree, skew limit in ps
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew 25
+set clock_layers M4-M7
+
+# Repair, in ps
+set setup_margin 10
+set hold_margin 4
+
+# Routing
+# M6 and M7 keep all their tracks. They carry only the nets that cross the SRAMs and tiles, and
+# even derated by 15% they overflowed by two tracks over the residual SRAMs' pin edge.
+set layer_adjustments {M2-M5 0.25 M6-M7 0.0}
+
+# Interfaces whose registers share one clock arrival, for the reports
+set port_groups {load ld_* result res_* register cfg_*}

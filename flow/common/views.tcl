@@ -1,10 +1,13 @@
-# Standard-cell Liberty of one corner, all three thresholds
+# Standard-cell Liberty, all three thresholds, for each corner of the session
 set platform /opt/orfs/flow/platforms/asap7
-if {![info exists corner]} {
-  set corner SS
+if {![info exists corners]} {
+  set corners SS
 }
-foreach vt {LVT RVT SLVT} {
-  foreach kind {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib*] 0]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach vt {LVT RVT SLVT} {
+    foreach kind {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib*] 0]
+    }
   }
 }

@@ -1,11 +1,11 @@
-# Timing model of a placed block at one corner
-set corner $::env(FLOW_CORNER)
-source flow/common/views.tcl
-read_db $::env(FLOW_INPUT)
+# Timing model of a routed level at one corner, with its clock tree and extracted wires
+set corners [list $::env(FLOW_CORNER)]
+set ::clock_tree_built 1
 
-# The model holds the block's own delays, so the ports get no driver here.
+# The model holds the level's own delays, so the ports get no driver here.
 set ::env(TIMING_MODEL) 1
-read_sdc constraints/$::env(FLOW_LEVEL).sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name $::env(FLOW_LEVEL)_$corner -cell_name $::env(FLOW_LEVEL) $::env(FLOW_OUTPUT)
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+read_spef $::env(FLOW_SPEF)
+
+set level $::env(FLOW_LEVEL)
+write_timing_model -library_name ${level}_$::env(FLOW_CORNER) -cell_name $level $::env(FLOW_OUTPUT)

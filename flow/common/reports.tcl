@@ -1,0 +1,107 @@
+# Timing reports of a stage at every corner of the session, in ps
+proc stage_reports {stage} {
+  set reports $::env(FLOW_REPORTS)
+  file mkdir $reports
+  set prefix $reports/$stage
+
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > ${prefix}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > ${prefix}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
+  report_clock_latency > ${prefix}_clock.rpt
+  report_clock_skew >> ${prefix}_clock.rpt
+  report_clock_skew -hold >> ${prefix}_clock.rpt
+
+  set out [open ${prefix}_summary.rpt w]
+  foreach scene [sta::scenes] {
+    puts $out [format "%-3s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f" [$scene name] \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  set cells 0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      continue
+    }
+    incr cells
+    if {[regexp {^(BUF|HB)} $master]} {
+      incr buffers
+    }
+  }
+  puts $out "cells $cells, buffers $buffers"
+  close $out
+  report_design_area >> ${prefix}_summary.rpt
+}
+
+# Mean clock arrival (early and late averaged) of the rising edge at a clock pin, in ps
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Arrivals of clk at the registers, the macros and the registers of each interface, by corner.
+# The port groups are {name pattern ...} of the level's setup.
+proc clock_arrivals {stage port_groups} {
+  set out [open $::env(FLOW_REPORTS)/${stage}_arrivals.rpt w]
+  set groups {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      dict lappend groups registers $pin
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set cell [get_cells [$inst getName]]
+      dict lappend groups [[$inst getMaster] getName] {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  foreach {name pattern} $port_groups {
+    set registers {}
+    set inputs [get_ports $pattern -filter "direction == input"]
+    set outputs [get_ports $pattern -filter "direction == output"]
+    if {[llength $inputs]} {
+      foreach pin [get_fanout -from $inputs -endpoints_only] {
+        if {![get_property $pin is_port]} {
+          lappend registers [$pin instance]
+        }
+      }
+    }
+    if {[llength $outputs]} {
+      foreach pin [get_fanin -to $outputs -startpoints_only] {
+        if {![get_property $pin is_port]} {
+          lappend registers [$pin instance]
+        }
+      }
+    }
+    set pins {}
+    foreach inst [lsort -unique $registers] {
+      lappend pins {*}[get_pins -of_objects $inst -filter "is_register_clock"]
+    }
+    dict set groups "$name ports" $pins
+  }
+  dict for {group pins} $groups {
+    foreach scene [sta::scenes] {
+      set values {}
+      foreach pin $pins {
+        set time [clock_arrival $pin $scene]
+        if {$time ne ""} {
+          lappend values $time
+        }
+      }
+      if {![llength $values]} {
+        continue
+      }
+      set values [lsort -real $values]
+      puts $out [format "%-22s %-3s %5d pins  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f" $group [$scene name] \
+        [llength $values] [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+  }
+  close $out
+}
