@@ -3,6 +3,8 @@ design = "designs/cms_tile.json"
 
 [files]
 synth = "build/flow/cms_tile/synth.v"
+def = "build/flow/cms_tile/9_final.def"
+gds = "build/flow/cms_tile/cms_tile.gds"
 
 [[mode]]
 name = "func"

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/cms_top/synth.v"
+def = "build/flow/cms_top/9_final.def"
+gds = "build/flow/cms_top/cms_top.gds"
 
 # Source/prediction and residual banks
 [[macro]]
@@ -13,6 +15,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "cms_tile"
 lef = "build/flow/cms_tile/views/cms_tile.lef"
+gds = "build/flow/cms_tile/cms_tile.gds"
 lib = { slow = "build/flow/cms_tile/views/cms_tile_SS.lib", typical = "build/flow/cms_tile/views/cms_tile_TT.lib", fast = "build/flow/cms_tile/views/cms_tile_FF.lib" }
 
 [[mode]]
@@ -54,3 +57,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after placement"
+
+# Crossings between clk and reg_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_first", "u_core_reset.u_second"]
+reason = "the core reset input enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_first", "u_reg_reset.u_second"]
+reason = "the register-port reset input enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.cfg_xfer_ack", "u_cfg_core.need_cfg", "u_cfg_core.st_xfer_req", "u_regs.cfg_xfer_req", "u_regs.st_xfer_ack"]
+reason = "request and acknowledge levels of the four-phase configuration and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst", "u_reg_reset.rst"]
+reason = "each domain's internal reset level, seen by the other domain (STATUS.CORE_RESET, default configuration)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_xfer_data"]
+to = ["u_cfg_core.wedge_en"]
+reason = "WEDGE_EN held from request to acknowledge, taken on the synchronized configuration request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.st_xfer_data"]
+to = ["u_regs.errors", "u_regs.records"]
+reason = "status and error bits held from request to acknowledge, taken on the synchronized status request"
