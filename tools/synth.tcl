@@ -41,7 +41,14 @@ if {$hierarchy eq "modules"} {
 link_design $top
 read_sdc -read_dir /opt/signoff constraints/$top.sdc
 
-synthesize -effort medium
+# Inner stages for the equivalence check
+if {$hierarchy eq "modules"} {
+  synthesize -effort medium
+} else {
+  set stages [file dirname $netlist]/stages
+  file delete -force $stages
+  synthesize -effort medium -stages $stages
+}
 
 # Reports
 if {$hierarchy eq "modules"} {
