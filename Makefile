@@ -202,3 +202,44 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Equivalence in CI
+include tools/equiv.mk
+
+# Continuous integration: the test command
+CI_LOGS := $(BUILD)/../ci
+.PHONY: ci signoff own-checks
+ci:
+	scripts/run_steps.sh $(CI_LOGS) \
+	  model-tests "python3 -m unittest discover -s model" \
+	  tile-function "signoff run signoff/cms_tile.toml --only lock,design,bench,mutants --out $(CI_LOGS)/tile_function" \
+	  top-function "signoff run signoff/cms_top.toml --only lock,design,bench,mutants --out $(CI_LOGS)/top_function" \
+	  tile-placement "$(MAKE) ci-place" \
+	  tile-equivalence "$(MAKE) ci-equiv ci-equiv-negative" \
+	  tile-early "signoff run signoff/cms_tile.toml --early $(BUILD)/cms_tile/6_placed.def" \
+	  top-early "$(MAKE) views synth-cms_top && signoff run signoff/cms_top.toml --early $(BUILD)/cms_top/synth.v" \
+	  own-check-negatives "$(MAKE) -f tools/checks.mk check-negative"
+
+# Whole sign-off of both levels from a clean checkout, then the project's own checks
+SIGNOFF_LOGS := $(BUILD)/../signoff_logs
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_LOGS) \
+	  handoff "$(MAKE) handoff gds check" \
+	  tile-signoff "signoff run signoff/cms_tile.toml" \
+	  top-signoff "signoff run signoff/cms_top.toml" \
+	  own-checks "$(MAKE) own-checks"
+
+# Flat timing reads the routed netlists and the hand-off parasitics of both levels
+FLAT_ROUTED := FLAT_TOP_NETLIST=$(HANDOFF)/cms_top/cms_top.v FLAT_TILE_NETLIST=$(HANDOFF)/cms_tile/cms_tile.v \
+	FLAT_TOP_SPEF_SS=$(HANDOFF)/cms_top/cms_top_SS.spef FLAT_TOP_SPEF_FF=$(HANDOFF)/cms_top/cms_top_FF.spef \
+	FLAT_TILE_SPEF_SS=$(HANDOFF)/cms_tile/cms_tile_SS.spef FLAT_TILE_SPEF_FF=$(HANDOFF)/cms_tile/cms_tile_FF.spef \
+	FLAT_TOP_DB=$(BUILD)/cms_top/9_final.odb FLAT_TILE_DB=$(BUILD)/cms_tile/9_final.odb
+
+own-checks:
+	scripts/run_steps.sh $(SIGNOFF_LOGS)/own \
+	  reset-xcheck "$(MAKE) -f tools/checks.mk xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist NETLIST=$(BUILD)/cms_tile/9_final.v xcheck-top-netlist NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  scan-shift "$(MAKE) -f tools/checks.mk scan-tile NETLIST=$(BUILD)/cms_tile/9_final.v scan-top NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  vt-share "$(MAKE) -f tools/checks.mk vt-tile INPUT=$(BUILD)/cms_tile/9_final.def vt-top INPUT=$(BUILD)/cms_top/9_final.def" \
+	  floorplan "$(MAKE) check" \
+	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
+	  negatives "$(MAKE) -f tools/checks.mk check-negative && $(MAKE) -f tools/flat.mk flat-negative"

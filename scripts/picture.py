@@ -102,6 +102,9 @@ def main():
             image[top:bottom, left:right] = colour
 
     for name, master, x, y, orient in design["components"]:
+        # Fill and decap cells would cover the logic of a finished layout
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         w, h = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w

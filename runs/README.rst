@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS for setup and at
+FF for hold; a placed run has ideal clocks. Area is the standard-cell area, with the
+SRAMs and tiles left out at the top. The records beside this file give the cause,
+the fix and the figures before and after.
+
+====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
+run                   level     stage       WNS       TNS       hold     overflow  DRC    area um2    record
+====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
+first synthesis       both      synthesis   n/a       n/a       n/a      n/a       n/a    see record  first_synthesis.rst
+placed trial          tile      placed      +60.3     0         +21.9    n/a       n/a    1,430       placed_trial.rst
+placed trial          top       placed      +58.8     0         +3.5     n/a       n/a    4,258       placed_trial.rst
+crosstalk repair      top       routed      -79       n/a       n/a      0         n/a    n/a         routed_first.rst
+M6/M7 derate 15%      top       global      n/a       n/a       n/a      2         n/a    n/a         routed_first.rst
+first routed          tile      routed      +26.8     0         +6.3     0         0      1,474       routed_first.rst
+first routed          top       routed      +32.0     0         +5.5     0         0      4,587       routed_first.rst
+tile sign-off 1       tile      sign-off    +30.4     0         +6.3     0         0      1,457       tile_signoff_1.rst
+====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
+
+``signoff.csv`` holds the figures that the sign-off command recorded with
+``--record``; its check ``record`` compares later runs with it.
