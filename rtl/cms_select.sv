@@ -475,9 +475,6 @@ module cms_select import cms_pkg::*; (
 
   // Result fields, written in place while the record is built
   logic better_wedge;
-  logic [1:0] pair;
-
-  assign pair = 2'(stage3_index - 4'd1);
 
   assign better_wedge = work_wedge_en[stage3_index] && (!res_wedge_valid || (stage3_sse < res_wedge_sse));
 
@@ -498,11 +495,15 @@ module cms_select import cms_pkg::*; (
     end else begin
       case (stage3_kind)
         ITEM_UNMASKED: begin
-          if (stage3_index == '0) begin
-            res_avg_sse <= stage3_sse;
-          end else begin
-            res_dist_sse[pair * SSE_W +: SSE_W] <= stage3_sse;
-          end
+          // Constant slices, because a computed slice base was read differently by the
+          // synthesis front end and the simulator
+          case (stage3_index)
+            4'd0: res_avg_sse <= stage3_sse;
+            4'd1: res_dist_sse[0 * SSE_W +: SSE_W] <= stage3_sse;
+            4'd2: res_dist_sse[1 * SSE_W +: SSE_W] <= stage3_sse;
+            4'd3: res_dist_sse[2 * SSE_W +: SSE_W] <= stage3_sse;
+            default: res_dist_sse[3 * SSE_W +: SSE_W] <= stage3_sse;
+          endcase
         end
         ITEM_WEDGE: begin
           if (better_wedge) begin
