@@ -92,3 +92,8 @@ scheme = "qualified"
 from = ["u_cfg_core.st_xfer_data"]
 to = ["u_regs.errors", "u_regs.records"]
 reason = "status and error bits held from request to acknowledge, taken on the synchronized status request"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register field is wider than 16 bits, so the upper half of a write's data is ignored"
