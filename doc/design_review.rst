@@ -5,11 +5,14 @@ Melfort-CMS design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below was shown with a failing case. A second review of the plan
-later added cases 1 to 6. The fixes are part of the specification, and the
-last column names the bench run or check that covers each one.
+later added cases 1 to 6, and checks of the model, the benches and sign-off
+found five more faults during design work. The fixes are part of the
+specification, and the last column names the bench run or check that covers
+each one. One finding, the throughput of mixed block sizes, is open.
 
 Top bench runs are given by their ``+test`` name. The tile bench runs once
-per ``+tile_id`` and once with ``+test=reset``.
+per ``+tile_id=N`` and in its reset runs (``+test=reset``, also with
+stalls). The model unit tests are those of ``model/test_cms_model.py``.
 
 First review
 ============
@@ -59,8 +62,10 @@ First review
        that the reset then undid.
      - serious
      - Each port closes in the cycle its domain's internal reset asserts,
-       and an access taken in the cycle before is not acknowledged. The
-       assertion itself was made synchronous later, by case 3 below.
+       because ``ld_ready``, ``res_valid`` and ``cfg_ack`` are each a flop
+       output ANDed with the inverted internal reset. An access taken in the
+       cycle before is not acknowledged. The assertion itself was made
+       synchronous later, by case 3 below.
      - ``reset_timing``, ``reg_reset``
    * - R5
      - With the select's clock gate closed under back-pressure, a core reset
@@ -96,6 +101,7 @@ First review
        whole rows. The halo clearance and the S1 corridor are checked
        figures.
      - floorplan check in CI, which fails if either figure is not positive
+       (2.980 um and 6.001 um on the layout of ``runs/routed_first.rst``)
    * - R9
      - The result port looked 53 ps short once the top's clock was delayed
        to match the tile's insertion delay.
@@ -110,16 +116,19 @@ First review
        gather stages and the select were counted (26,000 to 28,000).
      - minor
      - The count is taken at the first synthesis and the planned size is
-       corrected from it, never padded or cut.
-     - first synthesis cell count per unit, recorded in ``runs/``
+       corrected from it, never padded or cut. The top's own logic came to
+       18,760 cells, within 2% of the estimate, so the concern did not hold.
+     - first synthesis cell count per unit in
+       ``runs/first_synthesis.rst``
    * - R11
      - STATUS was said to hold sticky bits that the register table put in
        ERRORS, and after a register-port reset STATUS read 0 records until
        the next record arrived.
      - minor
      - Sticky bits live in ERRORS only. Status is sent after each record and
-       after either domain leaves reset, and a STATUS read after a
-       register-port reset waits for it.
+       after either domain leaves reset. After a register-port reset the
+       first STATUS read waits for fresh status or for the core to be seen
+       in reset.
      - ``registers``, ``reg_reset`` and ``core_reset`` (STATUS read in the
        first cycle after each reset ends)
 
@@ -175,8 +184,9 @@ Second review
      - serious
      - Synchronizers and held data have no reset, and an initiator waits for
        the peer's old acknowledge to fall before a new request. The core
-       also waits 15 cycles after its reset before its first status
-       request. The suggested stretch of the reset was not needed.
+       also waits 15 core cycles after its reset before its first status
+       request, which holds at the 1.0 GHz to 250 MHz clock ratio. The
+       suggested stretch of the reset was not needed.
      - ``core_reset`` with short pulses during status exchanges, then a
        STATUS read, and ``reg_reset``
    * - 5
@@ -200,3 +210,67 @@ Second review
        sticky FRAMING bit.
      - ``malformed`` with the surplus beat right behind the block and after
        its record
+
+Findings during design work
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The even and odd oblique templates were swapped, and the odd one sat
+       one entry late, so 12,240 of the 50,176 sign-0 wedge weights of the
+       nine sizes were not AV1's. It was found by checking the model's
+       oblique master for the point symmetry
+       O63[i][j] + O63[63 - i][63 - j] = 64, and against the masks of the
+       AV1 reference library.
+     - serious
+     - The templates of the model and the tile were corrected. Both start
+       at entry 28, and the vectors were generated again.
+     - model unit tests ``test_oblique_master_point_symmetry`` and
+       ``test_oblique_edge_is_monotone_down_the_rows``, tile bench
+       ``+tile_id=N``
+   * - D2
+     - The load stage took the WEDGE_EN snapshot when a block opened behind
+       its input queue, so a register write made after the block's first
+       beat was accepted could still reach that block.
+     - serious
+     - Each queued beat carries the WEDGE_EN value it was accepted with, and
+       the block uses that of its ``ld_sop`` beat.
+     - ``registers``, ``reset_timing``
+   * - D3
+     - STATUS.CFG_PENDING read 0 during a core reset and until the core
+       held a configuration again, so a host could believe that the core
+       held the value that WEDGE_EN reads.
+     - minor
+     - The core's ``need_cfg`` level is high from the start of a core reset
+       until a configuration is held, and the register side ORs it into
+       CFG_PENDING.
+     - ``core_reset``
+   * - D4
+     - The select wrote each distance SSE at a computed slice base. The
+       synthesis front end read that expression differently from the
+       simulator, so the unmutated design as read for the mutant check
+       failed every top run on ``res_dist_sse``, while the RTL passed them.
+     - serious
+     - The select writes the four distance SSEs and the average through
+       constant slices.
+     - the mutant check of sign-off, and the ``workload`` run on the RTL as
+       read for mutants
+   * - D5
+     - Each residual bank holds one pass, so a small pass followed by a
+       larger one leaves the replay idle while the residual stage fills the
+       larger block. An 8x8 pass followed by a 32x32 pass idles the replay
+       for about 228 cycles, and random sizes back to back lost about 14%
+       of the throughput in a smoke simulation. Equal sizes lose nothing.
+     - serious
+     - Open, no fix. A fix needs a third residual bank or a bank shared
+       between passes, which the four-SRAM plan excludes.
+     - ``workload`` (512 cycles a 32x32 pass) and ``b2b8x8`` (32 cycles a
+       pass) for equal sizes; no check covers mixed sizes

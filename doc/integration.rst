@@ -5,8 +5,9 @@ Melfort-CMS integration notes
 Each encoder core holds one ``cms_top``, a hard macro in ASAP7 that sits
 between motion compensation (load port, west edge) and mode decision
 (result port, east edge), with a register port on the north edge. The
-outline is about 365 x 281 um by estimate. It will be re-derived from the
-first synthesis and frozen with the RTL, and the LEF gives the final figure.
+outline is 267.7 x 207.9 um (``runs/routed_first.rst``). Its width follows
+the top's synthesized area and can still move by a few tenths of a micron
+until the RTL is frozen, and the LEF gives the final figure.
 The eight tiles inside are hardened once and placed by us, so the chip sees
 a single macro.
 
@@ -27,6 +28,8 @@ Liberty          one timing model per corner: SS (0.63 V, 100 C), TT and FF
 netlist          gate-level Verilog of ``cms_top`` and of ``cms_tile``
 SPEF             parasitics of both levels, for flat timing
 SDC              constraints of ``cms_top`` for ``func`` and ``shift``
+report           ``runs/flat_accumulators.csv``, flat timing of every
+                 accumulator loop (see below)
 ===============  ============================================================
 
 The SRAMs have only a typical view in the kit, so any figure that passes
@@ -57,13 +60,18 @@ Clocks
 
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 250 MHz. The two are
 asynchronous, and all crossings are inside the macro, so the chip needs no
-relation between them. In shift mode both run at 100 MHz.
+phase relation between them. The periods are not free, though. After a core
+reset the core waits 15 core cycles before its first status request, and
+that wait must outlast three ``reg_clk`` cycles, so ``reg_clk`` must run
+faster than a fifth of ``clk`` (200 MHz with ``clk`` at 1.0 GHz). In shift mode both run at 100 MHz.
 
 The macro's own clock tree balances its port registers, SRAMs and tiles.
-Inside, the tile clock pins are reached early by the tile's insertion delay,
-so integration sees only the ``clk`` and ``reg_clk`` pins of the macro. The
-Liberty models give the insertion delay from each clock pin to the port
-registers, and the chip's tree should treat it as the latency of the pin.
+Inside, the tile clock pins are reached early by the tile's insertion delay
+(152 ps at SS and 85 ps at FF, ``runs/routed_first.rst``), which the top's
+tree takes from the tile's Liberty model. Integration therefore sees only
+the ``clk`` and ``reg_clk`` pins of the macro. The Liberty models give the
+insertion delay from each clock pin to the port registers, and the chip's
+tree should treat it as the latency of the pin.
 
 Port budgets
 ============
@@ -78,14 +86,31 @@ Ports                  Clock        Outside budget    Load assumed
 ``ld_*``               ``clk``      400 ps            5 fF on ``ld_ready``
 ``res_*``              ``clk``      550 ps            10 fF
 ``cfg_*``              ``reg_clk``  2.0 ns            10 fF
-``scan_*``, 0 to 21    ``clk``      half a period     5 fF
-``scan_*``, 22         ``reg_clk``  half a period     5 fF
+``scan_*``, 0 to 21    ``clk``      30% of a period   5 fF
+``scan_*``, 22         ``reg_clk``  30% of a period   5 fF
 =====================  ===========  ================  =====================
 
 The inputs are assumed to be driven by BUFx2 LVT cells. Motion compensation
 must abut the west edge, because 400 ps leaves little wire. The reset inputs
 are asynchronous and need no budget.
 
+
+Flat timing report
+==================
+
+The hand-off includes the worst slack of every accumulator feedback path in
+each tile instance, from flat timing of the whole macro. It is delivered as
+``runs/flat_accumulators.csv``, one row for each of the 54 loops with its
+setup slack at SS and hold slack at FF in ``func`` and ``shift``. It is made
+by ``make -f tools/flat.mk flat-timing`` on the routed netlists and the
+hand-off parasitics of both levels, as the flat-timing step of
+``make own-checks`` runs it. The step writes the table to
+``build/flat/report/accumulators.csv`` and a summary to
+``build/flat/report/flat_timing.rpt``.
+
+In the current report every loop is positive, the least at +54.0 ps setup
+and +29.9 ps hold. The whole macro has a setup WNS of +12.6 ps at SS, in
+``u_tile4``, and a hold WNS of +3.3 ps at FF.
 
 Keep-out
 ========
@@ -109,11 +134,11 @@ connects to them from above.
 
 The static IR drop inside the macro is limited to 3% per rail, measured from
 its supply pins, and it is shared as 2% in the top level and 1% in each
-tile. The SRAMs count 5
-mW each, an estimate. The drop in the chip's own grid comes on top of this.
-The macro's power is measured on the sustained 32x32 workload of the top
-bench, and until the first routed run the only figures are the SRAM
-estimates.
+tile. The SRAMs count 5 mW each, an estimate. The drop in the chip's own
+grid comes on top of this. Power is measured on the sustained 32x32
+workload of the top bench. A tile takes 4.65 mW with a static drop of 0.24%
+(``runs/tile_signoff_1.rst``). The top's figures come with its sign-off
+run, which has not passed yet.
 
 
 Test
@@ -144,15 +169,17 @@ Resets
   are asynchronous and active low, and either may be asserted alone at any
   time, also in the middle of traffic.
 * The clock of a domain must run while its reset is low and for at least
-  four rising edges after it rises, because assertion and release both pass
+  five rising edges after it rises, because assertion and release both pass
   through flops.
 * Any pulse that meets the minimum pulse width of the synchronizer cell's
   asynchronous pins is enough. The macro stretches it to an internal reset of
   at least two cycles.
 * The ports close at the 2nd or 3rd rising edge after the reset input falls,
-  not at once. After a core reset ``ld_ready`` stays low until the core has
-  fetched its configuration from the register side, about 25 core cycles.
-  The chip must not assume a fixed delay.
+  not at once, and reopen no earlier than the 4th edge after it rises.
+  After a core reset ``ld_ready`` stays low until the core holds its
+  configuration from the register side, up to about 25 core cycles after
+  the reset asserts for a short reset. The chip must not assume a fixed
+  delay.
 * At power-up, both resets should stay low until both clocks run.
 
 
@@ -160,7 +187,11 @@ Results for mode decision
 =========================
 
 Every ``ld_sop`` beat gives exactly one record, and records leave in order,
-so ``res_tag`` is only a check. An SSE is the sum over the block of the
+so ``res_tag`` is only a check. Blocks of one size sent back to back give
+one record every pass time (512 cycles for 32x32). A small block followed by
+a larger one costs idle cycles, about 228 for an 8x8 block before a 32x32
+block, so mixed sizes run slower than their pass times add up to (see the
+specification, section Pipeline). An SSE is the sum over the block of the
 squared error between the source and the unrounded blend, in 10-bit sample
 units, rounded to an integer. It can differ slightly from the error of the
 rounded prediction that the decoder forms, which does not matter for
@@ -185,6 +216,6 @@ A record with ``res_err`` = 1 belongs to a malformed block, and its scores,
 if any, are those of the padded block, so mode decision should not use
 them. ``res_kind`` = 0 on an inter-intra request of 8x32 or 32x8 means that
 it was scored as a compound pass. ``res_wedge_valid`` = 0 means that WEDGE_EN
-enabled no wedge when the block opened. To change the candidate wedges for
+enabled no wedge when the port accepted the block's ``ld_sop`` beat. To change the candidate wedges for
 a known block, write WEDGE_EN and wait until STATUS.CFG_PENDING reads 0
 before sending that block.

@@ -81,8 +81,8 @@ Name           Dir  Width  Clock    Meaning
 ``cfg_write``  in   1      reg_clk  1 write, 0 read
 ``cfg_addr``   in   4      reg_clk  register address
 ``cfg_wdata``  in   32     reg_clk  write data
-``cfg_rdata``  out  32     reg_clk  read data, valid while ``cfg_ack`` is high, 0
-                                    otherwise
+``cfg_rdata``  out  32     reg_clk  read data, valid while ``cfg_ack`` is high
+                                    (see Access)
 =============  ===  =====  =======  ========================================
 
 Clocks, resets and test (south edge)
@@ -147,7 +147,10 @@ in cycle L + 7 and the ``acc_*`` buses carry that block's sums. They hold
 them until the next block's sums replace them, which is no earlier than
 cycle L' + 7 for the next last beat in cycle L'. The tile's internal reset is
 ``rst_n`` as registered at its pins, so the tile enters and leaves reset one
-cycle after ``rst_n`` changes at its pins. During reset ``acc_valid`` is low.
+cycle after ``rst_n`` changes at its pins. ``acc_valid`` is low from the
+second cycle after ``rst_n`` falls at the pins, and the reset clears the
+valid bits of the pipeline, so a block whose sums were not out by then
+gives none. The reset also clears the ``acc_*`` buses to 0.
 
 
 Load port
@@ -169,6 +172,9 @@ beats, and beat 5 carries row 1, columns 4 to 7.
 core holds a configuration, and whenever the load stage's two-entry queue is
 full because both source banks are taken. In a sustained stream of 32x32
 blocks the port takes on average one beat in two cycles.
+
+Each beat takes the core's WEDGE_EN value with it as the port accepts it,
+and a block uses the value that came with its ``ld_sop`` beat.
 
 Framing
 -------
@@ -271,13 +277,15 @@ The receiver may hold ``res_ready`` low for as long as it likes. The select
 unit then starts no further block, the replay holds the next block's last
 beat, the banks fill, and ``ld_ready`` falls. No record is lost or
 reordered, and scoring resumes when ``res_ready`` rises. With
-``res_ready`` held high, back-to-back blocks give one record every pass
-time, for example every 512 cycles for 32x32 blocks and every 32 cycles for
-8x8 blocks.
+``res_ready`` held high, back-to-back blocks of one size give one record
+every pass time, for example every 512 cycles for 32x32 blocks and every 32
+cycles for 8x8 blocks. A small block followed by a larger one leaves the
+replay idle for a while, for example about 228 cycles after an 8x8 block
+followed by a 32x32 block (see the specification, section Pipeline).
 
 The scores follow the rules of the specification (section Scores). The
-WEDGE_EN value that enables the wedge candidates is the snapshot taken when
-the block opened, and the distance SSEs use the block's own
+WEDGE_EN value that enables the wedge candidates is the one that came with
+the block's ``ld_sop`` beat, and the distance SSEs use the block's own
 ``ld_dist_order``.
 
 
@@ -296,8 +304,15 @@ edge. The host then drops ``cfg_req``, and the port takes no further request
 until it has seen ``cfg_req`` low at one rising edge.
 
 A request waits in two cases. No request is taken while the register port
-is in reset, and a STATUS read after a register-port reset waits until fresh
-status has arrived from the core (see Resets).
+is in reset, and after a register-port reset the first STATUS read waits
+until fresh status has arrived from the core or the core is seen in reset
+(see Resets).
+
+``cfg_rdata`` is 0 whenever ``cfg_ack`` is low, with one exception. In the
+cycle in which a register-port reset asserts, ``cfg_ack`` is held low but
+``cfg_rdata`` may still carry the data of the read taken just before, and
+it is 0 from the next cycle on. The host must take read data only with
+``cfg_ack``.
 
 Register map
 ------------
@@ -349,8 +364,12 @@ are ignored.
   core reset, modulo 2^16. It is a copy sent by the core after each record,
   so it can lag the port by one status exchange.
 * CFG_PENDING is 1 from a WEDGE_EN write, or from a register-port reset,
-  until the core has acknowledged a transfer of the latest value. When it
-  reads 0, the core holds the value that WEDGE_EN reads.
+  until the core has acknowledged a transfer of the latest value. It also
+  reads 1 while the core asks for a configuration, which the core does from
+  the start of a core reset until it holds one. That request passes a
+  two-flop synchronizer, so CFG_PENDING follows it two or three
+  register-clock cycles late. When CFG_PENDING reads 0, the core holds the
+  value that WEDGE_EN reads.
 * CORE_RESET is the core's internal reset as seen through a two-flop
   synchronizer on ``reg_clk``. RECORDS reads 0 from the cycle after
   CORE_RESET rises until the core sends status again after its reset.
@@ -372,19 +391,22 @@ Where requests meet
    * - Requests
      - Outcome
    * - WEDGE_EN write and a block start
-     - A block takes its WEDGE_EN snapshot when it opens, as its ``ld_sop``
-       beat leaves the load port's two-entry queue. A block whose ``ld_sop``
-       beat is accepted after CFG_PENDING reads 0 uses the new value. A block
-       whose ``ld_sop`` beat was accepted earlier may use the old or the new
-       value, because it may wait in the queue while both banks are taken. A
-       host that needs a known value writes WEDGE_EN, polls STATUS until
-       CFG_PENDING is 0, and only then sends the next ``ld_sop``.
+     - A block takes its WEDGE_EN snapshot as the port accepts its
+       ``ld_sop`` beat. A block whose ``ld_sop`` beat is accepted after
+       CFG_PENDING reads 0 uses the new value, and a block whose ``ld_sop``
+       beat was accepted before the write uses the old one. In between,
+       either value may apply. A host that needs a known value writes
+       WEDGE_EN, polls STATUS until CFG_PENDING is 0, and only then sends the
+       next ``ld_sop``.
    * - two WEDGE_EN writes in a row
      - The latest value wins. An intermediate value may never reach the
        core, and CFG_PENDING stays 1 until the latest one has.
    * - WEDGE_EN write during a core reset
      - The write is acknowledged at once. CFG_PENDING stays 1 until the core
-       has left reset and taken the value, and no block opens before that.
+       has left reset and taken the value. The register side may already be
+       sending the older value when the write arrives, and the core can then
+       take that one first and raise ``ld_ready``. So blocks accepted before
+       CFG_PENDING reads 0 may use the older value.
    * - ERRORS write 1 to clear and a new error of the same bit
      - The new error wins and the bit stays 1. Other bits of the same
        write are cleared. An error already on its way from the core when the
@@ -426,17 +448,18 @@ of at least two cycles.
 ==========================  ================================================
 Event                       Internal reset of the domain
 ==========================  ================================================
-reset input falls           asserted at the 2nd or 3rd rising edge after the
-                            fall (synchronous assertion through two plain
-                            flops after the synchronizer)
-reset input rises           released at the 4th rising edge after the rise
+reset input falls           asserted at the 2nd rising edge after the fall,
+                            or the 3rd if the synchronizer resolves late
+reset input rises           released at the 4th rising edge after the rise,
+                            or the 5th if the rise falls in the recovery
+                            window of the first flop
 ==========================  ================================================
 
-A rise within the recovery window of the first flop can add one edge to the
-release. The ports of a domain close in the cycle its internal reset
-asserts, and not before. The tiles follow the core domain four core cycles
-later, because their reset travels through the root, the junction, the stub
-and the tile input register.
+The ports of a domain close in the cycle its internal reset asserts, and
+not before, because ``ld_ready``, ``res_valid`` and ``cfg_ack`` are each a
+flop output ANDed with the inverted internal reset. The tiles follow the
+core domain four core cycles later, because their reset travels through the
+root, the junction, the stub and the tile input register.
 
 Core reset alone
 ----------------
@@ -447,15 +470,20 @@ Core reset alone
 * It keeps all registers of the register port. The register port keeps
   serving accesses throughout.
 * ``ld_ready`` is low from the cycle the internal reset asserts. After the
-  release it stays low until the core holds a configuration, which takes
-  one configuration exchange (about four register-clock cycles and a few
-  core cycles). The core asks with a level, so this works however short the
-  reset was.
+  release it stays low until the core holds a configuration, and rises two
+  cycles after the core takes one. The core asks for it from the start of
+  the reset, so after a reset longer than about four register-clock cycles
+  the value is already waiting, and after a shorter one it arrives within
+  about 25 core cycles of the assertion. This works however short the reset
+  was.
 * ``res_valid`` is low from the cycle the internal reset asserts until the
   first new record.
-* STATUS reads CORE_RESET = 1 and RECORDS = 0 within three register-clock
-  cycles after the internal reset asserts. After the release the core sends
-  status again, and RECORDS counts from 0.
+* STATUS reads CORE_RESET = 1 within three register-clock cycles after the
+  internal reset asserts, and RECORDS = 0 from the cycle after. CFG_PENDING
+  reads 1 from two or three register-clock cycles after the assertion until
+  the core holds a configuration again. The core's first status request
+  comes 15 core cycles after the release at the earliest, and RECORDS then
+  counts from 0.
 * In the first cycle after the release ``ld_ready`` is low, so an offered
   beat waits. ``res_valid`` is low. A register access is served as usual, and a
   STATUS read may still show CORE_RESET = 1.
@@ -465,13 +493,12 @@ Register-port reset alone
 
 * The reset returns all registers to their reset values (WEDGE_EN 0xFFFF,
   ERRORS 0, CFG_PENDING 1) and drops the copy of the status.
-* It keeps all passes in flight, each with the WEDGE_EN snapshot it opened
-  with.
-  The load and result ports keep running.
+* It keeps all passes in flight, each with its WEDGE_EN snapshot. The load
+  and result ports keep running.
 * The core sees the register side in reset within three core cycles after
-  its internal reset asserts, and from then on uses the default WEDGE_EN of
-  0xFFFF for blocks that open. When the register side leaves reset it sends
-  the defaults again, and CFG_PENDING falls once the core has them.
+  its internal reset asserts, and from then on gives the default WEDGE_EN of
+  0xFFFF to every beat it accepts. When the register side leaves reset it
+  sends the defaults again, and CFG_PENDING falls once the core has them.
 * ``cfg_ack`` is low from the cycle the internal reset asserts until the
   release.
 * Status exchanges pause while the register side is in reset. Error events
@@ -481,6 +508,7 @@ Register-port reset alone
   delivered again after it, so an error in the last few cycles before the
   reset may or may not read back.
 * In the first cycle after the release a request is taken as usual, and a
-  read of WEDGE_EN returns 0xFFFF. A STATUS read is held, with ``cfg_ack``
-  low, until the core's status has arrived, about four register-clock
-  cycles later. The host keeps ``cfg_req`` high meanwhile.
+  read of WEDGE_EN returns 0xFFFF. The first STATUS read is held, with
+  ``cfg_ack`` low, until the core's status has arrived, about four
+  register-clock cycles later, or until the core is seen in reset. The host
+  keeps ``cfg_req`` high meanwhile.

@@ -349,7 +349,11 @@ A pass moves through three buffered stages, so that three passes overlap.
 Each stage owns one SRAM bank at a time and hands it on with the pass
 context (tag, size, kind, inter-intra mode, distance order, WEDGE_EN
 snapshot, error flags and the count of words received) by a full flag. No
-SRAM is read and written in the same cycle.
+SRAM is read and written in the same cycle. Each beat in the load stage's
+two-entry input queue carries the WEDGE_EN value that the core held when
+the port accepted it, and the block takes its snapshot from its ``ld_sop``
+beat. So a register write that arrives while a block's first beat waits in
+the queue never reaches that block.
 
 ==========================  ========================  ===============  ========
 Stage                       Cycles per pass           32x32, LANES=2   Work
@@ -366,11 +370,35 @@ select (``cms_select``)     26 from the first read    26               gathered 
 ==========================  ========================  ===============  ========
 
 The replay moves LANES pixels a cycle, and it is the slowest stage, so a
-32x32 pass leaves each 1024 / LANES cycles, 512 at the planned LANES = 2.
-The load port then accepts on average one beat in two cycles. The replay
-issues blocks back to back with no idle cycle, so the shortest pass, 8x8,
-takes 32 cycles. LANES is a constant in ``cms_pkg`` (1 or 2), and it is
-never a parameter override on the tile.
+32x32 pass leaves each 1024 / LANES cycles, 512 at LANES = 2. The load port
+then accepts on average one beat in two cycles. Blocks of one size follow
+each other with no idle cycle on the replay bus, so back-to-back 8x8 passes
+take 32 cycles each. LANES is a constant in ``cms_pkg`` (1 or 2), and it is
+never a parameter override on the tile. The first synthesis
+(``runs/first_synthesis.rst``) gave no reason to reduce it, so it stays at 2.
+
+Changing block sizes
+--------------------
+
+This is a known weakness of the design as built, and it is not fixed. Each
+residual bank holds exactly one pass, so the residual stage can run only one
+pass ahead of the replay. When a small pass is followed by a larger one, the
+replay finishes the small pass long before the residual stage has filled the
+larger block, and the replay bus stays idle meanwhile.
+
+For example, take a 32x32 pass A, then an 8x8 pass B, then a 32x32 pass C.
+While A is replayed from one residual bank, B is written into the other.
+C can only be written once the replay has released A's bank. The replay
+then needs 32 cycles for B, while the residual stage needs 256 cycles to
+write C, so the replay waits about 228 cycles before C's first beat. Random
+sizes sent back to back lost about 14% of the throughput in a smoke
+simulation. Blocks of equal size lose nothing, because the residual stage
+writes a block in half the time the replay takes to send it (the
+``workload`` and ``b2b8x8`` bench runs measure 512 cycles a 32x32 pass and
+32 cycles an 8x8 pass).
+
+A fix needs a third residual bank, or a bank shared between passes, and the
+four-SRAM plan excludes both. The finding stays open in the design review.
 
 Memories
 --------
@@ -570,10 +598,14 @@ port, both active low) enters its domain through ``cms_reset_sync``. Two
 DFFASRHQNx1 flops assert at once and release on the second edge. Two plain
 flops follow them, so that assertion is synchronous too, and the last flop's
 output drives all resets, clock-gate forces and port gating of the
-domain. The ports of a domain therefore close on a clock edge, in the
-cycle its internal reset asserts, and a neighbour that is still running sees
-a clean, synchronous handshake. The latencies that result are given in the
-interface specification.
+domain. The internal reset asserts at the 2nd rising edge after the reset
+input falls, or the 3rd if the synchronizer resolves late, and releases at
+the 4th (or 5th) rising edge after it rises. Any reset pulse therefore gives
+at least two cycles of internal reset. The ports of a domain close on a
+clock edge, in the cycle its internal reset asserts, because ``ld_ready``,
+``res_valid`` and ``cfg_ack`` are each a flop output ANDed with the inverted
+internal reset. A neighbour that is still running thus sees a clean,
+synchronous handshake.
 
 The two asynchronous flops in each synchronizer are the only registers with
 an asynchronous reset and the only ones off the scan chains, because no
@@ -619,15 +651,21 @@ middle of one.
 * After a reset of its side, an initiator that still sees the peer's old
   acknowledge high waits for it to fall before it raises a new request. A
   short core reset in the middle of a status exchange therefore cannot let
-  the old acknowledge complete the new request. The core also waits 15
-  cycles after its reset before it starts a status exchange, because the
-  register side can still capture a request cut short by the reset up to
-  three register-clock cycles later, and the held data must not change
-  under that capture.
-* The core leaves reset without a configuration. It raises ``need_cfg``, a
-  level held until it holds one, so the register side answers however short
-  the core reset was. ``ld_ready`` stays low until then. While the register
+  the old acknowledge complete the new request.
+* The core waits 15 core cycles after its reset before its first status
+  request. The register side can still capture a request cut short by the
+  reset up to three register-clock cycles later, and the held data must not
+  change under that capture. The wait rests on the clock ratio, because 15
+  cycles at 1.0 GHz outlast three cycles at 250 MHz (15 ns against 12 ns).
+  A faster core clock or a slower register clock needs a longer wait.
+* The core leaves reset without a configuration. Its ``need_cfg`` level is
+  high from the start of a core reset until it holds one, so the register
+  side answers however short the reset was, and often has the value waiting
+  when the reset ends. ``ld_ready`` stays low until then. While the register
   side is itself in reset, the core takes the default WEDGE_EN of 0xFFFF.
+  The register side ORs the synchronized ``need_cfg`` into
+  STATUS.CFG_PENDING, so CFG_PENDING reads 1 during and after a core reset
+  until the core holds a configuration again.
 * For status the latest value wins, and the core does not wait for the
   register side. No status exchange starts while the register side is in reset.
 * The core collects error events (framing, size, inter-intra size) until a
@@ -676,26 +714,32 @@ instantiated through their wrappers.
 Floorplan
 =========
 
-The sizes in this section come from the estimates (25,000 cells a tile,
-19,000 of the top's own, about 0.115 um² a cell in ASAP7 and 15% growth
-through scan, the clock tree and repair). They will be re-derived from the
-first synthesis, when the floorplan scripts size each outline from the
-synthesized cell area by the same rules. If the top's own count proves
-higher, as the slot, the gather and the select may make it, the planned size
-is corrected, never padded or cut. Both outlines are whole rows (0.27 um)
-and whole sites (0.054 um), with a core margin of 0.54 um.
+Both outlines are sized by the floorplan scripts from the synthesized cell
+area, with 12% growth for scan, the clock tree and repair. They are whole
+rows (0.27 um) and whole sites (0.054 um), with a core margin of 0.54 um.
+The first plan had used the estimates of 25,000 cells a tile and 19,000 of
+the top's own, which gave a tile of 62.8 x 93.4 um and a top of about
+365 x 281 um. The first synthesis (``runs/first_synthesis.rst``) found 8,564
+cells a tile and 18,760 of the top's own, so the outlines were derived again
+from the measured area, never padded. The macro now holds about 107,000
+placed cells (8 x 9,581 in the tile and 30,747 of the top's own in
+``runs/routed_first.rst``) rather than the 219,000 of the estimates.
 
 Tile
 ----
 
-A tile needs 25,000 · 0.115 · 1.15 = 3,306 um² of cells, so at 58%
-utilization its core is 5,700 um². A portrait 1.5:1 core in whole rows and
-sites has 342 rows (92.34 um) of 1,143 sites (61.72 um), and with the margin
-the outline is 62.80 x 93.42 um.
+A tile synthesizes to 1,258.7 um² of cells. With the growth its core needs
+1,258.7 · 1.12 / 0.58 = 2,431 um² at 58% utilization. A portrait 1.5:1 core
+of that area is 224 rows high. We add rows until the outline height is a
+multiple of the 0.048 um M4 track pitch, so that the top can stack tiles on
+its own rows and tracks, which gives 228 rows (61.56 um). The width is then
+753 sites (40.66 um), and with the margin the outline is
+41.742 x 62.640 um. The routed tile holds 9,581 cells at 58.9% utilization
+(``runs/tile_signoff_1.rst``).
 
 All pins sit on the west long edge in R0, on M4. The tile has 107 input
-pins and 267 output pins, 374 in all, at a mean pitch of 0.25 um along the
-edge, about five M4 tracks a pin. Data enters and leaves on the same edge,
+pins and 267 output pins, 374 in all, about 0.16 um apart along the edge,
+or more than three M4 tracks a pin. Data enters and leaves on the same edge,
 so the input and output registers line that edge and the mask, multiply and
 accumulator logic lies behind them. Signals route on M2 to M5. The supply
 pins are M5 straps, so M6 and above stay free for the top.
@@ -703,54 +747,73 @@ pins are M5 straps, so M6 and above stay free for the top.
 Top
 ---
 
-The top outline counts the tiles and SRAMs at their full outline.
+The top outline counts the tiles and SRAMs at their full outline. The
+figures below are those of the layout in ``runs/routed_first.rst``.
 
-===================================  =============
-Item                                 Area (um²)
-===================================  =============
-own cells, 19,000 · 0.115 · 1.15     2,513
-eight tiles, 62.80 x 93.42 each      46,936
-four SRAMs, 16.72 x 84 each          5,618
-total                                55,066
-core at 54% utilization              101,975
-===================================  =============
+=====================================  =============
+Item                                   Area (um²)
+=====================================  =============
+own cells, 2,898 · 1.12                3,246
+eight tiles, 41.742 x 62.640 each      20,918
+four SRAMs, 16.72 x 84 each            5,618
+total                                  29,781
+core at 54% utilization                55,151
+=====================================  =============
 
-A landscape 1.3:1 core of 101,975 um² has 1,037 rows (279.99 um) of 6,745
-sites (364.23 um), and the outline is 365.3 x 281.1 um. From west to east
-the plan is:
+A landscape 1.3:1 core of 55,151 um² is 763 rows high. We add rows until the
+north core edge lies on the M4 track pitch, so that the upper tiles sit
+flush with it, which gives 766 rows (206.82 um). The width is then 4,938
+sites (266.65 um), and the outline is 267.732 x 207.900 um (1.288:1). The
+width follows the top's synthesized area, so it moves by a site or two when
+the top's logic changes (``runs/first_synthesis.rst`` gives 267.8 um). The routed
+top fills 56% of its core.
+
+From west to east the regions are:
 
 =================  ================  =========================================
 Region             x (um)            Contents
 =================  ================  =========================================
-west SRAM stack    0.5 to 17.3       ``u_sp_buf0`` and ``u_sp_buf1``, MY,
+west SRAM stack    0.54 to 17.26     ``u_sp_buf0`` and ``u_sp_buf1``, MY,
                                      pins east
-SRAM channel       17.3 to 43.6      load and residual logic
-east SRAM stack    43.6 to 60.3      ``u_res_buf0`` and ``u_res_buf1``, R0,
+SRAM channel       17.26 to 24.55    load and residual logic, 7.29 um
+east SRAM stack    24.55 to 41.27    ``u_res_buf0`` and ``u_res_buf1``, R0,
                                      pins west
-column 1           60.3 to 123.1     tiles, MY, pins east
-spine S1           123.1 to 147.7    stubs for columns 1 and 2
-column 2           147.7 to 210.5    tiles, R0, pins west
-plain channel      210.5 to 214.5    no logic, 4 um
-column 3           214.5 to 277.3    tiles, MY, pins east
-spine S2           277.3 to 301.9    stubs for columns 3 and 4
-column 4           301.9 to 364.7    tiles, R0, pins west
+gap                41.27 to 42.35    1.08 um
+column 1           42.35 to 84.09    tiles, MY, pins east
+spine S1           84.09 to 110.98   stubs for columns 1 and 2, 26.892 um
+column 2           110.98 to 152.73  tiles, R0, pins west
+plain channel      152.73 to 156.73  no logic, 4 um
+column 3           156.73 to 198.47  tiles, MY, pins east
+spine S2           198.47 to 225.36  stubs for columns 3 and 4, 26.892 um
+column 4           225.36 to 267.10  tiles, R0, pins west
 =================  ================  =========================================
 
-Both SRAM pin edges face the channel with the load and residual logic, and
-the stacks are centred in height. Column 4 ends at the east core edge. The
-channel between the stacks is what remains once column 1 ends a corridor
-west of the keep-out (see below), and the two spines share what remains east
-of column 1 after four tiles and the plain channel. The plain channel must
-stay at most 10 um.
+Both SRAM pin edges face the channel with the load and residual logic. The
+SRAMs never abut. A gap of 1.08 um separates the two SRAMs of each stack,
+and the residual stack from column 1, because the lowest pin of an upper
+SRAM (``rd_out[0]``, 0.048 um from its edge) could not be routed clean on
+the obstruction of the SRAM below. The stacks are centred in height on
+whole rows (y 19.44 to 103.44 and 104.52 to 188.52).
 
-The tiles form two rows of four, the lower row on the south core edge
-(y 0.5 to 94.0) and the upper row flush with the north core edge (y 187.1 to
-280.5). Between them a band of 93.1 um holds the replay root beside the
-SRAMs, the top slot and the unmasked sums next to it, the trunk to S1 and
-S2, the register block under S2 and the select unit at the east end next to
-the result pins. Each spine holds one junction in the band and one stub for
-each row, and each stub feeds the two tiles that face it, so all tiles see
-the same tree depth.
+The channel between the stacks is what remains once column 1 ends a
+corridor of at least 6 um west of the keep-out halo. With the halo's west
+edge at 0.4·W - 17 = 90.093 um, the channel is
+90.093 - 6 - 41.742 - 0.54 - 2 · 16.72 - 1.08 = 7.291 um, cut to whole
+sites as 7.29 um, and the corridor becomes 6.001 um. The flow stops if the
+channel would be narrower than 6 um. The two spines share what remains east
+of column 1 after four tiles and the plain channel,
+(225.45 - 42.35 - 3 · 41.742 - 4) / 2 = 26.937 um, cut to whole sites as
+26.892 um. Column 4 therefore ends 0.09 um short of the east core edge. The
+plain channel must stay at most 10 um.
+
+The tiles form two rows of four, the lower row on the south core edge (y
+0.54 to 63.18) and the upper row flush with the north core edge (y 144.72
+to 207.36). Between them a band of 81.54 um holds the replay root beside
+the SRAMs, the top slot and the unmasked sums next to it, the trunk to S1
+and S2, the register block under S2 and the select unit at the east end next
+to the result pins. Each spine holds one junction in the band and one stub
+for each row, and each stub feeds the two tiles that face it, so all tiles
+see the same tree depth.
 
 Keep-out
 --------
@@ -764,32 +827,34 @@ rows are cut around it so that no rail crosses it.
 ===================================  ==========================
 Edge                                 Position (um)
 ===================================  ==========================
-keep-out centre                      (146.1, 168.6)
-keep-out                             x 131.1 to 161.1,
-                                     y 153.6 to 183.6
-halo                                 x 129.1 to 163.1,
-                                     y 151.6 to 185.6
-bottom of the upper tile row         y 187.1
+keep-out centre                      (107.093, 124.740)
+keep-out                             x 92.093 to 122.093,
+                                     y 109.740 to 139.740
+halo                                 x 90.093 to 124.093,
+                                     y 107.740 to 141.740
+bottom of the upper tile row         y 144.720
 ===================================  ==========================
 
-The keep-out falls at the top of the band, over spine S1 and the west part
-of column 2's span. Its halo top lies 0.4·H - 17 um below the die top, only
-1.5 um below the upper row at these sizes. This is why the upper row sits
+The keep-out falls at the top of the band, over the east part of spine S1
+and the west part of column 2's span. The halo's top edge lies
+0.4·H - 17 um below the die top, so its clearance to the upper row is
+0.4 · 207.9 - 17 - 0.54 - 62.64 = 2.98 um. This is why the upper row sits
 flush with the north edge and tile heights are whole rows. The S1 stub of
-the upper row is reached through a corridor west of the halo, at least 6 um
-wide (here 6.0 um), and over the keep-out on M6 and M7. The trunk passes
-under it. The floorplan check in CI reports the halo clearance and the S1
-corridor width, and fails if either is not positive.
+the upper row is reached through the corridor west of the halo and over the
+keep-out on M6 and M7, and the trunk passes under it. The floorplan check
+reports both margins on every layout, and fails if either is not positive.
+On the layout of ``runs/routed_first.rst`` it reports a halo clearance of
+2.980 um and an S1 corridor of 6.001 um.
 
 Pins
 ----
 
 The load pins (140) sit on the west edge and the result pins (261) on the
-east edge, both on M6 and between the tile rows, because the tile columns
-cover the rest of those edges. At 261 pins along about 89 um the result
-pins still have about five M6 tracks each. The register pins sit on the
-north edge and the clock, reset and test pins on the south edge, both on M7.
-The integration notes list them.
+east edge, both on M6 and within the band's height less 2 um at each end
+(y 65.18 to 142.72), because the tile columns cover the rest of those
+edges. The 261 result pins along 77.5 um still have about 4.6 M6 tracks
+each. The register pins sit on the north edge and the clock, reset and test
+pins on the south edge, both on M7. The integration notes list them.
 
 Routing and power
 -----------------
@@ -803,9 +868,9 @@ M1 and M2.
 The requirement allows a static IR drop of 3% per rail, measured from the
 macro's supply pins. The drops of the two levels add, so the budget is
 shared as 2% for the top and 1% for the tile. Each SRAM counts 5 mW, an
-estimate, because only a typical view exists. By estimate the tile meets 1%
-with M5 straps at a pitch of 50 um or less, and its grid uses a much finer
-pitch.
+estimate, because only a typical view exists. The tile's drop is 0.24%
+(1.67 mV) in ``runs/tile_signoff_1.rst``. The top's drop is measured by its
+sign-off run, which has not passed yet.
 
 
 Timing
@@ -839,8 +904,8 @@ Each budget applies both ways, to inputs as input delay and to outputs as
 output delay, and the minimum delay outside is 0 for the hold checks. Each
 output comes straight from a flop, gated only by the domain's reset, and
 every input meets its first flop through little logic, so these paths are
-short. The scan ports get half a period of their clock outside in each
-direction.
+short. The scan ports get 30% of their clock's period outside in each
+direction (3 ns at the 10 ns shift clocks).
 
 Tile boundary
 -------------
@@ -856,18 +921,33 @@ delay is 30 ps.
 
 The top's clock tree must reach the tile clock pins early by the tile's
 insertion delay, so that tile flops and stub flops are clocked together.
-Only flat timing of the whole macro confirms this, and it is part of the
-project's own checks.
+The routed tile's insertion delay is 152 ps at SS and 85 ps at FF, with 6 ps
+of spread (``runs/routed_first.rst``). The top's tree takes it from the
+tile's Liberty model. In that layout it reaches the tile clock pins 171 ps
+early at SS, and flat timing puts the tile registers 4 ps after the top's.
 
 Critical paths
 --------------
 
-The 54 accumulator loops set the clock. Our estimate gives about 430 ps of
-slack for a 44-bit add and load multiplexer at LVT at SS. The SRAM read
-paths close with the 10% derate on the typical view, also by estimate. Both
-figures rest on estimates until the first layouts measure them. The
-deliverable report gives the worst slack of each accumulator loop in each
-tile instance from flat timing.
+The 54 accumulator loops were expected to set the clock. The first layouts
+show that they do not. Flat timing of the routed macro, with the routed
+netlists and the hand-off parasitics of both levels, gives these figures
+(the run that writes ``runs/flat_accumulators.csv``).
+
+=====================================  ===========  ===========
+Paths                                  Setup, SS    Hold, FF
+=====================================  ===========  ===========
+whole macro, ``func``                  +12.6 ps     +3.3 ps
+54 accumulator loops, least            +54.0 ps     +29.9 ps
+=====================================  ===========  ===========
+
+The worst setup path of the macro lies in ``u_tile4``. It runs from the
+load control ``lane_sum_first`` to bit 43 of a sum register, which is
+clocked through the accumulate clock gate. The least loop slack is that of
+``u_tile4``'s mask 1 Σ(m·r1·d), and every loop is positive. The full table
+of loops, per tile instance, is the deliverable report described in the
+integration notes. The SRAM read paths close with the 10% derate on the
+typical view, so their figures are estimates.
 
 Threshold voltages
 ------------------
@@ -877,7 +957,7 @@ buffers and ties are LVT. LVT and RVT are unrestricted. SLVT may be used only
 where timing needs it, and at most 25% of the cells at each level. The
 wrapper cells of the reset synchronizer and the clock gate are RVT. The SLVT
 share is measured by the project's own script on the final layout of each
-level.
+level. It is 13.7% in the routed tile and 3.7% in the routed top.
 
 
 Status
