@@ -9,6 +9,7 @@ module cms_tile_tb;
   localparam int BEAT_LINES_MAX = 65536;
   localparam int BLOCKS_MAX = 1024;
   localparam int ERRORS_MAX = 20;
+  localparam int RESETS = 11;
 
   // Run options
   real period_ns = 1.0;
@@ -70,6 +71,8 @@ module cms_tile_tb;
   bit checking = 1'b0;
   bit in_reset = 1'b0;
   longint reset_cycle = 0;
+  longint release_cycle = -10;
+  bit hold_after_reset = 1'b0;
   int pending_block [$];
   longint pending_last [$];
   logic [263:0] held_sums = 264'd0;
@@ -111,10 +114,10 @@ module cms_tile_tb;
     @(negedge clk);
   endtask
 
-  task automatic drive_beat(input int line, input int block);
+  task automatic drive_beat(input int line, input int block, input bit expected);
     {rp_first, rp_last, rp_bsize, rp_x, rp_y, rp_r1d, rp_d2} = beats[line];
     rp_valid = 1'b1;
-    if (rp_last) begin
+    if (rp_last && expected) begin
       pending_block.push_back(block);
       pending_last.push_back(cycle);
     end
@@ -127,16 +130,26 @@ module cms_tile_tb;
     end
   endtask
 
-  // Holds rst_n low for the given cycles; the tile registers rst_n like any other input
-  task automatic pulse_reset(input int cycles, input bit block_due);
-    if (pending_block.size() != (block_due ? 1 : 0)) fail("reset planned with the wrong blocks in the pipeline");
+  // The tile registers rst_n like any other input
+  task automatic reset_begin();
     rst_n = 1'b0;
     in_reset = 1'b1;
     reset_cycle = cycle;
     held_valid = 1'b0;
-    repeat (cycles) idle_cycle();
+  endtask
+
+  task automatic reset_end();
     rst_n = 1'b1;
     in_reset = 1'b0;
+    release_cycle = cycle;
+    hold_after_reset = 1'b1;
+  endtask
+
+  task automatic pulse_reset(input int cycles, input bit block_due);
+    if (pending_block.size() != (block_due ? 1 : 0)) fail("reset planned with the wrong blocks in the pipeline");
+    reset_begin();
+    repeat (cycles) idle_cycle();
+    reset_end();
   endtask
 
   // Output checks, a quarter period after the falling edge
@@ -153,7 +166,19 @@ module cms_tile_tb;
       return;
     end
 
-    if (in_reset && cycle >= reset_cycle + 2 && acc_valid) begin
+    // The reset clears the sums to 0, and they hold until the next block's sums
+    if (in_reset && cycle >= reset_cycle + 2 && seen !== '0) begin
+      fail("sums not cleared during reset");
+      return;
+    end
+    if (hold_after_reset && !in_reset && cycle >= release_cycle + 1) begin
+      if (seen !== '0) fail("sums not cleared by the reset");
+      held_sums = seen;
+      held_valid = 1'b1;
+      hold_after_reset = 1'b0;
+    end
+
+    if (acc_valid && (in_reset ? cycle >= reset_cycle + 2 : cycle <= release_cycle + 1)) begin
       fail("acc_valid high during reset");
       return;
     end
@@ -233,10 +258,10 @@ module cms_tile_tb;
   initial begin
     int first_line;
     int block;
-    int reset_blocks [2];
-    int reset_cycles [2];
+    int plan_blocks [RESETS];
+    int plan_delays [RESETS];
+    int plan_cycles [RESETS];
     int next_reset;
-    int due_block;
     bit after_reset;
 
     void'($value$plusargs("test=%s", test));
@@ -272,11 +297,15 @@ module cms_tile_tb;
       beat_lines++;
     end
 
-    // Short and long reset in mid-block, once the block before has left the pipeline
-    reset_blocks = '{blocks / 4, blocks / 2};
-    reset_cycles = '{1, 25};
-    next_reset = test == "reset" ? 0 : 2;
-    due_block = test == "reset" ? 3 * blocks / 4 : -1;
+    // Resets of the reset test, by block. A delay of -1 pulls rst_n low at beat 12 of the block,
+    // once the block before has left the pipeline, and the rest of the block is skipped. A delay of
+    // k >= 0 pulls it low k cycles after the block's last beat. The internal reset is the registered
+    // rst_n and clears the pipeline's valid bits, so the block's sums are lost for k up to
+    // TILE_LATENCY - 2 and still come out one cycle later for TILE_LATENCY - 1.
+    plan_blocks = '{4, 8, 12, 16, 20, 24, 28, 32, 36, 40, 44};
+    plan_delays = '{0, 1, -1, 2, 3, -1, 4, 5, 6, 5, 9};
+    plan_cycles = '{1, 2, 1, 1, 4, 25, 1, 2, 3, 25, 1};
+    next_reset = test == "reset" ? 0 : RESETS;
 
     repeat (16) idle_cycle();
     checking = 1'b1;
@@ -285,15 +314,21 @@ module cms_tile_tb;
     repeat (4) idle_cycle();
 
     // First beat in the first cycle after reset
-    rst_n = 1'b1;
-    in_reset = 1'b0;
+    reset_end();
     after_reset = 1'b1;
     block = 0;
     first_line = 0;
     for (int line = 0; line < beat_lines; line++) begin
+      bit planned;
+      bit lost;
+
+      while (next_reset < RESETS && plan_blocks[next_reset] < block) next_reset++;
+      planned = next_reset < RESETS && plan_blocks[next_reset] == block;
       if (beats[line][97]) first_line = line;
-      if (next_reset < 2 && block == reset_blocks[next_reset] && line - first_line == 12) begin
-        pulse_reset(reset_cycles[next_reset], 1'b0);
+
+      // Mid-block
+      if (planned && plan_delays[next_reset] < 0 && line - first_line == 12) begin
+        pulse_reset(plan_cycles[next_reset], 1'b0);
         next_reset++;
         blocks_dropped++;
         while (!beats[line][96]) line++;
@@ -301,17 +336,31 @@ module cms_tile_tb;
         after_reset = 1'b1;
         continue;
       end
+
       if (!after_reset) stall_cycles();
       after_reset = 1'b0;
-      drive_beat(line, block);
 
-      // The internal reset is the registered rst_n, so a reset that reaches the pins in the
-      // cycle before a block's sums are due must still let them out.
-      if (block == due_block && beats[line][96]) begin
-        repeat (TILE_LATENCY - 2) idle_cycle();
-        pulse_reset(3, 1'b1);
+      // Around the last beat
+      if (planned && plan_delays[next_reset] >= 0 && beats[line][96]) begin
+        lost = plan_delays[next_reset] <= TILE_LATENCY - 2;
+        if (plan_delays[next_reset] == 0) begin
+          reset_begin();
+          drive_beat(line, block, 1'b0);
+          repeat (plan_cycles[next_reset] - 1) idle_cycle();
+          reset_end();
+        end else begin
+          drive_beat(line, block, !lost);
+          repeat (plan_delays[next_reset] - 1) idle_cycle();
+          pulse_reset(plan_cycles[next_reset], !lost && plan_delays[next_reset] <= TILE_LATENCY);
+        end
+        if (lost) blocks_dropped++;
+        next_reset++;
         after_reset = 1'b1;
+        block++;
+        continue;
       end
+
+      drive_beat(line, block, 1'b1);
       if (beats[line][96]) block++;
     end
     repeat (TILE_LATENCY + 4) idle_cycle();

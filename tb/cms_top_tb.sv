@@ -7,6 +7,9 @@ module cms_top_tb;
   localparam int RECORDS_MAX = 2048;
   localparam int REGISTER_TIMEOUT = 400;
   localparam realtime STATUS_LAG_NS = 100.0;
+  localparam real LONG_RESET_NS = 100.0;
+  localparam int READY_EDGES = 8;
+  localparam int BACKED_UP_CYCLES = 1100;
 
   // Command words
   localparam logic [3:0] OP_BEAT = 4'd0;
@@ -148,6 +151,8 @@ module cms_top_tb;
   int ack_reg_resets = 0;
   bit core_clear_due = 1'b1;
   bit skip_to_sop = 1'b0;
+  realtime core_fall_time = 0.0;
+  real core_reset_ns = 0.0;
 
   // Scoreboard
   int pending [$];
@@ -232,6 +237,7 @@ module cms_top_tb;
 
   always @(negedge rst_n) begin
     core_fall_edges = 0;
+    core_fall_time = $realtime;
     core_resets++;
     if (armed && ld_ready) resets_with_ready++;
     if (armed && res_valid) resets_with_record++;
@@ -240,7 +246,10 @@ module cms_top_tb;
     timing_valid = 1'b0;
   end
 
-  always @(posedge rst_n) core_rise_edges = 0;
+  always @(posedge rst_n) begin
+    core_rise_edges = 0;
+    core_reset_ns = $realtime - core_fall_time;
+  end
 
   always @(negedge reg_rst_n) begin
     reg_fall_edges = 0;
@@ -359,6 +368,12 @@ module cms_top_tb;
     if ($isunknown({ld_ready, res_valid})) fail("ld_ready or res_valid unknown after reset");
     if (core_closed() && ld_ready) fail("ld_ready high while the core reset is in effect");
     if (core_closed() && res_valid) fail("res_valid high while the core reset is in effect");
+
+    // After a long core reset the configuration is already waiting at the release, so ld_ready
+    // rises within two cycles of it
+    if (core_reset_ns >= LONG_RESET_NS && core_rise_edges == READY_EDGES && !ld_ready) begin
+      fail($sformatf("ld_ready still low %0d cycles after a %0.1f ns core reset ended", READY_EDGES, core_reset_ns));
+    end
 
     if (offered && core_resets == offered_epoch && rst_n && core_fall_edges > 4) begin
       if (!res_valid) fail("res_valid fell before the record was taken");
@@ -1123,6 +1138,39 @@ module cms_top_tb;
     join
     if (!ld_ready_fell_in_stall) fail("ld_ready never fell while the result port stalled");
     finish_stream(1'b0);
+    backed_up_blocks();
+  endtask
+
+  // Every block of the stream is sent again behind a result port held low, until the load port
+  // has been closed for longer than any stage takes over a 32x32 pass. Each stage then holds a
+  // different block, and every tile must keep a block's sums until they have been read.
+  task automatic backed_up_blocks();
+    int low_cycles;
+    bit sent;
+    int taken;
+
+    taken = records_taken;
+    stall_mode = 3;
+    sent = 1'b0;
+    fork
+      begin
+        for (int b = 0; b < record_count; b++) replay_block(b);
+        sent = 1'b1;
+      end
+      begin
+        low_cycles = 0;
+        while (low_cycles < BACKED_UP_CYCLES && !sent) begin
+          @(negedge clk);
+          low_cycles = ld_ready || !ld_valid || !res_valid ? 0 : low_cycles + 1;
+        end
+        if (low_cycles < BACKED_UP_CYCLES) fail("the load port never backed up behind the stalled result port");
+        stall_mode = 1;
+      end
+    join
+    wait_records(20000);
+    if (records_taken - taken != record_count) begin
+      fail($sformatf("%0d records after the stream was sent again, expected %0d", records_taken - taken, record_count));
+    end
   endtask
 
   task automatic test_reset_timing();
