@@ -207,13 +207,13 @@ FORCE:
 include tools/equiv.mk
 
 # Continuous integration: the test command
-CI_LOGS := $(BUILD)/../ci
+CI_LOGS := build/ci
 .PHONY: ci signoff own-checks
 ci:
 	scripts/run_steps.sh $(CI_LOGS) \
 	  model-tests "python3 -m unittest discover -s model" \
-	  tile-function "signoff run signoff/cms_tile.toml --only lock,design,bench,mutants --out $(CI_LOGS)/tile_function" \
-	  top-function "signoff run signoff/cms_top.toml --only lock,design,bench,mutants --out $(CI_LOGS)/top_function" \
+	  tile-function "signoff run signoff/cms_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/tile_function" \
+	  top-function "signoff run signoff/cms_top.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/top_function" \
 	  tile-placement "$(MAKE) ci-place" \
 	  tile-equivalence "$(MAKE) ci-equiv ci-equiv-negative" \
 	  tile-early "signoff run signoff/cms_tile.toml --early $(BUILD)/cms_tile/6_placed.def" \
@@ -221,7 +221,7 @@ ci:
 	  own-check-negatives "$(MAKE) -f tools/checks.mk check-negative"
 
 # Whole sign-off of both levels from a clean checkout, then the project's own checks
-SIGNOFF_LOGS := $(BUILD)/../signoff_logs
+SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_LOGS) \
 	  handoff "$(MAKE) handoff gds check" \
