@@ -237,9 +237,15 @@ FLAT_ROUTED := FLAT_TOP_NETLIST=$(HANDOFF)/cms_top/cms_top.v FLAT_TILE_NETLIST=$
 
 own-checks:
 	scripts/run_steps.sh $(SIGNOFF_LOGS)/own \
-	  reset-xcheck "$(MAKE) -f tools/checks.mk xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist NETLIST=$(BUILD)/cms_tile/9_final.v xcheck-top-netlist NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
-	  scan-shift "$(MAKE) -f tools/checks.mk scan-tile NETLIST=$(BUILD)/cms_tile/9_final.v scan-top NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
-	  vt-share "$(MAKE) -f tools/checks.mk vt-tile INPUT=$(BUILD)/cms_tile/9_final.def vt-top INPUT=$(BUILD)/cms_top/9_final.def" \
+	  reset-xcheck-rtl "$(MAKE) -f tools/checks.mk xcheck-tile-rtl xcheck-top-rtl" \
+	  reset-xcheck-tile "$(MAKE) -f tools/checks.mk xcheck-tile-netlist NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  reset-xcheck-top "$(MAKE) -f tools/checks.mk xcheck-top-netlist NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  scan-shift-tile "$(MAKE) -f tools/checks.mk scan-tile NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  scan-shift-top "$(MAKE) -f tools/checks.mk scan-top NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  vt-share-tile "$(MAKE) -f tools/checks.mk vt-tile INPUT=$(BUILD)/cms_tile/9_final.def" \
+	  vt-share-top "$(MAKE) -f tools/checks.mk vt-top INPUT=$(BUILD)/cms_top/9_final.def" \
 	  floorplan "$(MAKE) check" \
+	  keepout-wires "python3 scripts/check_keepout_wires.py $(BUILD)/cms_top/9_final.def" \
+	  keepout-negative "python3 tests/cases/keepout/inject_wire.py $(BUILD)/cms_top/9_final.def $(BUILD)/cms_top/keepout_case.def && ! python3 scripts/check_keepout_wires.py $(BUILD)/cms_top/keepout_case.def" \
 	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
 	  negatives "$(MAKE) -f tools/checks.mk check-negative && $(MAKE) -f tools/flat.mk flat-negative"
