@@ -5,9 +5,8 @@ Melfort-CMS integration notes
 Each encoder core holds one ``cms_top``, a hard macro in ASAP7 that sits
 between motion compensation (load port, west edge) and mode decision
 (result port, east edge), with a register port on the north edge. The
-outline is 267.7 x 207.9 um (``runs/routed_first.rst``). Its width follows
-the top's synthesized area and can still move by a few tenths of a micron
-until the RTL is frozen, and the LEF gives the final figure.
+outline is 267.894 x 207.900 um (``runs/top_signoff_2.rst``), fixed since
+the RTL freeze, and the LEF gives the same figure.
 The eight tiles inside are hardened once and placed by us, so the chip sees
 a single macro.
 

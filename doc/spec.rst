@@ -957,12 +957,17 @@ buffers and ties are LVT. LVT and RVT are unrestricted. SLVT may be used only
 where timing needs it, and at most 25% of the cells at each level. The
 wrapper cells of the reset synchronizer and the clock gate are RVT. The SLVT
 share is measured by the project's own script on the final layout of each
-level. It is 13.7% in the routed tile and 3.7% in the routed top.
+level. It is 13.7% in the routed tile and 3.3% in the routed top.
 
 
 Status
 ======
 
-The RTL is not frozen yet. At freeze the outline joins the locked limits,
-and after it an RTL change needs a reason from a report, a review finding or
-a failing test.
+The RTL is frozen as it stands at commit ``42dbee4``, its last change, after
+both levels passed the whole sign-off (``runs/tile_signoff_1.rst`` and
+``runs/top_signoff_2.rst``). An RTL change from here on needs a reason from a
+report, a review finding or a failing test, and is made as an ECO: the frozen
+RTL and scripts stay as they are, the change is a patch that make applies to a
+copy, and the ECO has a sign-off configuration of its own with the same limits.
+The outlines that join the limits at freeze are 41.742 x 62.640 um for the tile
+and 267.894 x 207.900 um for the top.
