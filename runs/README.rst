@@ -17,7 +17,7 @@ M6/M7 derate 15%      top       global      n/a       n/a       n/a      2      
 first routed          tile      routed      +26.8     0         +6.3     0         0      1,474       routed_first.rst
 first routed          top       routed      +32.0     0         +5.5     0         0      4,587       routed_first.rst
 tile sign-off 1       tile      sign-off    +30.4     0         +6.3     0         0      1,457       tile_signoff_1.rst
-top sign-off 1        top       sign-off    +46.2     0         +5.3     0         136    4,359       top_signoff_1.rst
+top sign-off 1        top       sign-off    +46.2     0         +5.3     0         136    4,431       top_signoff_1.rst
 top sign-off 2        top       sign-off    +43.7     0         +6.0     0         41     4,359       top_signoff_2.rst
 top sign-off 3        top       sign-off    +51.7     0         +5.6     0         0      4,420       top_signoff_2.rst
 flat timing           macro     routed      +12.6     0         +5.0     n/a       n/a    n/a         flat_timing.txt
