@@ -136,8 +136,9 @@ its supply pins, and it is shared as 2% in the top level and 1% in each
 tile. The SRAMs count 5 mW each, an estimate. The drop in the chip's own
 grid comes on top of this. Power is measured on the sustained 32x32
 workload of the top bench. A tile takes 4.65 mW with a static drop of 0.24%
-(``runs/tile_signoff_1.rst``). The top's figures come with its sign-off
-run, which has not passed yet.
+(``runs/tile_signoff_1.rst``). The whole macro takes 79.9 mW, of which the
+eight tiles take 37.2 mW and the SRAMs the estimated 20 mW, and the top's
+static drop is 1.59% (``runs/top_signoff_2.rst``).
 
 
 Test

@@ -860,17 +860,22 @@ Routing and power
 -----------------
 
 The top routes signals on M2 to M7, and M8 and M9 carry power. The top grid
-is a mesh on M8 and M9 over the whole die, and its straps are the macro's
-supply pins. It reaches the tiles' M5 straps through via stacks and the
-SRAMs' M4 pins through M5 straps, and the standard-cell areas have rails on
-M1 and M2.
+is a mesh on M8 and M9 (1.6 um straps at 21.6 um) over the whole die, and its
+straps are the macro's supply pins. Below it, M7 (0.544 um) and M6 (0.576 um)
+straps at 10.8 um cross the whole die, tiles and SRAMs included, so that every
+via joins two straps of full width. The M6 straps meet the tiles' M5 straps
+where they cross, M5 straps over the SRAMs reach their M4 pins, and the
+standard-cell areas have M5 straps and rails on M1 and M2. A first grid that
+dropped from M8 straight to M5 landed its stacks on M6 and M7 at minimum width
+and dropped 2.18% (``runs/top_signoff_2.rst``).
 
 The requirement allows a static IR drop of 3% per rail, measured from the
 macro's supply pins. The drops of the two levels add, so the budget is
 shared as 2% for the top and 1% for the tile. Each SRAM counts 5 mW, an
 estimate, because only a typical view exists. The tile's drop is 0.24%
-(1.67 mV) in ``runs/tile_signoff_1.rst``. The top's drop is measured by its
-sign-off run, which has not passed yet.
+(1.67 mV) in ``runs/tile_signoff_1.rst``. The top's drop is 1.59%
+(11.1 mV) in ``runs/top_signoff_2.rst``, with the tiles at their own measured
+power, so the two levels together stay under 1.9%.
 
 
 Timing
