@@ -21,6 +21,7 @@ top sign-off 1        top       sign-off    +46.2     0         +5.3     0      
 top sign-off 2        top       sign-off    +43.7     0         +6.0     0         41     4,359       top_signoff_2.rst
 top sign-off 3        top       sign-off    +51.7     0         +5.6     0         0      4,420       top_signoff_2.rst
 flat timing           macro     routed      +12.6     0         +5.0     n/a       n/a    n/a         flat_timing.txt
+clean make signoff    both      sign-off    +30.4     0         +5.6     0         0      see record  clean_signoff.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with
