@@ -277,11 +277,11 @@ The receiver may hold ``res_ready`` low for as long as it likes. The select
 unit then starts no further block, the replay holds the next block's last
 beat, the banks fill, and ``ld_ready`` falls. No record is lost or
 reordered, and scoring resumes when ``res_ready`` rises. With
-``res_ready`` held high, back-to-back blocks of one size give one record
-every pass time, for example every 512 cycles for 32x32 blocks and every 32
-cycles for 8x8 blocks. A small block followed by a larger one leaves the
-replay idle for a while, for example about 228 cycles after an 8x8 block
-followed by a 32x32 block (see the specification, section Pipeline).
+``res_ready`` held high and a beat offered in every cycle, back-to-back
+blocks give one record every pass time of the later block, for example
+every 512 cycles for 32x32 blocks and every 32 cycles for 8x8 blocks, and
+blocks of mixed sizes follow each other with no idle cycle (see the
+specification, section Sharing a bank).
 
 The scores follow the rules of the specification (section Scores). The
 WEDGE_EN value that enables the wedge candidates is the one that came with

@@ -346,10 +346,11 @@ Stages
 ------
 
 A pass moves through three buffered stages, so that three passes overlap.
-Each stage owns one SRAM bank at a time and hands it on with the pass
-context (tag, size, kind, inter-intra mode, distance order, WEDGE_EN
-snapshot, error flags and the count of words received) by a full flag. No
-SRAM is read and written in the same cycle. Each beat in the load stage's
+A source/prediction bank is written by the load stage and read by the
+residual stage, and a residual bank is written by the residual stage and
+read by the replay. The reader may follow the writer through a bank, so a
+stage can start a pass before the stage ahead of it has finished it. The
+section Sharing a bank gives the rules. Each beat in the load stage's
 two-entry input queue carries the WEDGE_EN value that the core held when
 the port accepted it, and the block takes its snapshot from its ``ld_sop``
 beat. So a register write that arrives while a block's first beat waits in
@@ -358,9 +359,9 @@ the queue never reaches that block.
 ==========================  ========================  ===============  ========
 Stage                       Cycles per pass           32x32, LANES=2   Work
 ==========================  ========================  ===============  ========
-load (``cms_load``)         w·h/4 beats               256              load port to a source/prediction bank,
+load (``cms_load``)         w·h/4 beats or more       256              load port to a source/prediction bank,
                                                                        120 of 128 bits a word
-residual (``cms_resid``)    w·h/4 words               256              source/prediction bank to a residual
+residual (``cms_resid``)    w·h/4 words or more       256              source/prediction bank to a residual
                                                                        bank, r1 and d of four pixels a word
 replay (``cms_replay``)     w·h/LANES                 512              residual bank to the replay bus,
                                                                        LANES pixels a cycle
@@ -370,35 +371,113 @@ select (``cms_select``)     26 from the first read    26               gathered 
 ==========================  ========================  ===============  ========
 
 The replay moves LANES pixels a cycle, and it is the slowest stage, so a
-32x32 pass leaves each 1024 / LANES cycles, 512 at LANES = 2. The load port
-then accepts on average one beat in two cycles. Blocks of one size follow
-each other with no idle cycle on the replay bus, so back-to-back 8x8 passes
-take 32 cycles each. LANES is a constant in ``cms_pkg`` (1 or 2), and it is
-never a parameter override on the tile. The first synthesis
-(``runs/first_synthesis.rst``) gave no reason to reduce it, so it stays at 2.
+32x32 pass leaves each 1024 / LANES cycles, 512 at LANES = 2. The load and
+residual stages move a word a cycle when they have a bank to themselves and
+a word in two cycles while they share one, so the load port accepts on
+average one beat in two cycles. Passes of any sizes follow each other with
+no idle cycle on the replay bus, so back-to-back 8x8 passes take 32 cycles
+each and a 32x32 pass after an 8x8 pass starts on the cycle after it. LANES
+is a constant in ``cms_pkg`` (1 or 2), and it is never a parameter override
+on the tile. The first synthesis (``runs/first_synthesis.rst``) gave no
+reason to reduce it, so it stays at 2.
 
-Changing block sizes
---------------------
+Sharing a bank
+--------------
 
-This is a known weakness of the design as built, and it is not fixed. Each
-residual bank holds exactly one pass, so the residual stage can run only one
-pass ahead of the replay. When a small pass is followed by a larger one, the
-replay finishes the small pass long before the residual stage has filled the
-larger block, and the replay bus stays idle meanwhile.
+Each pair of banks is used in turn: pass n takes source/prediction bank
+n mod 2 and residual bank n mod 2. A bank is in one of three states.
 
-For example, take a 32x32 pass A, then an 8x8 pass B, then a 32x32 pass C.
-While A is replayed from one residual bank, B is written into the other.
-C can only be written once the replay has released A's bank. The replay
-then needs 32 cycles for B, while the residual stage needs 256 cycles to
-write C, so the replay waits about 228 cycles before C's first beat. Random
-sizes sent back to back lost about 14% of the throughput in a smoke
-simulation. Blocks of equal size lose nothing, because the residual stage
-writes a block in half the time the replay takes to send it (the
-``workload`` and ``b2b8x8`` bench runs measure 512 cycles a 32x32 pass and
-32 cycles an 8x8 pass).
+=========  ==============================================  =====================================
+State      Entered when                                    Left when
+=========  ==============================================  =====================================
+free       core reset, or the reader releases the bank     the writer opens it for the next pass
+open       the writer starts a pass in the bank            the writer closes it
+full       the writer closes the bank                      the reader releases it
+=========  ==============================================  =====================================
 
-A fix needs a third residual bank, or a bank shared between passes, and the
-four-SRAM plan excludes both. The finding stays open in the design review.
+The writer opens a bank only when it is free, that is once the reader has
+read the last word of the pass before. The reader starts on the bank of the
+pass in its turn as soon as that bank is open or full. The load stage
+closes a bank when the block ends (count reached, ``ld_eop``, or a new
+``ld_sop``), and the residual stage closes a residual bank when it writes
+the block's last word, padded words included. The residual stage releases
+a source/prediction bank as it issues the block's last word, and the
+replay releases a residual bank as it captures the block's last word.
+
+Words present. The writer keeps a count of the words it has written into
+the open bank: the load stage's word counter, and one count for each
+residual bank, which returns to zero when the bank closes. A write takes
+effect at the clock edge, so the reader may read word k in any cycle in
+which the bank is full or k is below the count. Once a source/prediction
+bank is full, the count of words received in the pass context decides
+instead which words the residual stage reads and which it writes as zero
+residuals without a read. A residual bank that is released never shows a
+count, because the count is cleared when it closes.
+
+Port sharing. Each bank has one port. A parity bit ``phase`` is 0 in the
+even cycles counted from core reset and 1 in the odd ones. A residual-stage
+write lands three cycles after its read (read, read data register, residual
+register), so a read issued in an even cycle writes in an odd one.
+
+* The replay reads a residual bank in even cycles only. In steady running
+  it reads every second cycle, so this costs it nothing.
+* The residual stage issues in every even cycle in which a word is present.
+  It issues in an odd cycle only when its source/prediction bank is full
+  and the replay cannot read its residual bank three cycles later: the
+  replay's read bank is the other one, and the replay has more than two
+  words of its block left to read (the registered flag ``ending``, which is
+  also set for a pass with no scores, whose bank the replay leaves without
+  reading).
+* The load stage writes the bank that the residual stage is reading in odd
+  cycles only, and any other bank in any cycle.
+
+So a bank is never asked for twice in one cycle. The reader of a shared
+bank uses the even cycles and the writer the odd ones, and both then move
+one word in two cycles, which is the replay's rate. The bank multiplexer in
+``cms_top`` gives the port to the reader in a cycle in which it reads.
+
+Why the replay never waits. The replay needs a word every two cycles. A
+stage that follows its writer through a bank moves at the same rate as the
+writer, so it keeps the lead that it had when it started. The residual
+stage moves a word a cycle whenever it has both its banks to itself, and
+regains its lead there. The replay starts a block from idle only once 16
+words of it are written (one 8x8 block) or the bank is full. That gives the
+residual stage 32 cycles in hand, against the 8 at most that it needs
+between the last read of one block and the first word of the next being
+readable (a start cycle, a wait for an even cycle, the read, two registers
+and the write).
+
+For example, take a 32x32 pass A, an 8x8 pass B and a 32x32 pass C, with
+the load port offered a beat every cycle and ``res_ready`` high. A's
+residual bank 0 is released when the replay captures A's last word. While
+the replay sends B from residual bank 1 (32 cycles), the residual stage
+opens bank 0 for C and writes C's words, one a cycle while the replay is
+not near bank 0, and C's first word is waiting when B's last beat leaves.
+The residual stage then follows its own writes ahead of the replay. With
+three 8x8 passes between the 32x32 ones, each 8x8 pass is written in 16
+cycles and sent in 32, so the load stage finds a free source bank for the
+second 32x32 pass long before the replay needs it.
+
+Pass context. The load stage writes a bank's context (tag, size, kind,
+inter-intra mode, distance order, WEDGE_EN snapshot, and whether the pass
+has scores) when it opens the bank, and adds the count of words received
+and the error flag when it closes it. The residual stage copies the context
+when it starts and the error flag again when it issues the last word, by
+which time the load stage has closed the block: the last word is either
+written, and the block closes with its last word, or padded, which needs a
+full bank. The replay copies the context with a block's first word and the
+error flag again with its last.
+
+Short blocks and surplus beats. An early ``ld_eop`` or a new ``ld_sop``
+closes the bank with fewer words. A residual stage that waits at the count
+then sees the bank full and pads the rest. A beat without ``ld_sop`` after
+a block has closed finds no open bank, sets ``ERRORS.FRAMING`` and writes
+nothing.
+
+Core reset. The reset clears the open and full flags, the counts, the
+valid bits and ``phase`` together, so all banks are free and no stage waits
+for a count of a pass that is gone. The contents of the banks are left and
+never read, since every word is written in a pass before it is read.
 
 Memories
 --------

@@ -1,7 +1,8 @@
 // The load stage frames the load port into blocks and writes each block, one beat a word, into the
 // free source/prediction bank. Beats pass through a two-entry queue, so ld_ready can come from a
-// flop while a start of block waits for a bank. A closed bank is handed to the residual stage with
-// its pass context by its full flag, which the residual stage clears once it has read the bank.
+// flop while a start of block waits for a bank. The residual stage may read a bank behind the words
+// written so far. While it does, this stage writes that bank only in odd cycles, and a closed bank
+// is marked by its full flag, which the residual stage clears once it has read the bank.
 module cms_load import cms_pkg::*; (
   input  logic clk,
   input  logic rst,
@@ -18,6 +19,7 @@ module cms_load import cms_pkg::*; (
   input  logic ld_dist_order,
   input  logic [7:0] ld_tag,
 
+  input  logic phase,
   input  logic cfg_valid,
   input  logic [15:0] wedge_en,
   output logic [2:0] err_event,
@@ -26,8 +28,11 @@ module cms_load import cms_pkg::*; (
   output logic [7:0] sp_address,
   output logic [119:0] sp_write_data,
   output logic [1:0] sp_full,
+  output logic [1:0] sp_open,
+  output logic [8:0] sp_written,
   output pass_ctx_t sp_ctx0,
   output pass_ctx_t sp_ctx1,
+  input  logic [1:0] sp_reading,
   input  logic [1:0] sp_release
 );
 
@@ -135,19 +140,23 @@ module cms_load import cms_pkg::*; (
   logic close_error;
   logic [8:0] close_words;
   logic write;
+  logic port_taken;
+
+  // The residual stage owns the even cycles of a bank that it reads while this stage writes it.
+  assign port_taken = sp_reading[bank] & ~phase;
 
   assign legal = legal_bsize(head.bsize);
   assign start = head_valid & head.sop & ~block_open & bank_free;
   assign start_legal = start & legal;
   assign start_illegal = start & ~legal;
   assign ii_size_error = head.kind & ((head.bsize == BS_8X32) | (head.bsize == BS_32X8));
-  assign extend = head_valid & ~head.sop & block_open;
+  assign extend = head_valid & ~head.sop & block_open & ~port_taken;
   assign cut = head_valid & head.sop & block_open;
   assign stray = head_valid & ~head.sop & ~block_open & ~skipping;
   assign count_reached = words[7:0] == last_word;
 
   // A start of block while a block is open closes that block first and waits a cycle.
-  assign pop = head_valid & (~head.sop | (~block_open & bank_free));
+  assign pop = head_valid & (head.sop ? ~block_open & bank_free : ~block_open | ~port_taken);
 
   assign close = start_illegal | (start_legal & head.eop) | cut | (extend & (count_reached | head.eop));
   assign close_error = cut | (extend & (count_reached ^ head.eop));
@@ -159,6 +168,11 @@ module cms_load import cms_pkg::*; (
   assign sp_write[1] = write & bank;
   assign sp_address = start ? 8'd0 : words[7:0];
   assign sp_write_data = head.data;
+
+  // Words written so far into the open bank
+  assign sp_open[0] = block_open & ~bank;
+  assign sp_open[1] = block_open & bank;
+  assign sp_written = words;
 
   always_ff @(posedge clk) begin
     if (rst) begin

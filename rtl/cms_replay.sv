@@ -1,16 +1,22 @@
-// The replay stage reads a full residual bank one word every two cycles and sends each word as two
-// beats of two pixels, through a pixel register and the product register at the root of the tree.
-// The next bank's first word is read during a block's last word, so blocks follow each other with
-// no idle cycle. A block's last beat waits in the word register while release_last is low, and the
-// read made meanwhile for the next block is dropped and repeated, because the bank holds its read
-// data for one cycle only.
+// The replay stage reads a residual bank one word every two cycles, in even cycles only, and sends
+// each word as two beats of two pixels, through a pixel register and the product register at the
+// root of the tree. It may read a bank behind the residual stage's writes. The next bank's first
+// word is read during a block's last word, so blocks follow each other with no idle cycle. A
+// block's last beat waits in the word register while release_last is low, and the read made
+// meanwhile for the next block is dropped and repeated, because the bank holds its read data for
+// one cycle only.
 module cms_replay import cms_pkg::*; (
   input  logic clk,
   input  logic rst,
+  input  logic phase,
 
   input  logic [1:0] res_full,
+  input  logic [7:0] res_written0,
+  input  logic [7:0] res_written1,
   input  pass_ctx_t res_ctx0,
   input  pass_ctx_t res_ctx1,
+  output logic read_bank,
+  output logic ending,
   output logic [1:0] res_read,
   output logic [7:0] res_address,
   input  logic [87:0] res_read_data0,
@@ -37,17 +43,26 @@ module cms_replay import cms_pkg::*; (
 );
 
   // Next word to read
-  logic read_bank;
   logic [7:0] read_word;
   pass_ctx_t read_ctx;
+  logic [7:0] written;
+  logic present;
+  logic lead;
   logic read_ready;
   logic read_empty_pass;
   logic read_is_last;
   logic in_flight;
   logic flight_bank;
+  logic word_valid;
 
   assign read_ctx = read_bank ? res_ctx1 : res_ctx0;
-  assign read_ready = res_full[read_bank] & ~read_ctx.no_scores;
+  assign written = read_bank ? res_written1 : res_written0;
+  assign present = res_full[read_bank] | (read_word < written);
+
+  // A block that starts from idle waits for 16 words, or for the whole block, so that the
+  // residual stage stays far enough ahead to start the next block before this one ends.
+  assign lead = res_full[read_bank] | word_valid | in_flight | (read_word != 8'd0) | (written >= 8'd16);
+  assign read_ready = ~phase & present & lead & ~read_ctx.no_scores;
   assign read_empty_pass = res_full[read_bank] & read_ctx.no_scores;
 
   // Reads are at least two cycles apart, so a flag taken a cycle early still fits the word read.
@@ -55,9 +70,13 @@ module cms_replay import cms_pkg::*; (
     read_is_last <= read_word == 8'(block_words(read_ctx.bsize) - 9'd1);
   end
 
+  // The residual stage writes this bank in any cycle only while ending is low.
+  always_ff @(posedge clk) begin
+    ending <= ({1'b0, read_word} + 9'd2 >= block_words(read_ctx.bsize)) | read_ctx.no_scores;
+  end
+
   // Word register
   logic [87:0] word;
-  logic word_valid;
   logic word_half;
   logic word_first;
   logic word_last;
@@ -131,12 +150,18 @@ module cms_replay import cms_pkg::*; (
     end
   end
 
+  // The error flag of a block is final once its last word is written.
   always_ff @(posedge clk) begin
     if (capture & (read_word == 8'd0)) begin
       beat_ctx <= read_ctx;
       beat <= 9'd0;
-    end else if (emit) begin
-      beat <= beat + 9'd1;
+    end else begin
+      if (capture & read_is_last) begin
+        beat_ctx.err <= read_ctx.err;
+      end
+      if (emit) begin
+        beat <= beat + 9'd1;
+      end
     end
   end
 

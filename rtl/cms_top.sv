@@ -1,7 +1,8 @@
 // Top level of the compound mask search unit. It holds the load, residual and replay stages with
 // their four banks, the replay tree to eight scoring tiles and the gather back to the select unit.
-// Each bank belongs to one stage at a time, and its full flag chooses which stage drives it. The
-// register port runs on its own clock and reaches the core only through the crossing modules.
+// A bank is written by one stage and read by the next, both at once when the reader follows the
+// writer, and the reader drives it in any cycle in which it reads. The register port runs on its
+// own clock and reaches the core only through the crossing modules.
 module cms_top import cms_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -110,13 +111,27 @@ module cms_top import cms_pkg::*; (
     .st_xfer_ack(st_xfer_ack)
   );
 
+  // Cycle parity for the banks that two stages share
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
   // Load stage
   logic [1:0] load_write;
   logic [7:0] load_address;
   logic [119:0] load_write_data;
   logic [1:0] sp_full;
+  logic [1:0] sp_open;
+  logic [8:0] sp_written;
   pass_ctx_t sp_ctx0;
   pass_ctx_t sp_ctx1;
+  logic [1:0] sp_reading;
   logic [1:0] sp_release;
 
   cms_load u_load (
@@ -133,6 +148,7 @@ module cms_top import cms_pkg::*; (
     .ld_ii_mode(ld_ii_mode),
     .ld_dist_order(ld_dist_order),
     .ld_tag(ld_tag),
+    .phase(phase),
     .cfg_valid(cfg_valid),
     .wedge_en(wedge_en),
     .err_event(err_event),
@@ -140,8 +156,11 @@ module cms_top import cms_pkg::*; (
     .sp_address(load_address),
     .sp_write_data(load_write_data),
     .sp_full(sp_full),
+    .sp_open(sp_open),
+    .sp_written(sp_written),
     .sp_ctx0(sp_ctx0),
     .sp_ctx1(sp_ctx1),
+    .sp_reading(sp_reading),
     .sp_release(sp_release)
   );
 
@@ -152,27 +171,39 @@ module cms_top import cms_pkg::*; (
   logic [7:0] resid_write_address;
   logic [87:0] resid_write_data;
   logic [1:0] res_full;
+  logic [7:0] res_written0;
+  logic [7:0] res_written1;
   pass_ctx_t res_ctx0;
   pass_ctx_t res_ctx1;
   logic [1:0] res_release;
   logic [127:0] sp_read_data [2];
+  logic replay_bank;
+  logic replay_ending;
 
   cms_resid u_resid (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .phase(phase),
     .sp_full(sp_full),
+    .sp_open(sp_open),
+    .sp_written(sp_written),
     .sp_ctx0(sp_ctx0),
     .sp_ctx1(sp_ctx1),
+    .sp_reading(sp_reading),
     .sp_read(resid_read),
     .sp_address(resid_read_address),
     .sp_read_data0(sp_read_data[0][119:0]),
     .sp_read_data1(sp_read_data[1][119:0]),
     .sp_release(sp_release),
+    .replay_bank(replay_bank),
+    .replay_ending(replay_ending),
     .res_write(resid_write),
     .res_address(resid_write_address),
     .res_write_data(resid_write_data),
     .res_full(res_full),
+    .res_written0(res_written0),
+    .res_written1(res_written1),
     .res_ctx0(res_ctx0),
     .res_ctx1(res_ctx1),
     .res_release(res_release)
@@ -202,9 +233,14 @@ module cms_top import cms_pkg::*; (
   cms_replay u_replay (
     .clk(clk),
     .rst(rst),
+    .phase(phase),
     .res_full(res_full),
+    .res_written0(res_written0),
+    .res_written1(res_written1),
     .res_ctx0(res_ctx0),
     .res_ctx1(res_ctx1),
+    .read_bank(replay_bank),
+    .ending(replay_ending),
     .res_read(replay_read),
     .res_address(replay_address),
     .res_read_data0(res_read_data[0][87:0]),
@@ -228,7 +264,7 @@ module cms_top import cms_pkg::*; (
     .rf_absd(rf_absd)
   );
 
-  // Banks, each driven by the stage that owns it
+  // Banks, each driven by its reader in the cycles in which it reads
   logic sp_enable [2];
   logic sp_write [2];
   logic [7:0] sp_address [2];
@@ -238,12 +274,12 @@ module cms_top import cms_pkg::*; (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      sp_enable[b] = sp_full[b] ? resid_read[b] : load_write[b];
-      sp_write[b] = ~sp_full[b] & load_write[b];
-      sp_address[b] = sp_full[b] ? resid_read_address : load_address;
-      res_enable[b] = res_full[b] ? replay_read[b] : resid_write[b];
-      res_write[b] = ~res_full[b] & resid_write[b];
-      res_address[b] = res_full[b] ? replay_address : resid_write_address;
+      sp_enable[b] = resid_read[b] | load_write[b];
+      sp_write[b] = ~resid_read[b] & load_write[b];
+      sp_address[b] = resid_read[b] ? resid_read_address : load_address;
+      res_enable[b] = replay_read[b] | resid_write[b];
+      res_write[b] = ~replay_read[b] & resid_write[b];
+      res_address[b] = replay_read[b] ? replay_address : resid_write_address;
     end
   end
 

@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_tile_latency"
 max = 7
+
+# Outline at 58% utilization for the design frozen at RTL freeze: 1,474 um2 of placed
+# cells, a 1.5:1 core of 2,542 um2 and a 0.54 um margin, rounded up to 10 um2
+[[goal]]
+figure = "die_area_um2"
+max = 2660

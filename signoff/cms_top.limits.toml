@@ -66,6 +66,20 @@ load_ff = 10
 figure = "bench_pass_cycles"
 max = 512
 
+# Passes of mixed sizes also run back to back: cycles between the first and the last
+# record, less the replay cycles (w*h/LANES) of every pass after the first, with the
+# load port offered a beat every cycle and the result port always ready
+[[goal]]
+figure = "bench_mixed_lost_cycles"
+max = 0
+
+# Outline at 54% utilization for the design frozen at RTL freeze: 31,123 um2 of
+# placed cells with the tiles and SRAMs at full outline, a 1.3:1 core of 57,635 um2
+# and a 0.54 um margin, rounded up to 100 um2
+[[goal]]
+figure = "die_area_um2"
+max = 58200
+
 # Drivers and loads of every other port, in both modes
 [[timing.port]]
 name = "*"
