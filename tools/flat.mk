@@ -31,13 +31,19 @@ FLAT_TILE_DB ?= $(BUILD)/cms_tile/6_placed.odb
 FLAT_CLOCKS ?= auto
 FLAT_UNANNOTATED_LIMIT ?= 10
 
+# laypnr times the inputs of a gate that carry one signal as switching together, and picks such
+# gates by a rule that follows instance names: renamed alone, one tile instance moved by 34 ps.
+# The sign-off timer takes every input on its own, and so do these sessions.
+FLAT_TIMER_SETUP ?= set_joint_inputs 0
+
 SESSIONS := $(FLAT_BUILD)/sessions
 REPORTS := $(FLAT_BUILD)/report
 NEGATIVE := $(FLAT_BUILD)/negative
 RUNS := SS_func SS_shift FF_func FF_shift
 
 .PHONY: flat-timing flat-compare flat-spef flat-negative flat-negative-renamed flat-negative-missing \
-	flat-negative-unlinked flat-negative-unannotated flat-negative-stale FORCE
+	flat-negative-unlinked flat-negative-unannotated flat-negative-stale flat-negative-derated \
+	flat-negative-joint FORCE
 .DELETE_ON_ERROR:
 
 # Each session takes THREADS threads, so sessions run one at a time.
@@ -51,6 +57,7 @@ flat_session = FLAT_SCOPE=$(1) FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_OUTPUT=$(4) 
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) FLAT_TILE_LIB=$(FLAT_TILE_LIB_$(2)) \
 	FLAT_TOP_SDC=$(FLAT_TOP_SDC) FLAT_TILE_SDC=$(FLAT_TILE_SDC) \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	FLAT_TIMER_SETUP="$(FLAT_TIMER_SETUP)" \
 	$(call lay_out,scripts/flat_timing.tcl,$(4).log)
 
 # The timer only warns where a SPEF names pins or nets that the netlist lacks, so a stale SPEF
@@ -111,7 +118,7 @@ refuse = mkdir -p $(NEGATIVE); \
 	fi
 
 flat-negative: flat-negative-renamed flat-negative-missing flat-negative-unlinked flat-negative-unannotated \
-	flat-negative-stale
+	flat-negative-stale flat-negative-derated flat-negative-joint
 
 TILE_NETLIST := $(FLAT_TILE_NETLIST)
 TILE_SPEF := $(FLAT_TILE_SPEF_SS)
@@ -153,5 +160,25 @@ flat-negative-stale: $(PLACED_SPEF)
 	@sed -f tests/cases/flat/stale_spef.sed $(TILE_SPEF) > $(NEGATIVE)/stale.spef
 	@$(call refuse,$@,$(NEGATIVE)/stale,\.spef: net .* has no pin,\
 	  $(call flat_checked,flat,SS,func,$(NEGATIVE)/stale))
+
+# A top SDC that derates the cells of one tile instance twice, so that the instances time apart
+flat-negative-derated: FLAT_TOP_SDC = $(NEGATIVE)/derated.sdc
+flat-negative-derated: $(PLACED_SPEF)
+	@mkdir -p $(NEGATIVE)
+	@sed -f tests/cases/flat/derate_one_tile.sed constraints/cms_top.sdc > $(NEGATIVE)/derated.sdc
+	@$(call refuse,$@,$(NEGATIVE)/derated,FLAT FAIL: tile instances differ inside,\
+	  $(call flat_checked,flat,SS,func,$(NEGATIVE)/derated))
+
+# The timer's own default for gates whose inputs carry one signal. It moves the tile instances
+# apart on the routed hand-off views, not on the placed ones, so this case times those.
+FLAT_HANDOFF ?= build/handoff
+flat-negative-joint: FLAT_TIMER_SETUP =
+flat-negative-joint: FLAT_TOP_NETLIST = $(FLAT_HANDOFF)/cms_top/cms_top.v
+flat-negative-joint: FLAT_TILE_NETLIST = $(FLAT_HANDOFF)/cms_tile/cms_tile.v
+flat-negative-joint: FLAT_TOP_SPEF_SS = $(FLAT_HANDOFF)/cms_top/cms_top_SS.spef
+flat-negative-joint: FLAT_TILE_SPEF_SS = $(FLAT_HANDOFF)/cms_tile/cms_tile_SS.spef
+flat-negative-joint:
+	@$(call refuse,$@,$(NEGATIVE)/joint,FLAT FAIL: tile instances differ inside,\
+	  $(call flat_checked,flat,SS,func,$(NEGATIVE)/joint))
 
 FORCE:
