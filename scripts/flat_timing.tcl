@@ -193,6 +193,11 @@ if {$clocks ni {ideal propagated}} {
   error "FLAT FAIL: clocks $clocks are neither ideal nor propagated"
 }
 
+# Timer settings of the tool that runs the session, as tools/flat.mk gives them
+if {[info exists ::env(FLAT_TIMER_SETUP)] && $::env(FLAT_TIMER_SETUP) ne ""} {
+  eval $::env(FLAT_TIMER_SETUP)
+}
+
 # Constraints
 # The SDC measures port budgets from the mean clock arrival, so with trees it is read after the
 # parasitics and told that the trees are built.
@@ -242,6 +247,7 @@ set failing [llength [find_timing_paths -path_delay $side -slack_max 0 -group_pa
 puts $results [list design [worst_slack -$side] [total_negative_slack -$side] [worst] $failing]
 
 # Tile instances, inside and across their pins
+set inside_worst {}
 foreach tile $tiles {
   set name [get_full_name $tile]
   set inputs {}
@@ -257,6 +263,12 @@ foreach tile $tiles {
     set inside [worst -to $inputs]
   }
   puts $results [list instance $name inside $inside in [worst -through $inputs] out [worst -through $outputs]]
+  if {$scope eq "flat"} {
+    set inner [worst -from [get_cells $name/*] -to [get_cells $name/*]]
+    if {[llength $inner] && ($inside_worst eq "" || [lindex $inner 0] < [lindex $inside_worst 0])} {
+      set inside_worst $inner
+    }
+  }
 }
 if {$scope eq "tile"} {
   puts $results [list instance cms_tile inside [worst] in [worst -from [all_inputs -no_clocks]] out [worst -to [all_outputs]]]
@@ -286,6 +298,7 @@ if {[dict size $accumulators] != $expected} {
 set paths $output.paths
 file delete $paths
 set untimed {}
+set tile_worst {}
 foreach key [lsort -dictionary [dict keys $accumulators]] {
   lassign $key instance register
   set cells [dict get $accumulators $key]
@@ -301,14 +314,74 @@ foreach key [lsort -dictionary [dict keys $accumulators]] {
     continue
   }
   lassign $found slack from to
+  if {$instance ne $design && (![dict exists $tile_worst $register] || $slack < [lindex [dict get $tile_worst $register] 0])} {
+    dict set tile_worst $register $found
+  }
   regexp {\[([0-9]+)\][^\[/]*/[^/]+$} $from -> from_bit
   regexp {\[([0-9]+)\][^\[/]*/[^/]+$} $to -> to_bit
   puts $results [list accumulator $instance $register [llength $cells] $slack $from_bit $to_bit]
   report_checks -from $cells -to $data -path_delay $side -format full_clock -fields {capacitance slew} >> $paths
 }
+
+# Alike instances
+# The eight tiles share one netlist and one SPEF, and register their inputs at the pins, so a
+# path inside a tile takes the same time in each of them. Only the clock arrival may differ.
+# The worst inside path and each accumulator's worst path are timed again in every instance, from
+# the launching register's output to the data pin, and a spread over 1 ps fails the session.
+proc instance_object {kind tile name} {
+  set found [get_$kind -quiet [string map {[ \\[ ] \\]} $tile/$name]]
+  if {[llength $found] != 1} {
+    error "FLAT FAIL: $tile/$name is not one of the $kind"
+  }
+  return $found
+}
+
+proc data_delay {tile from to} {
+  set path [lindex [find_timing_paths -from [instance_object cells $tile $from] \
+    -to [instance_object pins $tile $to] -path_delay $::side] 0]
+  if {$path eq ""} {
+    error "FLAT FAIL: no path from $tile/$from to $tile/$to"
+  }
+  set points [get_property $path points]
+  expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}
+}
+
+set unlike {}
+if {$scope eq "flat"} {
+  if {$inside_worst eq ""} {
+    error "FLAT FAIL: no timed path inside the tile instances"
+  }
+  set compared [dict create inside [lrange $inside_worst 1 2]]
+  dict for {register found} $tile_worst {
+    dict set compared $register [lrange $found 1 2]
+  }
+  dict for {label ends} $compared {
+    lassign $ends from to
+    set from [file dirname [join [lrange [split $from /] 1 end] /]]
+    set to [join [lrange [split $to /] 1 end] /]
+    set delays {}
+    foreach tile $tiles {
+      dict set delays [get_full_name $tile] [data_delay [get_full_name $tile] $from $to]
+    }
+    set ranked [lsort -real -stride 2 -index 1 $delays]
+    lassign [lrange $ranked 0 1] short_tile short
+    lassign [lrange $ranked end-1 end] long_tile long
+    puts $results [list alike $label $from $to $short $long]
+    if {$long - $short > 1.0} {
+      lappend unlike [format "%s (%s to %s) takes %.1f ps in %s and %.1f ps in %s" \
+        $label $from $to $short $short_tile $long $long_tile]
+    }
+  }
+}
 close $results
 if {[llength $untimed]} {
   error "FLAT FAIL: no timed feedback path in [llength $untimed] accumulators: [join $untimed {, }]"
+}
+foreach line $unlike {
+  puts "FLAT FAIL: tile instances differ inside: $line"
+}
+if {[llength $unlike]} {
+  error "FLAT FAIL: [llength $unlike] paths inside the tiles take different times in alike instances"
 }
 file rename -force $output.txt.new $output.txt
 puts "FLAT DONE $scope $corner $mode: [dict size $accumulators] accumulators, clocks $clocks"
