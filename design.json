@@ -70,7 +70,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=reset_timing"
+      "+test=reset_timing",
+      "+test=size_steps",
+      "+test=shared_banks"
     ]
   },
   "spec": "doc/spec.rst",

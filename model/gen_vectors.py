@@ -465,6 +465,84 @@ def scenario_resets(rng):
     return commands
 
 
+def every_step(rng, start):
+    """Size codes that step once from every size to every size, itself included,
+    beginning and ending at start (an Euler circuit of the complete graph)."""
+    unused = {code: rng.sample(range(len(model.SIZES)), len(model.SIZES))
+              for code in range(len(model.SIZES))}
+    stack = [start]
+    order = []
+    while stack:
+        code = stack[-1]
+        if unused[code]:
+            stack.append(unused[code].pop())
+        else:
+            order.append(stack.pop())
+    return order[::-1]
+
+
+def scenario_size_steps(rng):
+    # 32x32, 8x8, 32x32, then three 8x8 before a 32x32, then every step
+    codes = [6, 0, 6, 0, 0, 0] + every_step(rng, 6)
+    steps = set(zip(codes, codes[1:]))
+    missing = [(a, b) for a in range(len(model.SIZES)) for b in range(len(model.SIZES))
+               if (a, b) not in steps]
+    if missing or len(codes) < 64:
+        raise RuntimeError(f"size steps missing: {missing}")
+
+    # Alternate kinds per size, and go through the inter-intra modes
+    seen = [0] * len(model.SIZES)
+    commands = []
+    for tag, code in enumerate(codes):
+        kind = int(code not in model.INTER_INTRA_ILLEGAL and seen[code] % 2 == 1)
+        mode = seen[code] // 2 % 4
+        seen[code] += 1
+        commands += block_beats(code, top_pixels(rng, code, rng.choice(MIXED_STYLES)), tag, kind,
+                                mode, tag % 2)
+    return commands
+
+
+def scenario_shared_banks(rng):
+    tag = iter(range(256))
+
+    def block(code, kind=0, mode=0):
+        return block_beats(code, top_pixels(rng, code, rng.choice(MIXED_STYLES)), next(tag), kind,
+                           mode, rng.randrange(2))
+
+    def ended_early(beats, count):
+        beats = beats[:count]
+        beats[-1].eop = 1
+        return beats
+
+    def surplus(eop):
+        beats = block_beats(0, top_pixels(rng, 0, "natural"), 0)[:1]
+        beats[0].sop = 0
+        beats[0].eop = eop
+        return beats
+
+    commands = set_wedge_en(0x7BDE)
+
+    # The bench resets the core inside the two 32x32 blocks that follow an 8x8 block
+    commands += block(6) + block(0) + block(6) + block(2) + block(6, 1, 1)
+    commands += block(3, 1, 2) + block(0) + block(6) + block(1) + block(4)
+
+    # A 32x32 or 16x32 block ended early behind a small one, and one ended before the replay
+    # could start on it from idle
+    commands += block(0) + ended_early(block(6), 120) + block(3)
+    commands += [model.Idle(800)] + ended_early(block(6), 10) + block(0)
+    commands += block(6) + block(0) + ended_early(block(6, 1, 3), 10) + block(2)
+    commands += block(6) + block(1) + ended_early(block(4, 1, 0), 70) + block(0)
+    commands += block(6) + block(0) + block(6)[:60] + block(6) + block(5)
+
+    # ERRORS is cleared once the errors above have arrived
+    commands += [model.Idle(200), model.RegisterWrite(model.REG_ERRORS, 0x7)]
+
+    # A surplus beat right behind a 32x32 block, and right behind an 8x8 block before one
+    commands += block(0) + block(6) + surplus(0) + block(0) + block(6)
+    commands += block(0) + surplus(1) + block(6) + block(3)
+    return commands
+
+
 SCENARIOS = [
     ("workload", scenario_workload),
     ("b2b8x8", scenario_b2b8x8),
@@ -474,6 +552,8 @@ SCENARIOS = [
     ("corner", scenario_corner),
     ("backpressure", scenario_backpressure),
     ("resets", scenario_resets),
+    ("size_steps", scenario_size_steps),
+    ("shared_banks", scenario_shared_banks),
 ]
 
 

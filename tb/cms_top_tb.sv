@@ -10,6 +10,8 @@ module cms_top_tb;
   localparam real LONG_RESET_NS = 100.0;
   localparam int READY_EDGES = 8;
   localparam int BACKED_UP_CYCLES = 1100;
+  localparam int SHARED_RESET_BEATS [2] = '{100, 160};
+  localparam real SHARED_RESET_NS [2] = '{5.0, 120.0};
 
   // Command words
   localparam logic [3:0] OP_BEAT = 4'd0;
@@ -163,6 +165,7 @@ module cms_top_tb;
   longint first_record_cycle = 0;
   longint last_record_cycle = 0;
   int timed_records = 0;
+  longint timed_pixels = 0;
   bit timing_valid = 1'b1;
   logic [258:0] offered_record = 259'd0;
   bit offered = 1'b0;
@@ -171,6 +174,7 @@ module cms_top_tb;
 
   // Load driver state
   int sops_accepted = 0;
+  int block_in_port = -1;
   int beats_into_block = 0;
   bit in_block = 1'b0;
   bit hold_new_blocks = 1'b0;
@@ -348,6 +352,7 @@ module cms_top_tb;
     last_progress_cycle = core_cycle;
     if (timing_valid) begin
       if (timed_records == 0) first_record_cycle = core_cycle;
+      else timed_pixels += 4 * block_words(records[index][250:247]);
       last_record_cycle = core_cycle;
       timed_records++;
     end
@@ -578,6 +583,7 @@ module cms_top_tb;
         if (sop && !lost) begin
           pending.push_back(block);
           sops_accepted++;
+          block_in_port = block;
           skip_to_sop = 1'b0;
           in_block = 1'b1;
           beats_into_block = 0;
@@ -761,6 +767,22 @@ module cms_top_tb;
       $display("FIGURE %s %0.2f", figure, mean);
     end
     if (mean > real'(limit)) fail($sformatf("%0.2f cycles a pass, expected at most %0d", mean, limit));
+  endtask
+
+  // Replay cycles lost between passes: the span from the first record to the last, less the
+  // w*h/LANES cycles that the replay needs for each pass after the first
+  task automatic print_lost_cycles(input string figure);
+    longint lost;
+    if (timed_records < 2 || timed_records != record_count) begin
+      fail($sformatf("%0d of %0d records timed", timed_records, record_count));
+      return;
+    end
+    lost = last_record_cycle - first_record_cycle - timed_pixels / lanes;
+    $display("FIGURE %s %0d", figure, lost);
+    if (lost > 0) fail($sformatf("the replay lost %0d cycles between passes", lost));
+
+    // Records leave a fixed time after their last beat, so they can't be closer than the replay
+    if (lost < 0) fail($sformatf("records %0d cycles closer than the replay allows", -lost));
   endtask
 
   // Tests
@@ -1240,6 +1262,51 @@ module cms_top_tb;
     end
   endtask
 
+  // A 32x32 block right behind an 8x8 block, with the load port offered a beat every cycle, shares
+  // both of its banks: the residual stage follows the load stage and the replay follows the
+  // residual stage.
+  function automatic int step_up_block(input int after);
+    for (int b = after + 1; b < record_count; b++) begin
+      if (b > 0 && records[b][250:247] == 4'd6 && records[b - 1][250:247] == 4'd0 && !records[b][245]
+          && block_first[b] == block_last[b - 1] + 1) return b;
+    end
+    return -1;
+  endfunction
+
+  // Resets the core once the block is that many beats in and every earlier record has been taken
+  task automatic reset_in_block(input int block, input int beats, input real width_ns);
+    forever begin
+      if (block_in_port == block && in_block && beats_into_block >= beats && pending.size() == 1) break;
+      if (stream_done || block_in_port > block || (block_in_port == block && !in_block)) begin
+        fail($sformatf("block %0d left the load port before its reset point", block));
+        return;
+      end
+      @(negedge clk);
+    end
+    core_reset_pulse(width_ns);
+  endtask
+
+  task automatic test_shared_banks();
+    int targets [2];
+
+    targets[0] = step_up_block(0);
+    targets[1] = step_up_block(targets[0]);
+    if (targets[0] < 0 || targets[1] < 0) begin
+      fail("scenario has no two 32x32 blocks right behind an 8x8 block");
+      return;
+    end
+    fork
+      play_stream();
+      for (int k = 0; k < 2; k++) reset_in_block(targets[k], SHARED_RESET_BEATS[k], SHARED_RESET_NS[k]);
+    join
+    finish_stream(1'b1);
+
+    // Each reset finds only the block in the load port outstanding
+    if (core_resets != 2 || records_dropped != 2) begin
+      fail($sformatf("%0d core resets dropped %0d records", core_resets, records_dropped));
+    end
+  endtask
+
   // Main sequence
   initial begin
     string default_scenario;
@@ -1258,6 +1325,8 @@ module cms_top_tb;
       "registers": default_scenario = "registers";
       "backpressure": default_scenario = "backpressure";
       "core_reset", "reg_reset": default_scenario = "resets";
+      "size_steps": default_scenario = "size_steps";
+      "shared_banks": default_scenario = "shared_banks";
       default: begin
         $error("BENCH FAIL: unknown test %s", test);
         $finish;
@@ -1307,6 +1376,11 @@ module cms_top_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "reset_timing": test_reset_timing();
+      "size_steps": begin
+        test_stream(0);
+        print_lost_cycles("mixed_lost_cycles");
+      end
+      "shared_banks": test_shared_banks();
       default: ;
     endcase
 
