@@ -8,7 +8,7 @@ finding below was shown with a failing case. A second review of the plan
 later added cases 1 to 6, and checks of the model, the benches and sign-off
 found five more faults during design work. The fixes are part of the
 specification, and the last column names the bench run or check that covers
-each one. One finding, the throughput of mixed block sizes, is open.
+each one.
 
 Top bench runs are given by their ``+test`` name. The tile bench runs once
 per ``+tile_id=N`` and in its reset runs (``+test=reset``, also with
@@ -264,13 +264,18 @@ Findings during design work
      - the mutant check of sign-off, and the ``workload`` run on the RTL as
        read for mutants
    * - D5
-     - Each residual bank holds one pass, so a small pass followed by a
-       larger one leaves the replay idle while the residual stage fills the
-       larger block. An 8x8 pass followed by a 32x32 pass idles the replay
-       for about 228 cycles, and random sizes back to back lost about 14%
-       of the throughput in a smoke simulation. Equal sizes lose nothing.
+     - Each residual bank held one pass, so a small pass followed by a
+       larger one left the replay idle while the residual stage filled the
+       larger block. An 8x8 pass followed by a 32x32 pass idled the replay
+       for about 228 cycles, and 32x32, three 8x8, 32x32 was worse, since
+       the second 32x32 pass could not start loading while both source
+       banks held small blocks. Random sizes back to back lost about 14% of
+       the throughput in a smoke simulation.
      - serious
-     - Open, no fix. A fix needs a third residual bank or a bank shared
-       between passes, which the four-SRAM plan excludes.
-     - ``workload`` (512 cycles a 32x32 pass) and ``b2b8x8`` (32 cycles a
-       pass) for equal sizes; no check covers mixed sizes
+     - Fixed without a further bank. A reader may follow its writer
+       through a bank, reading only words below the writer's count, and
+       the single port is shared by cycle parity. The replay starts a
+       block from idle with 16 words written or the bank full
+       (specification, section Sharing a bank).
+     - ``size_steps`` (``FIGURE mixed_lost_cycles``, at most 0),
+       ``workload``, ``b2b8x8``

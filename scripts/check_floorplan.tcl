@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-verdict [expr {abs($utilization - $target_utilization) <= 0.04}] \
+verdict [expr {abs($utilization - $target_utilization) <= 0.01}] \
   [format "utilization %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
 # Pin edges

@@ -30,7 +30,7 @@ set_dont_use {*DFFHQx4_* *DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP
 
 # Floorplan
 set utilization 0.54
-set growth 0.12
+set growth 0.525
 set aspect 1.3
 set core_margin 0.54
 set routing_layers M2-M7
