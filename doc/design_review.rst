@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below was shown with a failing case. A second review of the plan
 later added cases 1 to 6, and checks of the model, the benches and sign-off
-found five more faults during design work. The fixes are part of the
+found five more faults during design work. The change to shared banks that
+closed D5 had a review of its own, with cases B1 to B4 and the points of
+the specification that it settled. The fixes are part of the
 specification, and the last column names the bench run or check that covers
 each one.
 
@@ -279,3 +281,77 @@ Findings during design work
        (specification, section Sharing a bank).
      - ``size_steps`` (``FIGURE mixed_lost_cycles``, at most 0),
        ``workload``, ``b2b8x8``
+
+Review of shared banks
+======================
+
+Bank sharing (D5) changed the architecture, so it had the same review as
+the plan: a reviewer with only the requirements and the changed
+specification worked cases through it cycle by cycle, with a cycle model
+of the stated rules. The cases that held include 32x32, 8x8, 32x32 and
+32x32, three 8x8, 32x32 at LANES = 1 and 2, all 81 ordered pairs of sizes,
+400 random sequences with early ``ld_eop``, cut blocks and surplus beats,
+with and without sender pauses, long replay holds, the first block after
+idle and a core reset inside a shared bank. The faults shown were in the
+text, not in the rules as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With ``res_ready`` low, two scored 8x8 blocks and then four blocks
+       of an illegal size: the specification said that a context with no
+       scores is pushed without regard to ``release_last``, so a fifth
+       context would enter the select's four-entry queue.
+     - serious as written
+     - The design already holds ``release_last`` low while the queue has
+       fewer than two free entries, and the replay pushes no context
+       without it. The specification now says so (section Back-pressure).
+     - ``malformed``, ``backpressure``
+   * - B2
+     - The first 32x32 block after idle with a beat offered every cycle:
+       ``ld_ready`` falls in every second cycle while a source bank is
+       free, which the interface did not list.
+     - moderate
+     - The interface lists the shared bank as a reason for ``ld_ready``
+       low (section Load port).
+     - ``size_steps`` (every record exact with a beat offered every cycle)
+   * - B3
+     - 8x8, 8x8, a block of an illegal size, 8x8, 32x32: the pass with no
+       scores takes a bank turn, so the next 8x8 pass starts into the
+       bank that the replay is just leaving, and the replay waits about 6
+       cycles, or about 36 once it has gone idle.
+     - minor
+     - No fix. Blocks of illegal sizes are errors, and the throughput
+       target counts legal blocks. The specification states the cost
+       (section Sharing a bank).
+     - not measured; ``size_steps`` holds legal blocks only
+   * - B4
+     - The worked example said C is written one word a cycle and an 8x8
+       pass in 16 cycles, the stage table gave 256 cycles at 32x32 for
+       the load and residual stages, the even-cycle rule assumed LANES =
+       2, and a block of an illegal size was said to have no beats.
+     - minor
+     - The text gives one word in two cycles while the source bank is
+       open, about 30 cycles for the 8x8 pass, 256 to 512 cycles, the
+       rate at LANES = 1, and no replay beats.
+     - review of the text
+
+The reviewer also named points that an implementer must settle, each with
+a case that fails under a plausible reading. The specification now settles
+each as the design has it: what idle means for the replay's start margin;
+that the replay's read bank is that of the pass in its turn and
+``ending`` is a register set from the next word and the block size; that
+the count of words received is read live from the bank's context, which is
+written when the bank opens; how a pass with no scores moves through the
+bank states; that the residual stage counts as reading a bank from the
+first cycle it can issue; that each residual bank has its own context;
+that padded words take the three-cycle path; that a context with no scores
+follows the scored one before it; and that a core reset also clears the
+bank pointers.

@@ -170,8 +170,11 @@ beats, and beat 5 carries row 1, columns 4 to 7.
 
 ``ld_ready`` is low while the core is in reset, after a core reset until the
 core holds a configuration, and whenever the load stage's two-entry queue is
-full because both source banks are taken. In a sustained stream of 32x32
-blocks the port takes on average one beat in two cycles.
+full. The queue fills when both source banks are taken, and also while the
+residual stage follows the load stage through a bank, since the load stage
+then writes that bank in every second cycle only and ``ld_ready`` is high
+in about every second cycle. In a sustained stream the port takes on
+average one beat in two cycles.
 
 Each beat takes the core's WEDGE_EN value with it as the port accepts it,
 and a block uses the value that came with its ``ld_sop`` beat.

@@ -359,9 +359,9 @@ the queue never reaches that block.
 ==========================  ========================  ===============  ========
 Stage                       Cycles per pass           32x32, LANES=2   Work
 ==========================  ========================  ===============  ========
-load (``cms_load``)         w·h/4 beats or more       256              load port to a source/prediction bank,
+load (``cms_load``)         w·h/4 beats or more       256 to 512       load port to a source/prediction bank,
                                                                        120 of 128 bits a word
-residual (``cms_resid``)    w·h/4 words or more       256              source/prediction bank to a residual
+residual (``cms_resid``)    w·h/4 words or more       256 to 512       source/prediction bank to a residual
                                                                        bank, r1 and d of four pixels a word
 replay (``cms_replay``)     w·h/LANES                 512              residual bank to the replay bus,
                                                                        LANES pixels a cycle
@@ -374,7 +374,7 @@ The replay moves LANES pixels a cycle, and it is the slowest stage, so a
 32x32 pass leaves each 1024 / LANES cycles, 512 at LANES = 2. The load and
 residual stages move a word a cycle when they have a bank to themselves and
 a word in two cycles while they share one, so the load port accepts on
-average one beat in two cycles. Passes of any sizes follow each other with
+average one beat in two cycles. Legal passes of any sizes follow each other with
 no idle cycle on the replay bus, so back-to-back 8x8 passes take 32 cycles
 each and a 32x32 pass after an 8x8 pass starts on the cycle after it. LANES
 is a constant in ``cms_pkg`` (1 or 2), and it is never a parameter override
@@ -420,53 +420,78 @@ write lands three cycles after its read (read, read data register, residual
 register), so a read issued in an even cycle writes in an odd one.
 
 * The replay reads a residual bank in even cycles only. In steady running
-  it reads every second cycle, so this costs it nothing.
+  it reads every second cycle at LANES = 2 and every fourth at LANES = 1, so
+  this costs it nothing.
 * The residual stage issues in every even cycle in which a word is present.
   It issues in an odd cycle only when its source/prediction bank is full
   and the replay cannot read its residual bank three cycles later: the
   replay's read bank is the other one, and the replay has more than two
-  words of its block left to read (the registered flag ``ending``, which is
-  also set for a pass with no scores, whose bank the replay leaves without
-  reading).
+  words of its block left to read. The replay's read bank is always the
+  bank of the pass in its turn, also while it waits. Its flag ``ending`` is
+  a register, set from the next word to read and the block size of that
+  bank's context, and it is also set for a pass with no scores, whose bank
+  the replay leaves without reading. Padded words take the same three
+  cycles as read words.
 * The load stage writes the bank that the residual stage is reading in odd
-  cycles only, and any other bank in any cycle.
+  cycles only, and any other bank in any cycle. The residual stage counts as
+  reading a bank from the first cycle in which it can issue a read of it
+  until it issues the block's last word, and the load stage sees this in
+  the same cycle.
 
 So a bank is never asked for twice in one cycle. The reader of a shared
 bank uses the even cycles and the writer the odd ones, and both then move
 one word in two cycles, which is the replay's rate. The bank multiplexer in
 ``cms_top`` gives the port to the reader in a cycle in which it reads.
 
-Why the replay never waits. The replay needs a word every two cycles. A
-stage that follows its writer through a bank moves at the same rate as the
-writer, so it keeps the lead that it had when it started. The residual
-stage moves a word a cycle whenever it has both its banks to itself, and
-regains its lead there. The replay starts a block from idle only once 16
-words of it are written (one 8x8 block) or the bank is full. That gives the
-residual stage 32 cycles in hand, against the 8 at most that it needs
-between the last read of one block and the first word of the next being
-readable (a start cycle, a wait for an even cycle, the read, two registers
-and the write).
+Why the replay never waits. The replay needs a word every two cycles at
+LANES = 2. A stage that follows its writer through a bank moves at the same
+rate as the writer, so it keeps the lead that it had when it started. The
+residual stage moves a word a cycle whenever it has both its banks to
+itself, and regains its lead there. The replay starts a block from idle,
+that is with its word register empty, no read in flight and the block's
+first word next, only once 16 words of it are written (one 8x8 block) or
+the bank is full. The residual stage can start a pass only once the replay
+has freed the bank of the pass before last, so behind an 8x8 pass it has
+about 26 cycles in hand, against the 8 at most that it needs between the
+last read of one block and the first word of the next being readable (a
+start cycle, a wait for an even cycle, the read, two registers and the
+write).
 
 For example, take a 32x32 pass A, an 8x8 pass B and a 32x32 pass C, with
 the load port offered a beat every cycle and ``res_ready`` high. A's
 residual bank 0 is released when the replay captures A's last word. While
 the replay sends B from residual bank 1 (32 cycles), the residual stage
-opens bank 0 for C and writes C's words, one a cycle while the replay is
-not near bank 0, and C's first word is waiting when B's last beat leaves.
-The residual stage then follows its own writes ahead of the replay. With
-three 8x8 passes between the 32x32 ones, each 8x8 pass is written in 16
-cycles and sent in 32, so the load stage finds a free source bank for the
-second 32x32 pass long before the replay needs it.
+opens bank 0 for C and writes C's words, one in two cycles while the load
+stage is still writing C's source bank, and C's first word is waiting when
+B's last beat leaves. The replay then follows the residual stage through
+bank 0. With three 8x8 passes between the 32x32 ones, each 8x8 pass is
+written in about 30 cycles and sent in 32, so the load stage finds a free
+source bank for the second 32x32 pass long before the replay needs it.
 
-Pass context. The load stage writes a bank's context (tag, size, kind,
-inter-intra mode, distance order, WEDGE_EN snapshot, and whether the pass
-has scores) when it opens the bank, and adds the count of words received
-and the error flag when it closes it. The residual stage copies the context
-when it starts and the error flag again when it issues the last word, by
-which time the load stage has closed the block: the last word is either
-written, and the block closes with its last word, or padded, which needs a
-full bank. The replay copies the context with a block's first word and the
-error flag again with its last.
+Pass context. Each bank has its own context register. The load stage
+writes a bank's context (tag, size, kind, inter-intra mode, distance order,
+WEDGE_EN snapshot, and whether the pass has scores) when it opens the bank,
+and adds the count of words received and the error flag when it closes it.
+The residual stage reads the count live from the bank's context, never a
+copy, and copies the rest into the residual bank's context when it starts,
+and the error flag again when it issues the last word. By then the load
+stage has closed the block: the last word is either written, and the block
+closes with its last word, or padded, which needs a full bank. The replay
+copies the residual bank's context with a block's first word and the error
+flag again with its last.
+
+Passes with no scores. A block with an illegal size closes its source bank
+at its ``ld_sop`` beat, full and marked as having no scores, and its other
+beats are dropped up to its ``ld_eop``. The residual stage takes such a
+bank in its turn without reading it: it frees the source bank and marks the
+residual bank full at once. The replay leaves that bank without reading
+once its word register is empty and the select unit lets it push a context
+(``release_last``), so the context follows the scored block before it. A
+pass with no scores still takes a bank turn. So the next scored pass can
+start into its residual bank only when the replay leaves the bank of the
+scored pass before, and the replay then waits about 6 cycles for its first
+word, or up to about 36 if it has gone idle. Blocks with illegal sizes are
+errors, and the throughput figures count only legal blocks.
 
 Short blocks and surplus beats. An early ``ld_eop`` or a new ``ld_sop``
 closes the bank with fewer words. A residual stage that waits at the count
@@ -475,8 +500,9 @@ a block has closed finds no open bank, sets ``ERRORS.FRAMING`` and writes
 nothing.
 
 Core reset. The reset clears the open and full flags, the counts, the
-valid bits and ``phase`` together, so all banks are free and no stage waits
-for a count of a pass that is gone. The contents of the banks are left and
+valid bits, the bank pointers of all three stages and ``phase`` together,
+so all banks are free, the first pass takes bank 0 everywhere, and no stage
+waits for a count of a pass that is gone. The contents of the banks are left and
 never read, since every word is written in a pass before it is read.
 
 Memories
@@ -647,9 +673,11 @@ replay holds the next last beat. The residual stage then finds no free
 residual bank, the load stage finds no free source bank, and ``ld_ready``
 falls. No sum is overwritten before it is read, and no record is lost.
 
-A block with an illegal size has no beats. Its context is pushed to the
-select in order, and its record leaves without a gather and without
-touching ``release_last``.
+A block with an illegal size has no replay beats. Its context is pushed to
+the select in order, and its record leaves without a gather. It does not
+lower ``release_last``, but ``release_last`` is also low while the select's
+four-entry context queue has fewer than two free entries, so no context,
+with or without scores, is pushed into a full queue.
 
 
 Clocks, modes and resets
@@ -794,8 +822,10 @@ Floorplan
 =========
 
 Both outlines are sized by the floorplan scripts from the synthesized cell
-area, with 12% growth for scan, the clock tree and repair. They are whole
-rows (0.27 um) and whole sites (0.054 um), with a core margin of 0.54 um.
+area and a growth for scan, the clock tree and repair that a routed layout
+of the level measured: 12% for the tile and 52.5% for the top. They are
+whole rows (0.27 um) and whole sites (0.054 um), with a core margin of
+0.54 um.
 The first plan had used the estimates of 25,000 cells a tile and 19,000 of
 the top's own, which gave a tile of 62.8 x 93.4 um and a top of about
 365 x 281 um. The first synthesis (``runs/first_synthesis.rst``) found 8,564
@@ -826,26 +856,30 @@ pins are M5 straps, so M6 and above stay free for the top.
 Top
 ---
 
-The top outline counts the tiles and SRAMs at their full outline. The
-figures below are those of the layout in ``runs/routed_first.rst``.
+The top outline counts the tiles and SRAMs at their full outline and the
+top's own cells with their growth. The top's own cells grew from 2,898 um²
+synthesized to 4,420 um² in the routed layout of ``runs/top_signoff_2.rst``,
+mostly buffers (11,756 of 31,241 cells, 3,169 of them for hold, most at the
+SRAM inputs). That layout filled 56.4% of a core sized with 12% growth, so
+the growth is now 52.5%. The figures below are those of the design with
+shared banks (``runs/top_outline.rst``).
 
 =====================================  =============
 Item                                   Area (um²)
 =====================================  =============
-own cells, 2,898 · 1.12                3,246
+own cells, 2,943.6 · 1.525             4,489
 eight tiles, 41.742 x 62.640 each      20,918
 four SRAMs, 16.72 x 84 each            5,618
-total                                  29,781
-core at 54% utilization                55,151
+total                                  31,025
+core at 54% utilization                57,453
 =====================================  =============
 
-A landscape 1.3:1 core of 55,151 um² is 763 rows high. We add rows until the
-north core edge lies on the M4 track pitch, so that the upper tiles sit
-flush with it, which gives 766 rows (206.82 um). The width is then 4,938
-sites (266.65 um), and the outline is 267.732 x 207.900 um (1.288:1). The
-width follows the top's synthesized area, so it moves by a site or two when
-the top's logic changes (``runs/first_synthesis.rst`` gives 267.8 um). The routed
-top fills 56% of its core.
+A landscape 1.3:1 core of 57,453 um² is 779 rows high. Rows are added until
+the north core edge lies on the M4 track pitch, so that the upper tiles sit
+flush with it, which gives 782 rows (211.14 um). The width is then 5,039
+sites (272.106 um), and the outline is 273.186 x 212.220 um (1.287:1), a die
+of 57,976 um². The width follows the top's synthesized area, so it moves by
+a site or two when the top's logic changes.
 
 From west to east the regions are:
 
@@ -854,17 +888,17 @@ Region             x (um)            Contents
 =================  ================  =========================================
 west SRAM stack    0.54 to 17.26     ``u_sp_buf0`` and ``u_sp_buf1``, MY,
                                      pins east
-SRAM channel       17.26 to 24.55    load and residual logic, 7.29 um
-east SRAM stack    24.55 to 41.27    ``u_res_buf0`` and ``u_res_buf1``, R0,
+SRAM channel       17.26 to 26.71    load and residual logic, 9.45 um
+east SRAM stack    26.71 to 43.43    ``u_res_buf0`` and ``u_res_buf1``, R0,
                                      pins west
-gap                41.27 to 42.35    1.08 um
-column 1           42.35 to 84.09    tiles, MY, pins east
-spine S1           84.09 to 110.98   stubs for columns 1 and 2, 26.892 um
-column 2           110.98 to 152.73  tiles, R0, pins west
-plain channel      152.73 to 156.73  no logic, 4 um
-column 3           156.73 to 198.47  tiles, MY, pins east
-spine S2           198.47 to 225.36  stubs for columns 3 and 4, 26.892 um
-column 4           225.36 to 267.10  tiles, R0, pins west
+gap                43.43 to 44.51    1.08 um
+column 1           44.51 to 86.25    tiles, MY, pins east
+spine S1           86.25 to 114.82   stubs for columns 1 and 2, 28.566 um
+column 2           114.82 to 156.56  tiles, R0, pins west
+plain channel      156.56 to 160.56  no logic, 4 um
+column 3           160.56 to 202.30  tiles, MY, pins east
+spine S2           202.30 to 230.87  stubs for columns 3 and 4, 28.566 um
+column 4           230.87 to 272.61  tiles, R0, pins west
 =================  ================  =========================================
 
 Both SRAM pin edges face the channel with the load and residual logic. The
@@ -872,22 +906,22 @@ SRAMs never abut. A gap of 1.08 um separates the two SRAMs of each stack,
 and the residual stack from column 1, because the lowest pin of an upper
 SRAM (``rd_out[0]``, 0.048 um from its edge) could not be routed clean on
 the obstruction of the SRAM below. The stacks are centred in height on
-whole rows (y 19.44 to 103.44 and 104.52 to 188.52).
+whole rows (y 21.60 to 105.60 and 106.70 to 190.70).
 
 The channel between the stacks is what remains once column 1 ends a
 corridor of at least 6 um west of the keep-out halo. With the halo's west
-edge at 0.4·W - 17 = 90.093 um, the channel is
-90.093 - 6 - 41.742 - 0.54 - 2 · 16.72 - 1.08 = 7.291 um, cut to whole
-sites as 7.29 um, and the corridor becomes 6.001 um. The flow stops if the
+edge at 0.4·W - 17 = 92.274 um, the channel is
+92.274 - 6 - 41.742 - 0.54 - 2 · 16.72 - 1.08 = 9.472 um, cut to whole
+sites as 9.45 um, and the corridor becomes 6.022 um. The flow stops if the
 channel would be narrower than 6 um. The two spines share what remains east
-of column 1 after four tiles and the plain channel,
-(225.45 - 42.35 - 3 · 41.742 - 4) / 2 = 26.937 um, cut to whole sites as
-26.892 um. Column 4 therefore ends 0.09 um short of the east core edge. The
+of column 1 after three more tiles and the plain channel,
+(272.646 - 86.252 - 3 · 41.742 - 4) / 2 = 28.584 um, cut to whole sites as
+28.566 um. Column 4 therefore ends 0.036 um short of the east core edge. The
 plain channel must stay at most 10 um.
 
 The tiles form two rows of four, the lower row on the south core edge (y
-0.54 to 63.18) and the upper row flush with the north core edge (y 144.72
-to 207.36). Between them a band of 81.54 um holds the replay root beside
+0.576 to 63.216) and the upper row flush with the north core edge (y 149.04
+to 211.68). Between them a band of 85.82 um holds the replay root beside
 the SRAMs, the top slot and the unmasked sums next to it, the trunk to S1
 and S2, the register block under S2 and the select unit at the east end next
 to the result pins. Each spine holds one junction in the band and one stub
@@ -906,33 +940,34 @@ rows are cut around it so that no rail crosses it.
 ===================================  ==========================
 Edge                                 Position (um)
 ===================================  ==========================
-keep-out centre                      (107.093, 124.740)
-keep-out                             x 92.093 to 122.093,
-                                     y 109.740 to 139.740
-halo                                 x 90.093 to 124.093,
-                                     y 107.740 to 141.740
-bottom of the upper tile row         y 144.720
+keep-out centre                      (109.274, 127.332)
+keep-out                             x 94.274 to 124.274,
+                                     y 112.332 to 142.332
+halo                                 x 92.274 to 126.274,
+                                     y 110.332 to 144.332
+bottom of the upper tile row         y 149.040
 ===================================  ==========================
 
 The keep-out falls at the top of the band, over the east part of spine S1
 and the west part of column 2's span. The halo's top edge lies
 0.4·H - 17 um below the die top, so its clearance to the upper row is
-0.4 · 207.9 - 17 - 0.54 - 62.64 = 2.98 um. This is why the upper row sits
+0.4 · 212.22 - 17 - 0.54 - 62.64 = 4.708 um. This is why the upper row sits
 flush with the north edge and tile heights are whole rows. The S1 stub of
 the upper row is reached through the corridor west of the halo and over the
 keep-out on M6 and M7, and the trunk passes under it. The floorplan check
 reports both margins on every layout, and fails if either is not positive.
-On the layout of ``runs/routed_first.rst`` it reports a halo clearance of
-2.980 um and an S1 corridor of 6.001 um.
+On the layout of ``runs/top_outline.rst`` it reports a halo clearance of
+4.708 um and an S1 corridor of 6.022 um.
 
 Pins
 ----
 
 The load pins (140) sit on the west edge and the result pins (261) on the
 east edge, both on M6 and within the band's height less 2 um at each end
-(y 65.18 to 142.72), because the tile columns cover the rest of those
-edges. The 261 result pins along 77.5 um still have about 4.6 M6 tracks
-each. The register pins sit on the north edge and the clock, reset and test
+(y 65.22 to 147.04), because the tile columns cover the rest of those
+edges. The pin placer puts the result pins within 33.9 um next to the
+select unit (y 92.94 to 126.86), about 0.13 um or two M6 tracks apart, and
+the load pins within 52.7 um (y 93.97 to 146.70). The register pins sit on the north edge and the clock, reset and test
 pins on the south edge, both on M7. The integration notes list them.
 
 Routing and power
