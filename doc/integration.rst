@@ -5,9 +5,10 @@ Melfort-CMS integration notes
 Each encoder core holds one ``cms_top``, a hard macro in ASAP7 that sits
 between motion compensation (load port, west edge) and mode decision
 (result port, east edge), with a register port on the north edge. The
-outline is 267.894 x 207.900 um (``runs/top_signoff_2.rst``), fixed since
-the RTL freeze, and the LEF gives the same figure.
-The eight tiles inside are hardened once and placed by us, so the chip sees
+outline is 273.186 x 212.220 um (``runs/closure_signoff.rst``), fixed since
+the RTL was frozen again at the shared banks, and the LEF gives the same
+figure.
+The eight tiles inside are hardened once and placed in the top, so the chip sees
 a single macro.
 
 The function, timing and floorplan are described in the specification, and
@@ -32,7 +33,7 @@ report           ``runs/flat_accumulators.csv``, flat timing of every
 ===============  ============================================================
 
 The SRAMs have only a typical view in the kit, so any figure that passes
-through them at SS or FF is an estimate, derated by 10% in our timing.
+through them at SS or FF is an estimate, derated by 10% in the macro's own timing.
 
 
 Pins
@@ -107,9 +108,11 @@ hand-off parasitics of both levels, as the flat-timing step of
 ``build/flat/report/accumulators.csv`` and a summary to
 ``build/flat/report/flat_timing.rpt``.
 
-In the current report every loop is positive, the least at +54.0 ps setup
-and +29.9 ps hold. The whole macro has a setup WNS of +12.6 ps at SS, in
-``u_tile4``, and a hold WNS of +3.3 ps at FF.
+In the current report (layouts of commit ``8b26958``) every loop is
+positive, the least at +48.3 ps setup and +29.4 ps hold, both on the top's
+unmasked r1*d sum. The whole macro has a setup WNS of +27.5 ps at SS, in the
+top slot, and a hold WNS of +6.0 ps at FF. Inside the tiles the worst setup
+slack is +30.2 to +30.4 ps in every instance.
 
 Keep-out
 ========
@@ -136,9 +139,9 @@ its supply pins, and it is shared as 2% in the top level and 1% in each
 tile. The SRAMs count 5 mW each, an estimate. The drop in the chip's own
 grid comes on top of this. Power is measured on the sustained 32x32
 workload of the top bench. A tile takes 4.65 mW with a static drop of 0.24%
-(``runs/tile_signoff_1.rst``). The whole macro takes 79.9 mW, of which the
-eight tiles take 37.2 mW and the SRAMs the estimated 20 mW, and the top's
-static drop is 1.59% (``runs/top_signoff_2.rst``).
+(``runs/closure_signoff.rst``). The whole macro takes 81.1 mW, with the
+eight tiles at their own 4.65 mW each and the SRAMs as estimates, and the
+top's static drop is 1.60% (``runs/closure_signoff.rst``).
 
 
 Test

@@ -87,7 +87,7 @@ SSE                      0 to 1,071,645,696              34-bit field
 
 The widest product is m²·d², which needs 33 bits as a two's complement
 number. A 32x32 block adds 1,024 terms, so log2(1024) = 10 bits more give
-43 bits. We keep 44 bits in all 54 accumulators, so that a
+43 bits. All 54 accumulators keep 44 bits, so that a
 single accumulator design serves all sums with one bit to spare, and no sum
 of a legal block can overflow.
 
@@ -839,7 +839,7 @@ Tile
 
 A tile synthesizes to 1,258.7 um² of cells. With the growth its core needs
 1,258.7 · 1.12 / 0.58 = 2,431 um² at 58% utilization. A portrait 1.5:1 core
-of that area is 224 rows high. We add rows until the outline height is a
+of that area is 224 rows high. Rows are added until the outline height is a
 multiple of the 0.048 um M4 track pitch, so that the top can stack tiles on
 its own rows and tracks, which gives 228 rows (61.56 um). The width is then
 753 sites (40.66 um), and with the margin the outline is
@@ -987,8 +987,8 @@ The requirement allows a static IR drop of 3% per rail, measured from the
 macro's supply pins. The drops of the two levels add, so the budget is
 shared as 2% for the top and 1% for the tile. Each SRAM counts 5 mW, an
 estimate, because only a typical view exists. The tile's drop is 0.24%
-(1.67 mV) in ``runs/tile_signoff_1.rst``. The top's drop is 1.59%
-(11.1 mV) in ``runs/top_signoff_2.rst``, with the tiles at their own measured
+(1.67 mV) in ``runs/tile_signoff_1.rst``. The top's drop is 1.60%
+(11.2 mV) in ``runs/closure_signoff.rst``, with the tiles at their own measured
 power, so the two levels together stay under 1.9%.
 
 
@@ -1032,8 +1032,8 @@ Tile boundary
 Each tile input and output is registered, so a path between a stub and a
 tile flop has a full period. The tile side needs little (a port buffer, the
 wire to the edge row, and setup or clock-to-output), while the top side has
-the stub register, the wires along the spine and their buffers. We therefore
-give the top 650 ps each way. The tile is constrained with 650 ps of input
+the stub register, the wires along the spine and their buffers. The budget
+therefore gives the top 650 ps each way. The tile is constrained with 650 ps of input
 and output delay, counted from the mean clock arrival at its port registers,
 which leaves 1000 - 30 - 650 = 320 ps inside the tile. The minimum input
 delay is 30 ps.
@@ -1082,11 +1082,15 @@ level. It is 13.7% in the routed tile and 3.3% in the routed top.
 Status
 ======
 
-The RTL is frozen as it stands at commit ``42dbee4``, its last change, after
-both levels passed the whole sign-off (``runs/tile_signoff_1.rst`` and
-``runs/top_signoff_2.rst``). An RTL change from here on needs a reason from a
-report, a review finding or a failing test, and is made as an ECO: the frozen
-RTL and scripts stay as they are, the change is a patch that make applies to a
-copy, and the ECO has a sign-off configuration of its own with the same limits.
-The outlines that join the limits at freeze are 41.742 x 62.640 um for the tile
-and 267.894 x 207.900 um for the top.
+The RTL was first frozen at commit ``42dbee4``, after both levels passed the
+whole sign-off. The architecture then changed once, for design review
+finding D5 (shared banks, section Sharing a bank), and the RTL is frozen
+again as it stands at commit ``4b97e1f``, the commit of that change, which
+touched only the load, residual and replay stages and the top's bank
+multiplexer. An RTL change from here on needs a reason from a report, a
+review finding or a failing test, and is made as an ECO: the frozen RTL and
+scripts stay as they are, the change is a patch that make applies to a
+copy, and the ECO has a sign-off configuration of its own with the same
+limits. The outlines are 41.742 x 62.640 um for the tile and 273.186 x
+212.220 um for the top, under the limits' ceilings of 2,660 and 58,200 um²
+of die area.

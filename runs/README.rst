@@ -22,6 +22,13 @@ top sign-off 2        top       sign-off    +43.7     0         +6.0     0      
 top sign-off 3        top       sign-off    +51.7     0         +5.6     0         0      4,420       top_signoff_2.rst
 flat timing           macro     routed      +12.6     0         +5.0     n/a       n/a    n/a         flat_timing.txt
 clean make signoff    both      sign-off    +30.4     0         +5.6     0         0      see record  clean_signoff.rst
+flat timer fix        macro     routed      +31.0     0         +5.0     n/a       n/a    n/a         flat_explained.rst
+shared banks, bench   top       RTL         n/a       n/a       n/a      n/a       n/a    n/a         shared_banks.rst
+outline at 54%        top       routed      +27.5     0         +6.0     0         0      4,383       top_outline.rst
+top sign-off 4        top       sign-off    +37.1     0         +6.2     0         0      4,383       closure_signoff.rst
+tile sign-off 2       tile      sign-off    +30.4     0         +6.3     0         0      1,457       closure_signoff.rst
+top sign-off 5        top       sign-off    +37.1     0         +6.2     0         0      4,383       closure_signoff.rst
+flat timing 2         macro     routed      +27.5     0         +6.0     n/a       n/a    n/a         flat_timing.txt
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with
