@@ -1048,25 +1048,29 @@ early at SS, and flat timing puts the tile registers 4 ps after the top's.
 Critical paths
 --------------
 
-The 54 accumulator loops were expected to set the clock. The first layouts
-show that they do not. Flat timing of the routed macro, with the routed
-netlists and the hand-off parasitics of both levels, gives these figures
-(the run that writes ``runs/flat_accumulators.csv``).
+The 54 accumulator loops were expected to set the clock. The layouts show
+that they do not. Flat timing of the routed macro, with the routed netlists
+and the hand-off parasitics of both levels, gives these figures on the
+layouts of commit ``8b26958`` (the run that writes
+``runs/flat_accumulators.csv``).
 
 =====================================  ===========  ===========
 Paths                                  Setup, SS    Hold, FF
 =====================================  ===========  ===========
-whole macro, ``func``                  +12.6 ps     +3.3 ps
-54 accumulator loops, least            +54.0 ps     +29.9 ps
+whole macro, ``func``                  +27.5 ps     +6.0 ps
+inside each tile instance              +30.2 ps     +6.3 ps
+54 accumulator loops, least            +48.3 ps     +29.4 ps
 =====================================  ===========  ===========
 
-The worst setup path of the macro lies in ``u_tile4``. It runs from the
-load control ``lane_sum_first`` to bit 43 of a sum register, which is
-clocked through the accumulate clock gate. The least loop slack is that of
-``u_tile4``'s mask 1 Σ(m·r1·d), and every loop is positive. The full table
-of loops, per tile instance, is the deliverable report described in the
-integration notes. The SRAM read paths close with the 10% derate on the
-typical view, so their figures are estimates.
+The worst setup path of the macro lies in the top slot, from the squared
+mask register to the m²·d² product register. Inside the tiles the worst
+path runs from the load control ``lane_sum_first`` to a sum register, which
+is clocked through the accumulate clock gate, and every tile instance has
+the slack of the tile alone (``runs/flat_comparison.txt``). The least loop
+slack is that of the top's unmasked Σ(r1·d), and every loop is positive.
+The full table of loops, per tile instance, is the deliverable report
+described in the integration notes. The SRAM read paths close with the 10%
+derate on the typical view, so their figures are estimates.
 
 Threshold voltages
 ------------------
@@ -1076,7 +1080,8 @@ buffers and ties are LVT. LVT and RVT are unrestricted. SLVT may be used only
 where timing needs it, and at most 25% of the cells at each level. The
 wrapper cells of the reset synchronizer and the clock gate are RVT. The SLVT
 share is measured by the project's own script on the final layout of each
-level. It is 13.7% in the routed tile and 3.3% in the routed top.
+level. It is 13.7% in the routed tile and 2.75% in the routed top
+(``runs/closure_signoff.rst``).
 
 
 Status
