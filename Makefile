@@ -113,11 +113,17 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/abstract.sha
 	$$(call lay_out,flow/common/write_abstract.tcl,$(BUILD)/$(1)/views/abstract.log)
 	touch $$@
 
-$(eval $(call stamp,$(BUILD)/$(1)/views/constraints.sha,$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/9_final.spef \
+endef
+
+MODES := func shift
+
+define mode_view
+$(eval $(call stamp,$(BUILD)/$(1)/views/constraints_$(2).sha,$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/9_final.spef \
   flow/common/write_constraints.tcl flow/$(1)/setup.tcl flow/common/views.tcl constraints/$(1).sdc $(VIEWS_$(1))))
-$(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/views/constraints.sha
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/9_final.odb FLOW_SPEF=$(BUILD)/$(1)/9_final.spef \
-	FLOW_OUTPUT=$$@ $$(call lay_out,flow/common/write_constraints.tcl,$(BUILD)/$(1)/views/constraints.log)
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/views/constraints_$(2).sha
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_MODE=$(2) FLOW_INPUT=$(BUILD)/$(1)/9_final.odb \
+	FLOW_SPEF=$(BUILD)/$(1)/9_final.spef FLOW_OUTPUT=$$@ \
+	$$(call lay_out,flow/common/write_constraints.tcl,$(BUILD)/$(1)/views/constraints_$(2).log)
 	touch $$@
 endef
 
@@ -131,7 +137,8 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views/model_$(2).sha
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))) \
-  $(foreach corner,$(CORNERS),$(eval $(call corner_view,$(level),$(corner)))))
+  $(foreach corner,$(CORNERS),$(eval $(call corner_view,$(level),$(corner)))) \
+  $(foreach mode,$(MODES),$(eval $(call mode_view,$(level),$(mode)))))
 
 # GDS, from the final DEF with the platform's cell layouts and, at the top, the tile's own.
 # The SRAMs have no layout in the platform and stay empty cells.
@@ -160,16 +167,30 @@ $(HANDOFF)/$(1)/$(2): $(3)
 endef
 
 define handoff_level
-handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach mode,$(MODES),_$(mode).sdc) \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 $(eval $(call handoff_file,$(1),$(1).gds,$(BUILD)/$(1)/$(1).gds,$(BUILD)/$(1)/$(1).gds))
 $(eval $(call handoff_file,$(1),$(1).lef,$(BUILD)/$(1)/views/$(1).lef,$(BUILD)/$(1)/views/$(1).lef))
-$(eval $(call handoff_file,$(1),$(1).sdc,$(BUILD)/$(1)/views/$(1).sdc,$(BUILD)/$(1)/views/$(1).sdc))
+$(foreach mode,$(MODES),\
+  $(eval $(call handoff_file,$(1),$(1)_$(mode).sdc,$(BUILD)/$(1)/views/$(1)_$(mode).sdc,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)))
 $(eval $(call handoff_file,$(1),$(1).v,$(BUILD)/$(1)/9_final.odb,$(BUILD)/$(1)/9_final.v))
 $(foreach corner,$(CORNERS),\
   $(eval $(call handoff_file,$(1),$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib)) \
   $(eval $(call handoff_file,$(1),$(1)_$(corner).spef,$(BUILD)/$(1)/9_final.odb,$(BUILD)/$(1)/9_final.spef)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Worst slack of every accumulator loop in each tile instance and at the top, from flat
+# timing of the hand-off views, with the commit that they were built from
+handoff: $(HANDOFF)/flat_accumulators.csv
+HANDOFF_FLAT_INPUTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v \
+	$(foreach corner,SS FF,$(HANDOFF)/$(level)/$(level)_$(corner).spef))
+$(HANDOFF)/flat_accumulators.csv: $(HANDOFF_FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_report.tcl tools/flat.mk
+	$(MAKE) -f tools/flat.mk flat-timing $(FLAT_ROUTED)
+	{ printf '# Flat timing (make -f tools/flat.mk flat-timing) of the hand-off views of commit %s%s; slack in ps\n' \
+	  "$$(git rev-parse --short HEAD)" "$$(git diff --quiet HEAD -- . || echo ', with uncommitted changes')" ; \
+	  cat build/flat/report/accumulators.csv ; } > $@.new
+	mv $@.new $@
 
 # Floorplan and scan check of each placed level
 # $(call check_run,LEVEL,LOG,EDIT)

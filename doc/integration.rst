@@ -18,22 +18,32 @@ the ports and registers in the interface specification.
 Views
 =====
 
-===============  ============================================================
-View             Contents
-===============  ============================================================
-GDS              full layout of ``cms_top``, tiles and SRAMs merged in
-LEF              outline, pins, obstructions on M1 to M7 (M1 to M5 left open
-                 inside the keep-out), supply pins on M8 and M9
-Liberty          one timing model per corner: SS (0.63 V, 100 C), TT and FF
-netlist          gate-level Verilog of ``cms_top`` and of ``cms_tile``
-SPEF             parasitics of both levels, for flat timing
-SDC              constraints of ``cms_top`` for ``func`` and ``shift``
-report           ``runs/flat_accumulators.csv``, flat timing of every
-                 accumulator loop (see below)
-===============  ============================================================
+``make handoff`` builds every view from a checkout of the repository and the
+installed tools, into ``build/handoff``. It takes about four minutes on
+four cores and rebuilds only what its inputs' content changed.
 
-The SRAMs have only a typical view in the kit, so any figure that passes
-through them at SS or FF is an estimate, derated by 10% in the macro's own timing.
+=====================================  ======================================================
+File                                   Contents
+=====================================  ======================================================
+``LEVEL/LEVEL.gds``                    full layout, tiles merged into the top, SRAMs empty
+``LEVEL/LEVEL.lef``                    outline, pins, obstructions (the top's M1 to M7, M1 to
+                                       M5 left open inside the keep-out), supply pins
+``LEVEL/LEVEL_SS.lib``, ``_TT``,       timing model per corner, written in a session of its
+``_FF``                                own, SS at 0.63 V and 100 C
+``LEVEL/LEVEL.v``                      routed gate-level netlist
+``LEVEL/LEVEL_SS.spef``, ``_TT``,      parasitics of the routed level
+``_FF``
+``LEVEL/LEVEL_func.sdc``, ``_shift``   constraints of each mode, with the port budgets
+                                       measured from the tree's mean arrival
+``flat_accumulators.csv``              worst slack of every accumulator loop in each tile
+                                       instance and at the top, with the commit it came from
+=====================================  ======================================================
+
+LEVEL is ``cms_top`` or ``cms_tile``. The platform has one set of extraction
+rules, so the SPEF files of the three corners are the same, as in the
+sign-off command's own extraction. The SRAMs have only a typical view in
+the kit, so any figure that passes through them at SS or FF is an estimate,
+derated by 10% in the macro's own timing.
 
 
 Pins
@@ -67,11 +77,19 @@ faster than a fifth of ``clk`` (200 MHz with ``clk`` at 1.0 GHz). In shift mode 
 
 The macro's own clock tree balances its port registers, SRAMs and tiles.
 Inside, the tile clock pins are reached early by the tile's insertion delay
-(152 ps at SS and 85 ps at FF, ``runs/routed_first.rst``), which the top's
-tree takes from the tile's Liberty model. Integration therefore sees only
-the ``clk`` and ``reg_clk`` pins of the macro. The Liberty models give the
-insertion delay from each clock pin to the port registers, and the chip's
-tree should treat it as the latency of the pin.
+(152 ps at SS and 85 ps at FF, ``runs/routed_first.rst``, the tile layout
+being unchanged since), which the top's tree takes from the tile's Liberty
+model. Integration therefore sees only the ``clk`` and ``reg_clk`` pins of
+the macro. The macro was closed with these mean arrivals at its port
+registers (``runs/closure_signoff.rst``), which the Liberty models also give
+and which the chip's tree should treat as the latency of each pin:
+
+===========  ==========  ==========  ==========  ==============================
+Clock        SS          TT          FF          spread over the port registers
+===========  ==========  ==========  ==========  ==============================
+``clk``      314 ps      232 ps      185 ps      11 ps at SS, 551 registers
+``reg_clk``  153 ps      115 ps      93 ps       1.3 ps at SS, 74 registers
+===========  ==========  ==========  ==========  ==============================
 
 Port budgets
 ============
@@ -99,14 +117,15 @@ Flat timing report
 ==================
 
 The hand-off includes the worst slack of every accumulator feedback path in
-each tile instance, from flat timing of the whole macro. It is delivered as
-``runs/flat_accumulators.csv``, one row for each of the 54 loops with its
-setup slack at SS and hold slack at FF in ``func`` and ``shift``. It is made
-by ``make -f tools/flat.mk flat-timing`` on the routed netlists and the
-hand-off parasitics of both levels, as the flat-timing step of
-``make own-checks`` runs it. The step writes the table to
-``build/flat/report/accumulators.csv`` and a summary to
-``build/flat/report/flat_timing.rpt``.
+each tile instance, from flat timing of the whole macro:
+``build/handoff/flat_accumulators.csv``, one row for each of the 54 loops
+with its setup slack at SS and hold slack at FF in ``func`` and ``shift``,
+and a first line that names the commit of the views it timed. ``make
+handoff`` makes it with ``make -f tools/flat.mk flat-timing`` on the
+hand-off netlists and parasitics of both levels, as the flat-timing step of
+``make own-checks`` does. The report of the layouts of commit ``8b26958``
+is kept as ``runs/flat_accumulators.csv``, with the summary in
+``runs/flat_timing.txt``.
 
 In the current report (layouts of commit ``8b26958``) every loop is
 positive, the least at +48.3 ps setup and +29.4 ps hold, both on the top's
@@ -123,16 +142,28 @@ corner, with a 2 um halo. The macro places no cells in the halo and routes
 nothing on M1 to M5 inside it. The macro's M6 and M7 signals and its M8 and
 M9 mesh may cross it, and no M6 or M7 tracks are reserved there, so any
 connection that the monitor needs from above must be agreed before the
-macro's routing is final. The exact corners follow from the final outline
-and are given in the LEF as the gap in the M1 to M5 obstructions.
+macro's routing is final. The chip places the monitor and owns what lies
+inside the keep-out. The macro owns keeping it clear, which the project's
+floorplan and keep-out checks hold on every layout (0 cells and 0 signal
+wires below M6 inside the halo, ``runs/closure_signoff.rst``). In the
+macro's coordinates:
+
+==============  ==============================================
+Shape           Corners (um)
+==============  ==============================================
+keep-out        (94.274, 112.332) to (124.274, 142.332)
+halo            (92.274, 110.332) to (126.274, 144.332)
+==============  ==============================================
+
+The LEF shows the same area as the gap in the M1 to M5 obstructions.
 
 
 Power
 =====
 
 The macro has one supply, VDD and VSS, with no power gating. Its supply pins
-are the straps of an M8 and M9 mesh over the whole die, and the chip grid
-connects to them from above.
+are the straps of an M8 and M9 mesh over the whole die (1.6 um wide at a
+21.6 um pitch), and the chip grid connects to them from above.
 
 The static IR drop inside the macro is limited to 3% per rail, measured from
 its supply pins, and it is shared as 2% in the top level and 1% in each
@@ -141,7 +172,10 @@ grid comes on top of this. Power is measured on the sustained 32x32
 workload of the top bench. A tile takes 4.65 mW with a static drop of 0.24%
 (``runs/closure_signoff.rst``). The whole macro takes 81.1 mW, with the
 eight tiles at their own 4.65 mW each and the SRAMs as estimates, and the
-top's static drop is 1.60% (``runs/closure_signoff.rst``).
+top's static drop is 1.60% (``runs/closure_signoff.rst``), so the two levels
+together drop 1.84% of the 3%. The SRAM model of the platform has a typical
+view only, so every SRAM figure (its power, the drop and the SRAM paths at
+SS and FF) is an estimate.
 
 
 Test
@@ -161,8 +195,10 @@ Chain               Clock        Contents
 0 is functional mode. Capture runs in functional mode. The only flops off
 the chains are the two asynchronous stages of each reset synchronizer, four
 in all. Clock gates open under ``scan_en``. The SRAMs are not scanned. Hold
-both reset inputs constant while shifting. The chain lengths are given by
-the stitched netlist of each level.
+both reset inputs constant while shifting. The chains of each tile hold 721
+and 722 flops, the top's own core chains 823 or 824 and the register chain
+100, so a full load takes 824 shifts. The project's shift simulation of the
+routed netlists passes through all 23 chains (``runs/closure_signoff.rst``).
 
 
 Resets
@@ -190,11 +226,13 @@ Results for mode decision
 =========================
 
 Every ``ld_sop`` beat gives exactly one record, and records leave in order,
-so ``res_tag`` is only a check. Blocks of one size sent back to back give
-one record every pass time (512 cycles for 32x32). A small block followed by
-a larger one costs idle cycles, about 228 for an 8x8 block before a 32x32
-block, so mixed sizes run slower than their pass times add up to (see the
-specification, section Pipeline). An SSE is the sum over the block of the
+so ``res_tag`` is only a check. Blocks sent back to back, of one size or of
+mixed sizes, give one record every pass time of the later block (512 cycles
+for 32x32, 32 for 8x8), with the load port offered a beat every cycle and
+``res_ready`` high. The bench measured no lost cycle over 88 passes with
+every step between sizes (``runs/shared_banks.rst``). A block of an illegal
+size between two passes can cost the replay a few cycles (specification,
+section Sharing a bank). An SSE is the sum over the block of the
 squared error between the source and the unrounded blend, in 10-bit sample
 units, rounded to an integer. It can differ slightly from the error of the
 rounded prediction that the decoder forms, which does not matter for
