@@ -1098,4 +1098,5 @@ scripts stay as they are, the change is a patch that make applies to a
 copy, and the ECO has a sign-off configuration of its own with the same
 limits. The outlines are 41.742 x 62.640 um for the tile and 273.186 x
 212.220 um for the top, under the limits' ceilings of 2,660 and 58,200 um²
-of die area.
+of die area. Release 1.0 is commit ``823ff45``, built and signed off from a clean
+checkout (``runs/release_1_0.rst``).

@@ -30,6 +30,7 @@ tile sign-off 2       tile      sign-off    +30.4     0         +6.3     0      
 top sign-off 5        top       sign-off    +37.1     0         +6.2     0         0      4,383       closure_signoff.rst
 flat timing 2         macro     routed      +27.5     0         +6.0     n/a       n/a    n/a         flat_timing.txt
 clean make signoff 2  both      sign-off    +30.4     0         +6.2     0         0      see record  clean_signoff.rst
+release 1.0           both      sign-off    +30.4     0         +6.2     0         0      see record  release_1_0.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with
