@@ -63,7 +63,7 @@ $(BUILD)/cms_top/modules/modules.rpt: $(BUILD)/cms_top/synth.sha
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUT,OTHER FILES)
 define stage
 $(eval $(call stamp,$(BUILD)/$(1)/$(2).sha,$(4) $(3) flow/$(1)/setup.tcl flow/common/views.tcl \
-  flow/common/lef.tcl flow/common/supplies.tcl constraints/$(1).sdc $(LAYOUT_HOOKS) $(5)))
+  flow/common/lef.tcl flow/common/supplies.tcl flow/common/hold.tcl constraints/$(1).sdc $(LAYOUT_HOOKS) $(5)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) \
 	FLOW_REPORTS=$(BUILD)/$(1)/reports $(if $(filter %.odb,$(4)),FLOW_INPUT=$(4)) \
@@ -84,7 +84,7 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),3_scan,flow/common/scan_swap.tcl,$(BUILD)/$(level)/2_pdn.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),4_place,flow/$(level)/place.tcl,$(BUILD)/$(level)/3_scan.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),5_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(level)/4_place.odb,$(VIEWS_$(level)))) \
-  $(eval $(call stage,$(level),6_placed,flow/common/placed_timing.tcl,$(BUILD)/$(level)/5_stitch.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),6_placed,flow/common/placed_timing.tcl,$(BUILD)/$(level)/5_stitch.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
   $(eval $(call stage,$(level),7_clock,flow/$(level)/clock.tcl,$(BUILD)/$(level)/6_placed.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
   $(eval $(call stage,$(level),8_route,flow/common/route.tcl,$(BUILD)/$(level)/7_clock.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
   $(eval $(call stage,$(level),8_eco,flow/$(level)/eco.tcl,$(BUILD)/$(level)/8_route.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
@@ -224,6 +224,26 @@ clean:
 
 FORCE:
 
+# Repair buffers of each level, by interface and stage, held to release 1.1's targets: half of
+# release 1.0's count of setup and hold repair cells (603 in the tile, 10,434 at the top)
+REPAIR_LIMIT_cms_tile := 301
+REPAIR_LIMIT_cms_top := 5217
+REPAIR_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef
+.PHONY: repair-buffers repair-buffers-negative
+repair-buffers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb) $(BUILD)/cms_tile/views/cms_tile.lef
+	$(foreach level,$(LEVELS),python3 scripts/repair_buffers.py $(level) $(BUILD)/$(level) $(REPAIR_LEFS) \
+	  --limit $(REPAIR_LIMIT_$(level)) --csv $(BUILD)/$(level)/reports/repair_buffers.csv \
+	  > $(BUILD)/$(level)/reports/repair_buffers.rpt; status=$$?; \
+	  tail -n 1 $(BUILD)/$(level)/reports/repair_buffers.rpt; test $$status -eq 0 || exit 1;)
+# The same count must fail on a copy of the tile whose other buffers carry hold names, one over
+repair-buffers-negative: $(BUILD)/cms_tile/9_final.odb
+	mkdir -p $(BUILD)/cms_tile/relabel_case
+	python3 tests/cases/buffers/relabel.py $(BUILD)/cms_tile/9_final.def $(BUILD)/cms_tile/relabel_case/9_final.def \
+	  $(REPAIR_LIMIT_cms_tile)
+	! python3 scripts/repair_buffers.py cms_tile $(BUILD)/cms_tile/relabel_case $(REPAIR_LEFS) \
+	  --limit $(REPAIR_LIMIT_cms_tile)
+
 # Equivalence in CI
 include tools/equiv.mk
 
@@ -268,5 +288,7 @@ own-checks:
 	  floorplan "$(MAKE) check" \
 	  keepout-wires "python3 scripts/check_keepout_wires.py $(BUILD)/cms_top/9_final.def" \
 	  keepout-negative "python3 tests/cases/keepout/inject_wire.py $(BUILD)/cms_top/9_final.def $(BUILD)/cms_top/keepout_case.def && ! python3 scripts/check_keepout_wires.py $(BUILD)/cms_top/keepout_case.def" \
+	  repair-buffers "$(MAKE) repair-buffers" \
+	  repair-buffers-negative "$(MAKE) repair-buffers-negative" \
 	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
 	  negatives "$(MAKE) -f tools/checks.mk check-negative && $(MAKE) -f tools/flat.mk flat-negative"

@@ -55,3 +55,23 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Scan enable in the flow's own mode
+# Function mode holds scan_en at 0 and shift mode at 1, so no mode that sign-off times has a path
+# from it at the core clock: its only bound is the shift-mode budget, 65% of the 10 ns shift period
+# outside. The flow's own mode leaves scan_en free so that shift paths get hold repair, and at one
+# core period its paths had repair build a 1 GHz tree for the enable. There they get the shift
+# mode's time: 65% of 10 ns outside, and the tenth core edge for setup, which leaves 3.47 ns as in
+# shift mode. Proof that this hides no path: sign-off's two modes are the only ones the tile runs
+# in (function and 100 MHz shift), and neither times scan_en at 1 GHz. The hold check stays at the
+# same edge as without the exception.
+if {$mode eq "flow"} {
+  set shift_period 10000
+  set_input_delay {*}$outside -max [expr {0.65 * $shift_period}] [get_ports scan_en]
+  # A new input delay replaces both bounds of the old one, so the hold bound is given again.
+  set_input_delay {*}$outside -min 30 [get_ports scan_en]
+  # Setup at the tenth core edge, the shift period
+  set_multicycle_path -setup [expr {$shift_period / $period}] -from [get_ports scan_en]
+  # Hold stays at the edge of the launch, as without the setup exception
+  set_multicycle_path -hold [expr {$shift_period / $period - 1}] -from [get_ports scan_en]
+}

@@ -28,3 +28,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after placement"
+
+# Targets of release 1.1, against release 1.0's figures (runs/recovery.rst). The count of repair
+# buffers is the project's own check (make repair-buffers), since sign-off has no such figure.
+[[goal]]
+figure = "power_mw"
+max = 4.65

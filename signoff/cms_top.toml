@@ -97,3 +97,22 @@ reason = "status and error bits held from request to acknowledge, taken on the s
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no writable register field is wider than 16 bits, so the upper half of a write's data is ignored"
+
+# Targets of release 1.1, against release 1.0's figures (runs/recovery.rst). The count of repair
+# buffers is the project's own check (make repair-buffers), since sign-off has no such figure.
+[[goal]]
+figure = "cell_area_um2"
+max = 3900
+
+[[goal]]
+figure = "power_mw"
+max = 81.04
+
+[[goal]]
+figure = "own_power_mw"
+value = "clock_power_mw + combinational_power_mw + sequential_power_mw"
+max = 12.39
+
+[[goal]]
+figure = "die_area_um2"
+max = 57976

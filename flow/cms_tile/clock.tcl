@@ -23,7 +23,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+timing_ends 7_clock_before min $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 source flow/common/supplies.tcl

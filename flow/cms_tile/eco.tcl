@@ -10,11 +10,14 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 stage_reports 8_eco_before
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+# Hold repair before routing keeps the margin on estimated wires and pads nothing beyond it, so
+# the round also takes hold that extraction leaves under the margin.
 foreach scene [sta::scenes] {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene $scene $side] < 0} {
-      incr misses
-    }
+  if {[sta::worst_slack_scene $scene max] < 0} {
+    incr misses
+  }
+  if {[sta::worst_slack_scene $scene min] < 1e-12 * $hold_margin} {
+    incr misses
   }
 }
 puts "ECO: $misses kinds of miss"
@@ -24,7 +27,7 @@ if {$misses} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental
   source flow/common/supplies.tcl

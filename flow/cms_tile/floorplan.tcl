@@ -26,7 +26,11 @@ while {(round($rows * $row_height * $dbu) + round(2 * $core_margin * $dbu)) % $p
   incr rows
 }
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-set sites [expr {round(($die_height / $aspect - 2 * $core_margin) / $site_width)}]
+# The height moves in steps of 16 rows (4.32 um) to stay on the pitch, so the width takes the area:
+# the core is as wide as the target utilization asks, but the outline stays within 2% of its ratio.
+set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+set narrowest [expr {int(ceil(($die_height / ($aspect * 1.02) - 2 * $core_margin) / $site_width))}]
+set sites [expr {max($sites, $narrowest)}]
 set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 puts [format "Tile outline %.3f x %.3f um, %d rows of %d sites, cells %.1f um2" \
   $die_width $die_height $rows $sites $cell_area]

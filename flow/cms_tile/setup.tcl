@@ -16,14 +16,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
+# Gate inputs are timed one by one at every stage, as sign-off times them (the hook says how).
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)/timer.tcl
+}
 
 # Cells left to repair
 # Flops stay LVT and plain until the scan swap, and clock gates come only from the RTL.
 set_dont_use {*DFFHQx4_* *DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*}
+source flow/common/hold.tcl
 
 # Floorplan
+# The tile's cells grow from synthesis to routing by scan, the clock tree and repair. The growth is
+# that of the routed tile of run R11 of runs/recovery.rst, release 1.1's flow at the release 1.0
+# outline, where the placed tile filled only 56.7%: 1,251.1 um2 synthesized, 1,421.6 um2 routed.
 set utilization 0.58
-set growth 0.12
+set growth 0.136
 set aspect 1.5
 set core_margin 0.54
 set pin_layer M4

@@ -11,6 +11,16 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # their clock pins that much earlier than the top's registers. It balances the SRAM clock pins
 # with the registers as it builds, so they stay on the clock net. Taken off the net and hung on
 # the nearest ungated leaf afterwards, they came 35 to 108 ps late at SS.
+# The SRAMs ask for 50 ps of hold at every corner. Their clock pins are built sram_clock_advance
+# ahead of the registers that launch into them and capture from them, so that the clock meets part
+# of that hold rather than buffers: the read paths gain that time, and the write paths, which had
+# over 100 ps to spare at SS, lose it (runs/recovery.rst).
+set pin_latencies 0
+if {$sram_clock_advance > 0} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "is_clock"]
+  set_clock_latency [expr {-$sram_clock_advance}] $sram_clock_pins
+  set pin_latencies 1
+}
 set clock_tree_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)/clock_tree.tcl
@@ -26,7 +36,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Slack beyond the margin goes back into area and power: smaller and slower cells off the late paths
+repair_timing -recover_power 100
+timing_ends 7_clock_before min $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 source flow/common/supplies.tcl

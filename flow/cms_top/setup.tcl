@@ -23,14 +23,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
+# Gate inputs are timed one by one at every stage, as sign-off times them (the hook says how).
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)/timer.tcl
+}
 
 # Cells left to repair
 # Flops stay LVT and plain until the scan swap, and clock gates come only from the RTL.
 set_dont_use {*DFFHQx4_* *DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*}
+source flow/common/hold.tcl
 
 # Floorplan
+# The top's own cells grow from synthesis to routing by scan, the clock tree and repair. The growth
+# is that of the routed run R9 of runs/recovery.rst, release 1.1's flow at the release 1.0 outline:
+# 2,916.0 um2 synthesized, 3,668.1 um2 routed.
 set utilization 0.54
-set growth 0.525
+set growth 0.258
 set aspect 1.3
 set core_margin 0.54
 set routing_layers M2-M7
@@ -61,6 +69,8 @@ set scan_chains {clk {16 17 18 19 20 21} reg_clk {22}}
 # Clock tree, skew limit in ps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew 25
+# Clock pins of the SRAMs ahead of the registers, in ps at the slow corner
+set sram_clock_advance 30
 set clock_layers M4-M7
 
 # Repair, in ps

@@ -1,5 +1,6 @@
 # Placed timing at the slow corner, after the flow's repair
 source flow/$::env(FLOW_LEVEL)/setup.tcl
+source flow/common/reports.tcl
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 
@@ -8,6 +9,7 @@ file mkdir $reports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+timing_ends 6_placed_before max 0
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -105,3 +105,44 @@ proc clock_arrivals {stage port_groups} {
   }
   close $out
 }
+
+# Where a path starts or ends: a port, a pin of a block or SRAM, or the module of a register
+proc path_place {pin} {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    return "port [regsub {\[[0-9]+\]$} $name {}]"
+  }
+  set inst [$pin instance]
+  if {[get_property $inst is_macro]} {
+    return "[get_property $inst ref_name]/[regsub {\[[0-9]+\]$} [lindex [split $name /] end] {}]"
+  }
+  set cell [get_full_name $inst]
+  set place top
+  if {[string first . $cell] > 0} {
+    set place [lindex [split $cell .] 0]
+  }
+  # A scan input is a step of a chain
+  if {[lindex [split $name /] end] eq "SI"} {
+    append place " (scan in)"
+  }
+  return $place
+}
+
+# Ends whose slack is under the margin, counted by where their worst path starts and ends, at every
+# corner of the session: side is max (setup) or min (hold)
+proc timing_ends {stage side margin} {
+  set out [open $::env(FLOW_REPORTS)/${stage}_${side}_ends.rpt w]
+  foreach scene [sta::scenes] {
+    set counts {}
+    set paths [find_timing_paths -path_delay $side -scene $scene -slack_max $margin \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+      dict incr counts "[path_place [get_property $path startpoint]] -> [path_place [get_property $path endpoint]]"
+    }
+    puts $out "[$scene name] [llength $paths] ends under $margin ps"
+    foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+      puts $out [format "  %6d  %s" $count $key]
+    }
+  }
+  close $out
+}

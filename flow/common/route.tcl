@@ -30,7 +30,8 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+timing_ends 8_global_before min $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 source flow/common/supplies.tcl

@@ -28,14 +28,39 @@ dict for {clock bits} $scan_chains {
   # Serpentine order over bands about one flop spacing high
   set core [$block getCoreArea]
   set band [expr {max(1, round(sqrt(double([$core dx]) * [$core dy] / [llength [dict get $flops $clock]])))}]
-  set placed {}
+
+  # The flops behind one clock gate share a branch of the tree, and a step of the chain between
+  # branches meets their skew, which hold repair pays for in buffers. The chain therefore takes the
+  # flops of each gate (the net at their clock pins) together, the gates in serpentine order of
+  # their centres, and each gate's flops in serpentine order.
+  set groups {}
   foreach inst [dict get $flops $clock] {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend placed [list $row $key $inst]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {lindex $item 2}]
+  set centres {}
+  dict for {group insts} $groups {
+    set sx 0
+    set sy 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {$sx / [llength $insts]}]
+    set row [expr {$sy / [llength $insts] / $band}]
+    lappend centres [list $row [expr {$row % 2 ? -$x : $x}] $group]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $centres]]] {
+    set placed {}
+    foreach inst [dict get $groups [lindex $item 2]] {
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $band}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend placed [list $row $key [$inst getName] $inst]
+    }
+    lappend order {*}[lmap p [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $placed]]] {lindex $p 3}]
+  }
 
   set count [llength $bits]
   set total [llength $order]
