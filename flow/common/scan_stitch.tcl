@@ -113,6 +113,36 @@ dict for {clock bits} $scan_chains {
   }
 }
 
+# Each scan port gets a buffer of its own, as every other switching port has: the chains join
+# their ports straight to a flop, and sign-off wants a buffer between every port and its logic.
+# Repair takes out buffers that no limit needs, so these are kept by dont_touch.
+proc only_buffers {iterms} {
+  foreach iterm $iterms {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return [llength $iterms]
+}
+set buffered 0
+dict for {clock bits} $scan_chains {
+  foreach bit $bits {
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    if {![only_buffers [$net getITerms]]} {
+      set_dont_touch [insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [$net getName]] \
+        -buffer_name "scan_in_${bit}_buffer" -net_name "scan_in_${bit}_net"]
+      incr buffered
+    }
+    set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+    if {[llength [$net getITerms]] != 1 || ![only_buffers [$net getITerms]]} {
+      set_dont_touch [insert_buffer -buffer_cell $scan_port_buffer -load_pins [get_ports "scan_out\[$bit\]"] \
+        -buffer_name "scan_out_${bit}_buffer" -net_name "scan_out_${bit}_net"]
+      incr buffered
+    }
+  }
+}
+puts "Buffers put on $buffered scan ports"
+
 source flow/common/supplies.tcl
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
