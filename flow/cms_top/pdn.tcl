@@ -17,6 +17,27 @@ add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.6 -pitch 10.8 -offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# Straps beside the keep-out
+# The rows are cut at the halo, so a row's rails there are fed only from the next M5 strap
+# away from it. With the M5 pitch of 10.8 um that left 7.8 um of rail beside the halo's east
+# edge, under the stub registers and a clock buffer, and sign-off found the top's worst drop
+# there (2.07% on VDD). A strap pair runs along each side of the halo, outside it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo ""
+foreach blockage [$block getBlockages] {
+  set halo [[$blockage getBBox] xMin]
+  set halo_right [[$blockage getBBox] xMax]
+}
+if {$halo eq ""} {
+  error "No placement blockage over the keep-out halo"
+}
+set core_left [[$block getCoreArea] xMin]
+set pair [expr {0.12 + 0.072 + 0.12}]
+set beside 0.144
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -number_of_straps 2 \
+  -offset [expr {($halo - $core_left) / double($dbu) - $beside - $pair}] \
+  -pitch [expr {($halo_right - $halo) / double($dbu) + 2 * $beside + $pair}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
