@@ -11,10 +11,10 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # their clock pins that much earlier than the top's registers. It balances the SRAM clock pins
 # with the registers as it builds, so they stay on the clock net. Taken off the net and hung on
 # the nearest ungated leaf afterwards, they came 35 to 108 ps late at SS.
-# The SRAMs ask for 50 ps of hold at every corner. Their clock pins are built sram_clock_advance
+# The SRAMs ask for 50 ps of hold at every corner. Their clock pins can be built sram_clock_advance
 # ahead of the registers that launch into them and capture from them, so that the clock meets part
-# of that hold rather than buffers: the read paths gain that time, and the write paths, which had
-# over 100 ps to spare at SS, lose it (runs/recovery.rst).
+# of that hold: the read paths gain that time, and the write paths, which have over 100 ps to spare
+# at SS, lose it (runs/recovery.rst, lead 3).
 set pin_latencies 0
 if {$sram_clock_advance > 0} {
   set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "is_clock"]
