@@ -5,9 +5,11 @@ Melfort-CMS integration notes
 Each encoder core holds one ``cms_top``, a hard macro in ASAP7 that sits
 between motion compensation (load port, west edge) and mode decision
 (result port, east edge), with a register port on the north edge. The
-outline is 273.186 x 212.220 um (``runs/closure_signoff.rst``), fixed since
-the RTL was frozen again at the shared banks, and the LEF gives the same
-figure.
+outline of release 1.1 is 268.110 x 207.900 um (``runs/recovery.rst``), and the
+LEF gives the same figure. Release 1.0 (commit ``823ff45``) had the same RTL and
+ports in an outline of 273.186 x 212.220 um; the two releases differ in layout
+alone, so a chip that planned for release 1.0 must take the new outline, pin
+positions and clock arrivals from this note.
 The eight tiles inside are hardened once and placed in the top, so the chip sees
 a single macro.
 
@@ -59,8 +61,11 @@ clocks, resets, test   south   51     M7        scan ports on their chain's
                                                 clock
 =====================  ======  =====  ========  ==============================
 
-The west and east pins lie between the two tile rows, roughly the middle
-third of each edge, because the tiles cover the rest. The south pins are
+The west and east pins lie between the two tile rows, because the tiles cover
+the rest of those edges: the load pins from y 65.30 to 142.61 um and the
+result pins from y 81.30 to 130.58 um. The register pins and the south pins
+spread over x 2.06 to 266.00 um of their edges. The LEF gives each pin's
+place. The south pins are
 ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in[22:0]``
 and ``scan_out[22:0]``.
 
@@ -77,19 +82,21 @@ faster than a fifth of ``clk`` (200 MHz with ``clk`` at 1.0 GHz). In shift mode 
 
 The macro's own clock tree balances its port registers, SRAMs and tiles.
 Inside, the tile clock pins are reached early by the tile's insertion delay
-(152 ps at SS and 85 ps at FF, ``runs/routed_first.rst``, the tile layout
-being unchanged since), which the top's tree takes from the tile's Liberty
-model. Integration therefore sees only the ``clk`` and ``reg_clk`` pins of
+(166 ps at SS and 94 ps at FF in release 1.1), which the top's tree takes from
+the tile's Liberty model. Integration therefore sees only the ``clk`` and ``reg_clk`` pins of
 the macro. The macro was closed with these mean arrivals at its port
-registers (``runs/closure_signoff.rst``), which the Liberty models also give
-and which the chip's tree should treat as the latency of each pin:
+registers (release 1.1, ``runs/recovery.rst``), which the Liberty models also
+give and which the chip's tree should treat as the latency of each pin:
 
 ===========  ==========  ==========  ==========  ==============================
 Clock        SS          TT          FF          spread over the port registers
 ===========  ==========  ==========  ==========  ==============================
-``clk``      314 ps      232 ps      185 ps      11 ps at SS, 551 registers
-``reg_clk``  153 ps      115 ps      93 ps       1.3 ps at SS, 74 registers
+``clk``      347 ps      257 ps      205 ps      17 ps at SS
+``reg_clk``  133 ps      101 ps      82 ps       3 ps at SS
 ===========  ==========  ==========  ==========  ==============================
+
+Release 1.0 had 314, 232 and 185 ps on ``clk`` and 153, 115 and 93 ps on
+``reg_clk``.
 
 Port budgets
 ============
@@ -123,15 +130,15 @@ with its setup slack at SS and hold slack at FF in ``func`` and ``shift``,
 and a first line that names the commit of the views it timed. ``make
 handoff`` makes it with ``make -f tools/flat.mk flat-timing`` on the
 hand-off netlists and parasitics of both levels, as the flat-timing step of
-``make own-checks`` does. The report of the layouts of commit ``8b26958``
+``make own-checks`` does. The report of the layouts of release 1.1 (commit ``ef51c35``)
 is kept as ``runs/flat_accumulators.csv``, with the summary in
 ``runs/flat_timing.txt``.
 
-In the current report (layouts of commit ``8b26958``) every loop is
-positive, the least at +48.3 ps setup and +29.4 ps hold, both on the top's
-unmasked r1*d sum. The whole macro has a setup WNS of +27.5 ps at SS, in the
-top slot, and a hold WNS of +6.0 ps at FF. Inside the tiles the worst setup
-slack is +30.2 to +30.4 ps in every instance.
+In that report every loop is positive, the least at +51.9 ps setup (mask 1
+m*m*d^2 in every tile instance, as in the tile alone) and +29.0 ps hold (the
+top's unmasked r1*d sum). The whole macro has a setup WNS of +28.8 ps at SS,
+inside the tiles, and a hold WNS of +4.2 ps at FF. Inside the tiles the
+worst setup slack is +28.8 ps in every instance.
 
 Keep-out
 ========
@@ -145,14 +152,16 @@ connection that the monitor needs from above must be agreed before the
 macro's routing is final. The chip places the monitor and owns what lies
 inside the keep-out. The macro owns keeping it clear, which the project's
 floorplan and keep-out checks hold on every layout (0 cells and 0 signal
-wires below M6 inside the halo, ``runs/closure_signoff.rst``). In the
+wires below M6 inside the halo, ``runs/recovery.rst``). Since release 1.1 an
+M5 strap pair of the macro's grid runs along each side of the halo, outside
+it. In the
 macro's coordinates:
 
 ==============  ==============================================
 Shape           Corners (um)
 ==============  ==============================================
-keep-out        (94.274, 112.332) to (124.274, 142.332)
-halo            (92.274, 110.332) to (126.274, 144.332)
+keep-out        (92.244, 109.740) to (122.244, 139.740)
+halo            (90.244, 107.740) to (124.244, 141.740)
 ==============  ==============================================
 
 The LEF shows the same area as the gap in the M1 to M5 obstructions.
@@ -169,11 +178,11 @@ The static IR drop inside the macro is limited to 3% per rail, measured from
 its supply pins, and it is shared as 2% in the top level and 1% in each
 tile. The SRAMs count 5 mW each, an estimate. The drop in the chip's own
 grid comes on top of this. Power is measured on the sustained 32x32
-workload of the top bench. A tile takes 4.65 mW with a static drop of 0.24%
-(``runs/closure_signoff.rst``). The whole macro takes 81.1 mW, with the
-eight tiles at their own 4.65 mW each and the SRAMs as estimates, and the
-top's static drop is 1.60% (``runs/closure_signoff.rst``), so the two levels
-together drop 1.84% of the 3%. The SRAM model of the platform has a typical
+workload of the top bench. In release 1.1 a tile takes 4.61 mW with a static
+drop of 0.21%, and the whole macro takes 79.4 mW, with the eight tiles at their
+own 4.61 mW each and the SRAMs as estimates; the top's static drop is 1.58%, so
+the two levels together drop 1.79% of the 3% (``runs/recovery.rst``; release
+1.0: 81.1 mW, 1.60% and 0.24%). The SRAM model of the platform has a typical
 view only, so every SRAM figure (its power, the drop and the SRAM paths at
 SS and FF) is an estimate.
 
@@ -198,7 +207,7 @@ in all. Clock gates open under ``scan_en``. The SRAMs are not scanned. Hold
 both reset inputs constant while shifting. The chains of each tile hold 721
 and 722 flops, the top's own core chains 823 or 824 and the register chain
 100, so a full load takes 824 shifts. The project's shift simulation of the
-routed netlists passes through all 23 chains (``runs/closure_signoff.rst``).
+routed netlists passes through all 23 chains (``runs/recovery.rst``).
 
 
 Resets

@@ -823,28 +823,34 @@ Floorplan
 
 Both outlines are sized by the floorplan scripts from the synthesized cell
 area and a growth for scan, the clock tree and repair that a routed layout
-of the level measured: 12% for the tile and 52.5% for the top. They are
-whole rows (0.27 um) and whole sites (0.054 um), with a core margin of
-0.54 um.
+of the level measured: 13.6% for the tile and 25.8% for the top since
+release 1.1, whose flow repairs only what sign-off checks
+(``runs/recovery.rst``; release 1.0 had 12% and 52.5%). They are whole rows
+(0.27 um) and whole sites (0.054 um), with a core margin of 0.54 um.
 The first plan had used the estimates of 25,000 cells a tile and 19,000 of
 the top's own, which gave a tile of 62.8 x 93.4 um and a top of about
 365 x 281 um. The first synthesis (``runs/first_synthesis.rst``) found 8,564
 cells a tile and 18,760 of the top's own, so the outlines were derived again
-from the measured area, never padded. The macro now holds about 107,000
-placed cells (8 x 9,581 in the tile and 30,747 of the top's own in
-``runs/routed_first.rst``) rather than the 219,000 of the estimates.
+from the measured area, never padded. The macro held about 107,000
+placed cells in release 1.0 (8 x 9,581 in the tile and 30,680 of the top's
+own) and holds about 96,000 in release 1.1 (8 x 9,163 and 22,493), rather
+than the 219,000 of the estimates.
 
 Tile
 ----
 
-A tile synthesizes to 1,258.7 um² of cells. With the growth its core needs
-1,258.7 · 1.12 / 0.58 = 2,431 um² at 58% utilization. A portrait 1.5:1 core
-of that area is 224 rows high. Rows are added until the outline height is a
-multiple of the 0.048 um M4 track pitch, so that the top can stack tiles on
-its own rows and tracks, which gives 228 rows (61.56 um). The width is then
-753 sites (40.66 um), and with the margin the outline is
-41.742 x 62.640 um. The routed tile holds 9,581 cells at 58.9% utilization
-(``runs/tile_signoff_1.rst``).
+A tile synthesizes to 1,251.1 um² of cells (8,521 cells). With the growth
+its core needs 1,251.1 · 1.136 / 0.58 = 2,450 um² at 58% utilization. A
+portrait 1.5:1 core of that area is 225 rows high. Rows are added until the
+outline height is a multiple of the 0.048 um M4 track pitch, so that the top
+can stack tiles on its own rows and tracks, which gives 228 rows (61.56 um);
+the height can only move in steps of 16 rows (4.32 um). The width then
+follows the area, 737 sites, but no narrower than keeps the outline within
+2% of 1.5:1, which sets 739 sites (39.906 um). With the margin the outline
+is 40.986 x 62.640 um (1.528:1, a die of 2,567.4 um²), and the placed tile
+fills 58.1% of its core. Release 1.0's tile, 41.742 x 62.640 um, took its
+width from the ratio alone; with release 1.1's flow its placed cells filled
+only 56.7% of it.
 
 All pins sit on the west long edge in R0, on M4. The tile has 107 input
 pins and 267 output pins, 374 in all, about 0.16 um apart along the edge,
@@ -857,29 +863,29 @@ Top
 ---
 
 The top outline counts the tiles and SRAMs at their full outline and the
-top's own cells with their growth. The top's own cells grew from 2,898 um²
-synthesized to 4,420 um² in the routed layout of ``runs/top_signoff_2.rst``,
-mostly buffers (11,756 of 31,241 cells, 3,169 of them for hold, most at the
-SRAM inputs). That layout filled 56.4% of a core sized with 12% growth, so
-the growth is now 52.5%. The figures below are those of the design with
-shared banks (``runs/top_outline.rst``).
+top's own cells with their growth. In release 1.0 the own cells grew from
+2,898 um² synthesized to 4,420 um² routed, mostly repair buffers, and the
+growth was 52.5%. Release 1.1's flow repairs only what sign-off checks
+(``runs/recovery.rst``): its run at release 1.0's outline grew the own cells
+from 2,916.0 um² (18,574 cells) to 3,668.1 um², so the growth is 25.8%.
 
 =====================================  =============
 Item                                   Area (um²)
 =====================================  =============
-own cells, 2,943.6 · 1.525             4,489
-eight tiles, 41.742 x 62.640 each      20,918
+own cells, 2,916.0 · 1.258             3,668
+eight tiles, 40.986 x 62.640 each      20,539
 four SRAMs, 16.72 x 84 each            5,618
-total                                  31,025
-core at 54% utilization                57,453
+total                                  29,825
+core at 54% utilization                55,232
 =====================================  =============
 
-A landscape 1.3:1 core of 57,453 um² is 779 rows high. Rows are added until
+A landscape 1.3:1 core of 55,232 um² is 763 rows high. Rows are added until
 the north core edge lies on the M4 track pitch, so that the upper tiles sit
-flush with it, which gives 782 rows (211.14 um). The width is then 5,039
-sites (272.106 um), and the outline is 273.186 x 212.220 um (1.287:1), a die
-of 57,976 um². The width follows the top's synthesized area, so it moves by
-a site or two when the top's logic changes.
+flush with it, which gives 766 rows (206.82 um). The width is then 4,945
+sites (267.03 um), and the outline is 268.110 x 207.900 um (1.290:1), a die
+of 55,739.9 um², against release 1.0's 273.186 x 212.220 um (57,976 um²).
+The width follows the top's synthesized area, so it moves by a site or two
+when the top's logic changes.
 
 From west to east the regions are:
 
@@ -888,17 +894,17 @@ Region             x (um)            Contents
 =================  ================  =========================================
 west SRAM stack    0.54 to 17.26     ``u_sp_buf0`` and ``u_sp_buf1``, MY,
                                      pins east
-SRAM channel       17.26 to 26.71    load and residual logic, 9.45 um
-east SRAM stack    26.71 to 43.43    ``u_res_buf0`` and ``u_res_buf1``, R0,
+SRAM channel       17.26 to 25.41    load and residual logic, 8.154 um
+east SRAM stack    25.41 to 42.13    ``u_res_buf0`` and ``u_res_buf1``, R0,
                                      pins west
-gap                43.43 to 44.51    1.08 um
-column 1           44.51 to 86.25    tiles, MY, pins east
-spine S1           86.25 to 114.82   stubs for columns 1 and 2, 28.566 um
-column 2           114.82 to 156.56  tiles, R0, pins west
-plain channel      156.56 to 160.56  no logic, 4 um
-column 3           160.56 to 202.30  tiles, MY, pins east
-spine S2           202.30 to 230.87  stubs for columns 3 and 4, 28.566 um
-column 4           230.87 to 272.61  tiles, R0, pins west
+gap                42.13 to 43.21    1.08 um
+column 1           43.21 to 84.20    tiles, MY, pins east
+spine S1           84.20 to 112.39   facing pins of columns 1 and 2, 28.188 um
+column 2           112.39 to 153.37  tiles, R0, pins west
+plain channel      153.37 to 157.37  no logic, 4 um
+column 3           157.37 to 198.36  tiles, MY, pins east
+spine S2           198.36 to 226.55  facing pins of columns 3 and 4, 28.188 um
+column 4           226.55 to 267.53  tiles, R0, pins west
 =================  ================  =========================================
 
 Both SRAM pin edges face the channel with the load and residual logic. The
@@ -906,27 +912,31 @@ SRAMs never abut. A gap of 1.08 um separates the two SRAMs of each stack,
 and the residual stack from column 1, because the lowest pin of an upper
 SRAM (``rd_out[0]``, 0.048 um from its edge) could not be routed clean on
 the obstruction of the SRAM below. The stacks are centred in height on
-whole rows (y 21.60 to 105.60 and 106.70 to 190.70).
+whole rows (y 19.44 to 103.44 and 104.54 to 188.54).
 
 The channel between the stacks is what remains once column 1 ends a
 corridor of at least 6 um west of the keep-out halo. With the halo's west
-edge at 0.4·W - 17 = 92.274 um, the channel is
-92.274 - 6 - 41.742 - 0.54 - 2 · 16.72 - 1.08 = 9.472 um, cut to whole
-sites as 9.45 um, and the corridor becomes 6.022 um. The flow stops if the
+edge at 0.4·W - 17 = 90.244 um, the channel is
+90.244 - 6 - 40.986 - 0.54 - 2 · 16.72 - 1.08 = 8.198 um, cut to whole
+sites as 8.154 um, and the corridor becomes 6.044 um. The flow stops if the
 channel would be narrower than 6 um. The two spines share what remains east
 of column 1 after three more tiles and the plain channel,
-(272.646 - 86.252 - 3 · 41.742 - 4) / 2 = 28.584 um, cut to whole sites as
-28.566 um. Column 4 therefore ends 0.036 um short of the east core edge. The
+(267.570 - 84.200 - 3 · 40.986 - 4) / 2 = 28.206 um, cut to whole sites as
+28.188 um. Column 4 therefore ends 0.036 um short of the east core edge. The
 plain channel must stay at most 10 um.
 
 The tiles form two rows of four, the lower row on the south core edge (y
-0.576 to 63.216) and the upper row flush with the north core edge (y 149.04
-to 211.68). Between them a band of 85.82 um holds the replay root beside
+0.576 to 63.216) and the upper row flush with the north core edge (y 144.72
+to 207.36). Between them a band of 81.50 um holds the replay root beside
 the SRAMs, the top slot and the unmasked sums next to it, the trunk to S1
-and S2, the register block under S2 and the select unit at the east end next
-to the result pins. Each spine holds one junction in the band and one stub
-for each row, and each stub feeds the two tiles that face it, so all tiles
-see the same tree depth.
+and S2, the register block and the select unit at the east end next to the
+result pins. Each stub feeds the two tiles whose pins face each other across
+a spine, so all tiles see the same tree depth. The placer is free to put a
+stub's cells between its spine and its junction, and puts them inward of the
+spine, nearer the junctions: a stub has about 100 bits of replay bus and 132
+bits of sums toward its junction against two tiles' pins on the other side.
+Bound to their spines, the stubs cost 1,800 to 2,800 more buffers
+(``runs/recovery.rst``, lead 5).
 
 Keep-out
 --------
@@ -940,35 +950,36 @@ rows are cut around it so that no rail crosses it.
 ===================================  ==========================
 Edge                                 Position (um)
 ===================================  ==========================
-keep-out centre                      (109.274, 127.332)
-keep-out                             x 94.274 to 124.274,
-                                     y 112.332 to 142.332
-halo                                 x 92.274 to 126.274,
-                                     y 110.332 to 144.332
-bottom of the upper tile row         y 149.040
+keep-out centre                      (107.244, 124.740)
+keep-out                             x 92.244 to 122.244,
+                                     y 109.740 to 139.740
+halo                                 x 90.244 to 124.244,
+                                     y 107.740 to 141.740
+bottom of the upper tile row         y 144.720
 ===================================  ==========================
 
 The keep-out falls at the top of the band, over the east part of spine S1
 and the west part of column 2's span. The halo's top edge lies
 0.4·H - 17 um below the die top, so its clearance to the upper row is
-0.4 · 212.22 - 17 - 0.54 - 62.64 = 4.708 um. This is why the upper row sits
-flush with the north edge and tile heights are whole rows. The S1 stub of
-the upper row is reached through the corridor west of the halo and over the
+0.4 · 207.90 - 17 - 0.54 - 62.64 = 2.980 um. This is why the upper row sits
+flush with the north edge and tile heights are whole rows. The upper row's
+S1 tiles are reached through the corridor west of the halo and over the
 keep-out on M6 and M7, and the trunk passes under it. The floorplan check
 reports both margins on every layout, and fails if either is not positive.
-On the layout of ``runs/top_outline.rst`` it reports a halo clearance of
-4.708 um and an S1 corridor of 6.022 um.
+On the layout of release 1.1 (``runs/recovery.rst``) it reports a halo
+clearance of 2.980 um and an S1 corridor of 6.044 um.
 
 Pins
 ----
 
 The load pins (140) sit on the west edge and the result pins (261) on the
 east edge, both on M6 and within the band's height less 2 um at each end
-(y 65.22 to 147.04), because the tile columns cover the rest of those
-edges. The pin placer puts the result pins within 33.9 um next to the
-select unit (y 92.94 to 126.86), about 0.13 um or two M6 tracks apart, and
-the load pins within 52.7 um (y 93.97 to 146.70). The register pins sit on the north edge and the clock, reset and test
-pins on the south edge, both on M7. The integration notes list them.
+(y 65.22 to 142.72), because the tile columns cover the rest of those
+edges. In release 1.1 the pin placer puts the result pins within 49.3 um
+next to the select unit (y 81.30 to 130.58) and the load pins within
+77.3 um (y 65.30 to 142.61). The register pins sit on the north edge and the
+clock, reset and test pins on the south edge, both on M7. The integration
+notes list them.
 
 Routing and power
 -----------------
@@ -1040,10 +1051,17 @@ delay is 30 ps.
 
 The top's clock tree must reach the tile clock pins early by the tile's
 insertion delay, so that tile flops and stub flops are clocked together.
-The routed tile's insertion delay is 152 ps at SS and 85 ps at FF, with 6 ps
-of spread (``runs/routed_first.rst``). The top's tree takes it from the
-tile's Liberty model. In that layout it reaches the tile clock pins 171 ps
-early at SS, and flat timing puts the tile registers 4 ps after the top's.
+The routed tile's insertion delay is 166 ps at SS and 94 ps at FF, with 8 ps
+of spread (release 1.1, ``runs/recovery.rst``; 152 and 85 ps in release
+1.0). The top's tree takes it from the tile's Liberty model, and reaches the
+tile clock pins 161 ps before the mean of its own registers at SS.
+
+The SRAMs ask for 50 ps of hold at every corner. The tree clocks them with
+the registers. Building their clock pins ahead of the registers, so that the
+clock meets part of that hold, was tried in release 1.1's flow and cost more
+clock buffers and area than the hold cells it saved (``runs/recovery.rst``,
+lead 3); the write paths keep at least 139 ps of setup at SS and the read
+paths 604 ps.
 
 Critical paths
 --------------
@@ -1096,7 +1114,9 @@ multiplexer. An RTL change from here on needs a reason from a report, a
 review finding or a failing test, and is made as an ECO: the frozen RTL and
 scripts stay as they are, the change is a patch that make applies to a
 copy, and the ECO has a sign-off configuration of its own with the same
-limits. The outlines are 41.742 x 62.640 um for the tile and 273.186 x
-212.220 um for the top, under the limits' ceilings of 2,660 and 58,200 um²
-of die area. Release 1.0 is commit ``823ff45``, built and signed off from a clean
-checkout (``runs/release_1_0.rst``).
+limits. Release 1.0 is commit ``823ff45``, built and signed off from a clean
+checkout (``runs/release_1_0.rst``), with outlines of 41.742 x 62.640 um for
+the tile and 273.186 x 212.220 um for the top. Release 1.1 keeps the RTL and
+the limits and changes the flow alone (``runs/recovery.rst``); its outlines
+are 40.986 x 62.640 um and 268.110 x 207.900 um, under the limits' ceilings
+of 2,660 and 58,200 um² of die area.

@@ -31,6 +31,13 @@ top sign-off 5        top       sign-off    +37.1     0         +6.2     0      
 flat timing 2         macro     routed      +27.5     0         +6.0     n/a       n/a    n/a         flat_timing.txt
 clean make signoff 2  both      sign-off    +30.4     0         +6.2     0         0      see record  clean_signoff.rst
 release 1.0           both      sign-off    +30.4     0         +6.2     0         0      see record  release_1_0.rst
+recovery R1 to R13    top       routed      see       0         see      0         0      see record  recovery.rst
+recovery, tile        tile      routed      +28.8     0         +8.2     0         0      1,427       recovery.rst
+tile sign-off 3       tile      sign-off    +35.9     0         +8.3     0         0      1,427       recovery.rst
+top sign-off 6        top       sign-off    +40.0     0         +2.5     0         0      3,643       recovery.rst
+top sign-off 7        top       sign-off    +42.4     0         +2.7     0         0      3,660       recovery.rst
+top sign-off 8        top       sign-off    +38.3     0         +4.3     0         0      3,629       recovery.rst
+flat timing 3         macro     routed      +28.8     0         +4.2     n/a       n/a    n/a         flat_timing.txt
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with

@@ -3,7 +3,7 @@
 
 Usage: repair_buffers.py LEVEL STAGE_DIR LEF... [--csv OUT] [--limit N]
 
-STAGE_DIR holds the stage DEFs of the level (6_placed.def ... 9_final.def). A repair cell is an
+STAGE_DIR holds the stage DEFs of the level (4_place.def ... 9_final.def). A repair cell is an
 instance whose name carries a prefix that the repair gives (rebuffer, hold, split, wire,
 max_length, load_slew, input, output, remap). Each one is walked up through other repair cells
 to the driver that synthesis placed (or a port), and down to the pins that read it; the pair
@@ -19,7 +19,7 @@ import csv
 import re
 import sys
 
-STAGES = ["6_placed", "7_clock", "8_route", "8_eco", "9_final"]
+STAGES = ["4_place", "5_stitch", "6_placed", "7_clock", "8_route", "8_eco", "9_final"]
 PREFIXES = ["rebuffer", "hold", "split", "wire", "max_length", "load_slew", "input", "output",
             "remap"]
 PREFIX_RE = re.compile(r"^(%s)\d+$" % "|".join(PREFIXES))
