@@ -14,7 +14,7 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # The SRAMs ask for 50 ps of hold at every corner. Their clock pins can be built sram_clock_advance
 # ahead of the registers that launch into them and capture from them, so that the clock meets part
 # of that hold: the read paths gain that time, and the write paths, which have over 100 ps to spare
-# at SS, lose it (runs/recovery.rst, lead 3).
+# at SS, lose it (runs/recovery.rst).
 set pin_latencies 0
 if {$sram_clock_advance > 0} {
   set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "is_clock"]

@@ -72,7 +72,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew 25
 # Clock pins of the SRAMs ahead of the registers, in ps at the slow corner. Built 30 ps ahead, the
 # tree held 74 more clock buffers and the top 30 um2 more cells, for 130 fewer repair cells and no
-# fewer hold cells, so the SRAMs are clocked with the registers (runs/recovery.rst, lead 3).
+# fewer hold cells, so the SRAMs are clocked with the registers (runs/recovery.rst).
 set sram_clock_advance 0
 set clock_layers M4-M7
 
