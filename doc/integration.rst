@@ -22,7 +22,10 @@ Views
 
 ``make handoff`` builds every view from a checkout of the repository and the
 installed tools, into ``build/handoff``. It takes about four minutes on
-four cores and rebuilds only what its inputs' content changed.
+eight cores and rebuilds only what its inputs' content changed. The views of
+release 1.1 are those that ``make signoff`` built from a clean clone of commit
+``8490093``, byte for byte the same as the working build that was signed off
+(``runs/release_1_1.rst``).
 
 =====================================  ======================================================
 File                                   Contents

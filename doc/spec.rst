@@ -936,7 +936,7 @@ stub's cells between its spine and its junction, and puts them inward of the
 spine, nearer the junctions: a stub has about 100 bits of replay bus and 132
 bits of sums toward its junction against two tiles' pins on the other side.
 Bound to their spines, the stubs cost 1,800 to 2,800 more buffers
-(``runs/recovery.rst``, lead 5).
+(``runs/recovery.rst``, Where the cells sit).
 
 Keep-out
 --------
@@ -1060,7 +1060,7 @@ The SRAMs ask for 50 ps of hold at every corner. The tree clocks them with
 the registers. Building their clock pins ahead of the registers, so that the
 clock meets part of that hold, was tried in release 1.1's flow and cost more
 clock buffers and area than the hold cells it saved (``runs/recovery.rst``,
-lead 3); the write paths keep at least 139 ps of setup at SS and the read
+The SRAM clock); the write paths keep at least 139 ps of setup at SS and the read
 paths 604 ps.
 
 Critical paths

@@ -38,6 +38,8 @@ top sign-off 6        top       sign-off    +40.0     0         +2.5     0      
 top sign-off 7        top       sign-off    +42.4     0         +2.7     0         0      3,660       recovery.rst
 top sign-off 8        top       sign-off    +38.3     0         +4.3     0         0      3,629       recovery.rst
 flat timing 3         macro     routed      +28.8     0         +4.2     n/a       n/a    n/a         flat_timing.txt
+clean make signoff 3  both      sign-off    +35.9     0         +4.3     0         0      see record  release_1_1.rst
+release 1.1           both      sign-off    +35.9     0         +4.3     0         0      see record  release_1_1.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with

@@ -26,7 +26,7 @@ that count fail on a copy of the tile in which other buffers carry hold names, o
 the limit.
 
 The release 1.0 figures below come from the build folder of the clean checkout of
-``823ff45`` that ``release_1_0.rst`` records. They equal the issue's table: 7,711 setup
+``823ff45`` that ``release_1_0.rst`` records. These are the figures this round started from: 7,711 setup
 and 2,723 hold buffers at the top; in the tile 98 setup buffers and 505 hold buffers,
 and 172 inverters that setup repair put in pairs, which the count of 603 left out.
 
@@ -150,18 +150,20 @@ Slew cells are ``load_slew``, ``max_length`` and ``wire``. R1 stitched the top's
 chains by clock gate already, the tile's not yet; run R2 (the tile alone) showed what
 the chain order does there: hold cells 596 to 167.
 
-What each lead found and what it gained
----------------------------------------
+What each question found and what it gained
+-------------------------------------------
 
-**Lead 1, the timer setting.** Every stage now times each gate input on its own, as
+**The timer setting.** Every stage now times each gate input on its own, as
 sign-off does (``tools/hooks/timer.tcl``, sourced by each level's ``setup.tcl``). It
 went in with R1 together with two other changes, so its own share of the gain was not
 measured apart. At the end the flow's final report and sign-off agree within 4.1 ps
 at SS on the top (+34.2 against +38.3 ps; release 1.0: +27.5 against +37.1 ps) and
-within 7.1 ps in the tile (+28.8 against +35.9 ps), so repair works to slack much as
-sign-off sees it. The same hook turns the noise cures off (cause 3),
-which with R9 took the top from 4,212 to 3,668 um² of own cells and from 27,798 to
-22,668 cells, the largest single gain of the round.
+within 7.1 ps in the tile (+28.8 against +35.9 ps; release 1.0: +26.8 against +30.4
+ps). The top's gap shrank from 9.6 to 4.1 ps, but the tile's grew from 3.6 to 7.1 ps,
+so the setting does not account for all of the difference between the two timers; the
+tile's gap was not looked into further. The same hook turns the noise cures off
+(cause 3), which with R9 took the top from 4,212 to 3,668 um² of own cells and from
+27,798 to 22,668 cells, the largest single gain of the round.
 
 **Placement.** ``global_placement -timing_driven -keep_resize_below_overflow 0``
 weights the nets by timing but keeps none of the placer's own buffering (cause 1). In
@@ -175,7 +177,7 @@ proof that no signed-off mode has the path). Sign-off's func and shift modes are
 unchanged. The enable's setup buffers fell from 445 to 36 at the top and from 44 to 2
 in the tile; its tree keeps 166 and 36 slew buffers for the limits.
 
-**Lead 2, the HB cells.** ``flow/common/hold.tcl`` frees HB1xp67 to HB4xp67 for hold
+**The HB cells.** ``flow/common/hold.tcl`` frees HB1xp67 to HB4xp67 for hold
 repair alone and bars them again after it, so no setup step picks a weak cell. In the
 tile of R1 the hold cells went from 505 to 596 and their area from 36.8 to 34.8 um²:
 an HB cell gives less delay than a BUFx2 for less area. Slews, fanout and the router
@@ -195,7 +197,7 @@ buffers inside the tile went from 400 to none. The chains now join their ports
 straight to flops, so the stitch puts a kept BUFx2 on each scan port (sign-off's
 electrical check failed the tile on ``scan_in[1]`` and ``scan_out[1]`` without it).
 
-**Lead 3, the SRAM clock.** The top's clock stage can set a latency on the four SRAM
+**The SRAM clock.** The top's clock stage can set a latency on the four SRAM
 clock pins that the tree builder builds as skew (``-latency_as_skew``,
 ``tools/hooks/clock_tree.tcl``), so that the clock meets part of the SRAMs' 50 ps of
 hold. In the configuration of R3, 30 ps of advance (R3b, the only change) took setup
@@ -235,7 +237,7 @@ path of the top is one of them (``u_load.head[38]`` to ``wd_in[38]`` of ``u_sp_b
 (R4, with the SRAMs at 60 ps) cut hold cells to 278, but spread the tree as above.
 The load port keeps its hold cells: 156 of them (13.7 um²), against 552 before.
 
-**Lead 4, buffers that an earlier stage made.** After routing, 7,036 of release 1.0's
+**Buffers that an earlier stage made.** After routing, 7,036 of release 1.0's
 7,711 setup buffers saw over 100 ps of setup slack at SS (``scripts/repair_slack.tcl``,
 median 565 ps), and in the tile 117 of 270. Taking out every setup buffer with over
 200 ps after the tree was built (R8: 3,316 of 4,273) brought 5,249 slew cells back,
@@ -246,7 +248,7 @@ them split the fanout of a few select and index nets (the select unit's read poi
 drives 344 loads, the gather root's mask index 418), where only the late branch needs
 the time. They were not taken out again.
 
-**Lead 5, where the cells sit.** The specification put each stub in its spine,
+**Where the cells sit.** The specification put each stub in its spine,
 between the two tiles it feeds. The placer had not: the stubs' cells lay 40 to 70 um
 inward of their spines in release 1.0 and in R3b (stub 1, for tiles 2 and 3, had its
 centre at x 164 um, while its spine runs from 202 to 230 um), and the outputs of the
@@ -357,7 +359,7 @@ Sign-off's worst paths (``build/signoff/LEVEL/timing/MODE/CORNER``):
 * Tile, hold, FF, +8.3 ps: ``decode_r1d[1]`` to ``lookup_r1d[1]``, one pipeline step of
   the replay bus.
 * Top, setup, func SS, +38.3 ps: ``u_slot.mask_m[8]`` to ``u_slot.product_mrd[49]``, the top slot's mask into its m·r1·d product.
-* Top, hold, FF, +4.3 ps: ``u_load.head[22]`` to ``wd_in`` of ``u_sp_buf0``, write data of the load stage into a source bank (lead 3); two paths inside the top slot and the unmasked sums have the same slack.
+* Top, hold, FF, +4.3 ps: ``u_load.head[22]`` to ``wd_in`` of ``u_sp_buf0``, write data of the load stage into a source bank (see The SRAM clock); two paths inside the top slot and the unmasked sums have the same slack.
 
 Picture
 -------
@@ -366,4 +368,4 @@ Picture
 ``doc/images/cms_tile.png`` the routed tile, both drawn by ``scripts/picture.py`` from
 the final DEFs with the fill left out. The band's logic sits between the tile rows and
 west of the select unit's result pins; spine S2 holds few cells, since the stubs sit
-nearer their junctions (lead 5).
+nearer their junctions (see Where the cells sit).
