@@ -935,8 +935,8 @@ a spine, so all tiles see the same tree depth. The placer is free to put a
 stub's cells between its spine and its junction, and puts them inward of the
 spine, nearer the junctions: a stub has about 100 bits of replay bus and 132
 bits of sums toward its junction against two tiles' pins on the other side.
-Bound to their spines, the stubs cost 1,800 to 2,800 more buffers
-(``runs/recovery.rst``, Where the cells sit).
+Bound to their spines with the logic that feeds only them, the stubs cost
+about 4,000 more repair cells (``runs/recovery.rst``, Where the cells sit).
 
 Keep-out
 --------

@@ -201,9 +201,9 @@ electrical check failed the tile on ``scan_in[1]`` and ``scan_out[1]`` without i
 clock pins that the tree builder builds as skew (``-latency_as_skew``,
 ``tools/hooks/clock_tree.tcl``), so that the clock meets part of the SRAMs' 50 ps of
 hold. In the configuration of R3, 30 ps of advance (R3b, the only change) took setup
-cells from 4,694 to 4,155, most of them on the read paths that had needed repair on
-global routes (135 buffers) and the logic behind them, and hold cells from 541 to 523,
-for 88 more clock buffers (20 um²). Twice the advance (R4) spread the registers'
+cells from 4,694 to 4,155, among them the 551 that repair had put in on global routes
+in R3 (135 on the read paths), and hold cells from 541 to 523, for 88 more clock
+buffers (20 um²). Twice the advance (R4) spread the registers'
 arrivals over 65 ps at SS, with a clock slew of 81 ps at a register.
 
 Once the noise cures and the hold padding were gone the balance turned. R13 built the
@@ -231,7 +231,8 @@ rd_out (read)  +604.3        +173.1        +159.1
 
 The write data take the hold cells: they come from registers behind the clock gates of
 the load and residual stages, which the tree reaches late, and sign-off's worst hold
-path of the top is one of them (``u_load.head[38]`` to ``wd_in[38]`` of ``u_sp_buf1``).
+path of the top is one of them (``u_load.head[22]`` into ``wd_in`` of ``u_sp_buf0``,
++4.3 ps at FF).
 
 **The load port.** Building the 278 clock pins of the load registers 20 ps early
 (R4, with the SRAMs at 60 ps) cut hold cells to 278, but spread the tree as above.
@@ -249,15 +250,18 @@ drives 344 loads, the gather root's mask index 418), where only the late branch 
 the time. They were not taken out again.
 
 **Where the cells sit.** The specification put each stub in its spine,
-between the two tiles it feeds. The placer had not: the stubs' cells lay 40 to 70 um
-inward of their spines in release 1.0 and in R3b (stub 1, for tiles 2 and 3, had its
-centre at x 164 um, while its spine runs from 202 to 230 um), and the outputs of the
-outer tiles 3 and 7 took 231 and 239 setup buffers on the way. Binding the stub
-registers to their spines (R4) and then the registers with the logic that feeds only
-them (R5) cost 1,800 to 2,800 more buffers, because the stub's other side, 132 bits
-of sums to its junction and about 100 bits of replay bus from it, then ran the long
-way. The placer's choice stands, and the specification now says so; the gather's
-setup buffers fell to 10 once the noise cures were off.
+between the two tiles it feeds. The placer does not: the registers of stubs 0 and 2
+have their centres 20 to 24 um east of spine S1's centre line, and those of stubs 1
+and 3 50 to 57 um west of S2's, toward the junctions, in release 1.0 and in release
+1.1 alike (stub 1, for tiles 2 and 3, at x 159 um in release 1.0, with its spine from
+202 to 231 um). In R3b the outputs of the outer tiles 3 and 7 took 231 and 239 setup
+buffers on their way to their stubs. Binding the stubs with the logic that feeds only
+them to their spines (R5, against R3b the only change) cost 1,773 more setup cells,
+2,262 more slew cells and 418 um², because the stub's other side, 132 bits of sums to
+its junction and about 100 bits of replay bus from it, then ran the long way; binding
+the registers alone (R4, with the clock changes of that run) did no better. The
+placer's choice stands, and the specification now says so; the gather's setup cells
+fell to 10 once the noise cures were off.
 
 **Spare slack to area.** ``repair_timing -recover_power 100`` after setup repair at
 the clock stage gave 123 um² back in R5 to R6 and nothing measurable in R3b to R7. It
