@@ -47,7 +47,8 @@ refuse = mkdir -p $(LOGS); \
 
 .PHONY: checks check-negative xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist \
 	scan-tile scan-top vt-tile vt-top negative-xcheck negative-xcheck-missing negative-scan-trace \
-	negative-scan-shift negative-scan-unparsed negative-vt negative-vt-truncated
+	negative-scan-shift negative-scan-unparsed negative-vt negative-vt-truncated \
+	b3-cost b3-cost-eco b3-cost-negative
 
 checks: xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist scan-tile scan-top vt-tile vt-top \
 	check-negative
@@ -145,3 +146,26 @@ negative-vt:
 negative-vt-truncated:
 	@$(call prepare,$@,head -n 2000 $(TILE_LAYOUT) > $(NEGATIVE)/cut_layout.def)
 	@$(call refuse,$@,$(LOGS)/$@.log,VT FAIL,$(PYTHON) scripts/vt_share.py $(NEGATIVE)/cut_layout.def)
+
+# Replay cycles lost to a block of an illegal size
+# The frozen RTL must give exactly its recorded figures, and the ECO's patched copy 0 in every case.
+B3_FROZEN_LOST ?= +expect_a=36 +expect_b=36 +expect_c=36
+B3_ECO_LOST := +expect_a=0 +expect_b=0 +expect_c=0
+ECO_RTL_DIR ?= build/eco/rtl
+ECO_RTL_FILES = $(ECO_RTL_DIR)/cms_pkg.sv $(filter-out $(ECO_RTL_DIR)/cms_pkg.sv,$(sort $(wildcard $(ECO_RTL_DIR)/*.sv)))
+
+# $(call b3_bench,RTL FILES,EXPECTED FIGURES)
+b3_bench = $(simulate) --top cms_b3_tb $(1) $(SRAM_MODEL) tb/cms_b3_tb.sv +cases=tests/cases/b3 $(2)
+
+b3-cost: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,BENCH PASS,$(call b3_bench,$(RTL_FILES),$(B3_FROZEN_LOST)))
+
+b3-cost-eco: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,BENCH PASS,\
+	  { test -f $(ECO_RTL_DIR)/cms_pkg.sv && test -f $(ECO_RTL_DIR)/cms_top.sv || \
+	    { echo "no patched RTL in $(ECO_RTL_DIR)"; exit 1; }; } && \
+	  $(call b3_bench,$(ECO_RTL_FILES),$(B3_ECO_LOST)))
+
+b3-cost-negative: $(VT_WRAPPERS)
+	@$(call refuse,$@,$(LOGS)/$@.log,BENCH FAIL.*the replay lost [0-9]* cycles,\
+	  $(call b3_bench,$(RTL_FILES),$(B3_ECO_LOST)))
