@@ -13,7 +13,7 @@ LEVELS := cms_tile cms_top
 
 .PHONY: all place route gds handoff synth modules ci-place views pictures check clean FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) \
-	  place-$(level) stitch-$(level) timing-$(level) clock-$(level) route-$(level) eco-$(level) \
+	  place-$(level) spares-$(level) stitch-$(level) timing-$(level) clock-$(level) route-$(level) eco-$(level) \
 	  final-$(level) gds-$(level) handoff-$(level) check-$(level) picture-$(level))
 .DELETE_ON_ERROR:
 
@@ -83,7 +83,9 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),2_pdn,flow/$(level)/pdn.tcl,$(BUILD)/$(level)/1_floorplan.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),3_scan,flow/common/scan_swap.tcl,$(BUILD)/$(level)/2_pdn.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),4_place,flow/$(level)/place.tcl,$(BUILD)/$(level)/3_scan.odb,$(VIEWS_$(level)))) \
-  $(eval $(call stage,$(level),5_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(level)/4_place.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),4_spares,flow/common/spares.tcl,$(BUILD)/$(level)/4_place.odb,$(VIEWS_$(level)) \
+    scripts/spare_plan.py)) \
+  $(eval $(call stage,$(level),5_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(level)/4_spares.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),6_placed,flow/common/placed_timing.tcl,$(BUILD)/$(level)/5_stitch.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
   $(eval $(call stage,$(level),7_clock,flow/$(level)/clock.tcl,$(BUILD)/$(level)/6_placed.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
   $(eval $(call stage,$(level),8_route,flow/common/route.tcl,$(BUILD)/$(level)/7_clock.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
@@ -95,6 +97,7 @@ $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/1_floorpl
 $(foreach level,$(LEVELS),$(eval pdn-$(level): $(BUILD)/$(level)/2_pdn.odb))
 $(foreach level,$(LEVELS),$(eval scan-$(level): $(BUILD)/$(level)/3_scan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_place.odb))
+$(foreach level,$(LEVELS),$(eval spares-$(level): $(BUILD)/$(level)/4_spares.odb))
 $(foreach level,$(LEVELS),$(eval stitch-$(level): $(BUILD)/$(level)/5_stitch.odb))
 $(foreach level,$(LEVELS),$(eval timing-$(level): $(BUILD)/$(level)/6_placed.odb))
 $(foreach level,$(LEVELS),$(eval clock-$(level): $(BUILD)/$(level)/7_clock.odb))
@@ -292,3 +295,24 @@ own-checks:
 	  repair-buffers-negative "$(MAKE) repair-buffers-negative" \
 	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
 	  negatives "$(MAKE) -f tools/checks.mk check-negative && $(MAKE) -f tools/flat.mk flat-negative"
+
+# Spare cells of each level against the plan drawn again from its final layout
+.PHONY: spare-check spare-check-negative
+spare-check:
+	status=0; for level in $(LEVELS); do \
+	  mkdir -p $(BUILD)/$$level/reports; \
+	  python3 scripts/check_spares.py $$level $(BUILD)/$$level/9_final.def $(REPAIR_LEFS) \
+	    > $(BUILD)/$$level/reports/spares_check.rpt || status=1; \
+	  tail -n 1 $(BUILD)/$$level/reports/spares_check.rpt; \
+	done; exit $$status
+# The check must fail on a copy of the tile with a spare inverter a site off its place and a spare
+# NAND2 output on a functional net, and name both
+SPARE_CASE := $(BUILD)/cms_tile/spares_case
+spare-check-negative: $(BUILD)/cms_tile/9_final.def
+	mkdir -p $(SPARE_CASE)
+	python3 tests/cases/spares/break_spares.py $< $(SPARE_CASE)/9_final.def
+	! python3 scripts/check_spares.py cms_tile $(SPARE_CASE)/9_final.def $(REPAIR_LEFS) > $(SPARE_CASE)/spares_check.rpt
+	tail -n 1 $(SPARE_CASE)/spares_check.rpt | grep '^FAIL spares cms_tile'
+	grep '^FAULT place: spare_[a-z0-9]*_inv0 ' $(SPARE_CASE)/spares_check.rpt
+	grep '^FAULT output: spare_[a-z0-9]*_nand20 Y ' $(SPARE_CASE)/spares_check.rpt
+

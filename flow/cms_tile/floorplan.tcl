@@ -16,7 +16,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site [$site getName]
-set core_area [expr {$cell_area * (1 + $growth) / $utilization}]
+set core_area [expr {($cell_area * (1 + $growth) + $spare_area) / $utilization}]
 
 # The outline height is whole rows and on the M4 track pitch, so that the top can stack tiles on
 # its own rows and tracks.

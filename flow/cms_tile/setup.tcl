@@ -34,6 +34,9 @@ set utilization 0.58
 set growth 0.136
 set aspect 1.5
 set core_margin 0.54
+
+# Spare cells of the plan (scripts/spare_plan.py --summary), placed after global placement
+set spare_area 21.81
 set pin_layer M4
 set routing_layers M2-M5
 

@@ -26,7 +26,7 @@ set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
 # Outline
-# Tiles and SRAMs count at their full outline, the top's own cells with their growth.
+# Tiles and SRAMs count at their full outline, the top's own cells with their growth, and the spares.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -42,7 +42,7 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {$cell_area / $utilization}]
+set core_area [expr {($cell_area + $spare_area) / $utilization}]
 
 # The north core edge lies on the M4 track pitch, so the upper tiles sit flush with it.
 set pitch [[[$db getTech] findLayer M4] getPitch]
