@@ -16,7 +16,7 @@ ROUTING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 # Cells that a trace may pass, with the input it continues from. Repair rebuffers scan and scan
 # enable nets with inverter pairs as well as buffers, so both traces pass inverters too.
 CLOCK_PASSES = (("CKINV", "A"), ("BUF", "A"), ("INV", "A"), ("HB", "A"), ("ICG", "CLK"))
-BUFFER_PASSES = (("BUF", "A"), ("HB", "A"), ("INV", "A"))
+BUFFER_PASSES = (("BUF", "A"), ("HB", "A"), ("INV", "A"), ("CKINV", "A"))
 INVERTERS = ("INV", "CKINV")
 
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
@@ -293,7 +293,7 @@ class Checker:
                     continue
                 if pin == "SI" and master.startswith("SDF"):
                     targets.append(("flop", owner))
-                elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                elif pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")):
                     pending += [self.design.net_of[(owner, out)] for out in self.output_pins(owner)
                                 if (owner, out) in self.design.net_of]
         return targets

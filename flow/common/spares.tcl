@@ -106,5 +106,8 @@ if {abs($area - $spare_area) > 0.05 * $spare_area} {
   error "Spare area [format %.2f $area] um2 differs from the outline's $spare_area um2 by over 5%"
 }
 
+# The placer spreads the cells that the spares overlap, keeping timing weights
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
