@@ -27,16 +27,21 @@ MASTERS = {
     "tiehi": "TIEHIx1_ASAP7_75t_L",
 }
 
-# Cells of a group in the two rows that it takes, west to east. The low tie drives every input
+# Cells of a group in the rows that it takes, west to east. The low tie drives every input
 # of the group's spares.
 TOP_GROUP = (
-    ("tielo", "nand2", "nand2", "nor2", "nor2", "inv", "inv", "aoi22"),
-    ("flop", "oai22", "xor2", "buf", "bufstrong", "tiehi"),
+    ("tielo", "nand2", "nand2", "nand2", "nor2", "nor2", "nor2"),
+    ("inv", "inv", "inv", "inv", "aoi22", "aoi22", "oai22", "xor2"),
+    ("flop", "oai22", "oai22", "buf", "bufstrong", "tiehi"),
 )
 TILE_GROUP = (
     ("tielo", "nand2", "nand2", "nand2", "nand2", "nor2", "nor2", "nor2", "nor2", "aoi22", "aoi22"),
-    ("flop", "inv", "inv", "inv", "inv", "oai22", "oai22", "xor2", "xor2", "buf", "bufstrong", "tiehi"),
+    ("inv", "inv", "inv", "inv", "oai22", "oai22", "xor2", "xor2", "buf", "bufstrong", "tiehi"),
 )
+# The tile holds no spare flop. Two at its control logic cost 70 uW of clock power at TT (the
+# tree balanced them, on the free-running clock, against sinks behind the stage clock gates),
+# more than the tile's 45 uW of headroom.
+TILE_FLOP_REGION = None
 
 # Every fourth group at the top, and two tile groups, add a clock gate
 TOP_CLOCK_GATE_EVERY = 4
@@ -184,7 +189,7 @@ class Packer:
         return None
 
     def place_group(self, name, anchor, rows):
-        """Cells of a group in two rows about its anchor; None if the group does not fit there."""
+        """Cells of a group in its rows about its anchor; None if the group does not fit there."""
         layout = self.layout
         ax, ay = layout.um(anchor[0]), layout.um(anchor[1])
         index = min(self.row_line(ay), len(layout.lines) - len(rows))
@@ -295,9 +300,10 @@ def tile_anchors(layout):
         for i in range(columns):
             anchors.append(("core", (west + (i + 0.5) * step_x, core_south + (j + 0.5) * step_y)))
 
-    # The replay decode and the output stage's control sit in the south-west corner, behind the pins
-    anchors.append(("control", (west + 0.25 * step_x, core_south + 0.25 * step_y)))
-    anchors.append(("control", (west + 0.25 * step_x, core_south + 0.75 * step_y)))
+    # The replay decode and the output stage's control sit behind the pins at the south-west, and
+    # these two groups sit between the grid's lowest and highest rows and that corner
+    anchors.append(("control", (west + 0.5 * step_x, core_south + 0.15 * step_y)))
+    anchors.append(("control", (west + 0.5 * step_x, core_south + 0.85 * step_y)))
     return anchors
 
 
@@ -328,6 +334,8 @@ def plan(level, def_path, lef_paths):
             rows[0].append("clockgate")
         if level == "cms_tile" and group in TILE_CLOCK_GATE_GROUPS:
             rows[0].append("clockgate")
+        if level == "cms_tile" and region == TILE_FLOP_REGION:
+            rows[1].insert(0, "flop")
         placed = packer.place_group(group, anchor, rows)
         if placed is None:
             print(f"spare plan: group {group} at ({anchor[0]:.1f}, {anchor[1]:.1f}) has no room and is left out",

@@ -36,7 +36,7 @@ set aspect 1.5
 set core_margin 0.54
 
 # Spare cells of the plan (scripts/spare_plan.py --summary), placed after global placement
-set spare_area 21.81
+set spare_area 18.17
 set pin_layer M4
 set routing_layers M2-M5
 

@@ -43,7 +43,7 @@ set aspect 1.3
 set core_margin 0.54
 
 # Spare cells of the plan (scripts/spare_plan.py --summary), placed after global placement
-set spare_area 62.18
+set spare_area 84.75
 set routing_layers M2-M7
 set horizontal_pin_layer M6
 set vertical_pin_layer M7
