@@ -48,7 +48,7 @@ refuse = mkdir -p $(LOGS); \
 .PHONY: checks check-negative xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist \
 	scan-tile scan-top vt-tile vt-top negative-xcheck negative-xcheck-missing negative-scan-trace \
 	negative-scan-shift negative-scan-unparsed negative-vt negative-vt-truncated \
-	b3-cost b3-cost-eco b3-cost-negative
+	b3-cost b3-cost-eco b3-cost-negative patch-mutants patch-mutants-negative patch-build patch-bench
 
 checks: xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist scan-tile scan-top vt-tile vt-top \
 	check-negative
@@ -169,3 +169,68 @@ b3-cost-eco: $(VT_WRAPPERS)
 b3-cost-negative: $(VT_WRAPPERS)
 	@$(call refuse,$@,$(LOGS)/$@.log,BENCH FAIL.*the replay lost [0-9]* cycles,\
 	  $(call b3_bench,$(RTL_FILES),$(B3_ECO_LOST)))
+
+# Mutants on the lines that the ECO's patch adds
+# Every mutant there must build, then fail a run of the top bench or the illegal-size bench.
+PATCH ?= eco/b3_illegal_size.patch
+MUTANTS ?= $(CHECKS)/patch_mutants
+MUTANT_JOBS ?= 4
+MUTANT_SECONDS ?= 40
+
+# $(call patch_mutants,PATCH,RTL DIR,WORK DIR,BENCH COMMAND)
+patch_mutants = $(PYTHON) scripts/patch_mutants.py --patch $(1) --rtl $(2) --work $(3) \
+	--jobs $(MUTANT_JOBS) --seconds $(MUTANT_SECONDS) \
+	--build '$(MAKE) --no-print-directory -f tools/checks.mk patch-build ECO_RTL_DIR={rtl} LOGS={logs}' \
+	--command '$(4)'
+patch_bench = $(MAKE) --no-print-directory -f tools/checks.mk patch-bench ECO_RTL_DIR={rtl} LOGS={logs}
+
+patch-mutants: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,PASS patch mutants,\
+	  $(call patch_mutants,$(PATCH),$(ECO_RTL_DIR),$(MUTANTS),$(patch_bench)))
+
+# Build check of one copy
+patch-build: $(VT_WRAPPERS)
+	@$(simulate) --lint-only --top cms_top_tb $(ECO_RTL_FILES) $(SRAM_MODEL) tb/cms_top_tb.sv
+
+# The bench's own runs, as design.json lists them with the first clock's period, stopping at the
+# first that fails, then the illegal-size bench. Each copy compiles into a cache of its own, which
+# goes when its runs end.
+BENCH_RUNS := design = json.load(open("design.json")); runs = design["bench"]["plusargs"]; \
+	period = design["clocks"][0]["period_ns"]; assert runs, "no bench run"; \
+	print("\n".join(run.replace("+", "").replace(" ", "_") + f" {run} +period_ns={period}" for run in runs))
+
+patch-bench: $(VT_WRAPPERS)
+	@mkdir -p $(LOGS)
+	@$(PYTHON) -c 'import json; $(BENCH_RUNS)' > $(LOGS)/runs.txt
+	@status=0; \
+	while read -r name run; do \
+	  log=$(LOGS)/$$name.log; \
+	  $(simulate) --cache $(LOGS)/cache --top cms_top_tb $(ECO_RTL_FILES) $(SRAM_MODEL) tb/cms_top_tb.sv \
+	    $$run > $$log 2>&1 && \
+	    test "$$(tail -n 1 $$log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log || \
+	    { echo "FAIL top bench $$name (log $$log)"; status=1; break; }; \
+	done < $(LOGS)/runs.txt; \
+	rm -rf $(LOGS)/cache; \
+	exit $$status
+	@$(MAKE) --no-print-directory -f tools/checks.mk b3-cost-eco
+
+# Both bad inputs come from copies of the frozen RTL. One reorders the operands of a line, which
+# changes nothing, and runs with a bench that always passes. The other changes a comment only.
+NEGATIVE_LINE := assign emit = word_valid \& ~hold;
+NEGATIVE_SWAP := assign emit = ~hold \& word_valid;
+NEGATIVE_COMMENT := s|^// The replay stage reads|// The replay stage now reads|
+
+# $(call negative_patch,NAME,SED SCRIPT): a patch of rtl/cms_replay.sv and its patched copy
+negative_patch = rm -rf $(NEGATIVE)/$(1) && mkdir -p $(NEGATIVE)/$(1)/rtl && cp rtl/*.sv $(NEGATIVE)/$(1)/rtl && \
+	sed -i '$(2)' $(NEGATIVE)/$(1)/rtl/cms_replay.sv && \
+	{ diff -u --label a/rtl/cms_replay.sv --label b/rtl/cms_replay.sv rtl/cms_replay.sv \
+	    $(NEGATIVE)/$(1)/rtl/cms_replay.sv > $(NEGATIVE)/$(1).patch; test $$? -eq 1; }
+
+patch-mutants-negative: $(VT_WRAPPERS)
+	@$(call prepare,$@,$(call negative_patch,swapped,s|^  $(NEGATIVE_LINE)$$|  $(NEGATIVE_SWAP)|))
+	@$(call refuse,$@,$(LOGS)/$@-always-pass.log,FAIL patch mutants: [0-9]* of [0-9]* survived,\
+	  $(call patch_mutants,$(NEGATIVE)/swapped.patch,$(NEGATIVE)/swapped/rtl,$(NEGATIVE)/swapped_mutants,true))
+	@$(call prepare,$@,$(call negative_patch,comment,$(NEGATIVE_COMMENT)))
+	@$(call refuse,$@,$(LOGS)/$@-comment.log,FAIL patch mutants: no mutable line,\
+	  $(call patch_mutants,$(NEGATIVE)/comment.patch,$(NEGATIVE)/comment/rtl,$(NEGATIVE)/comment_mutants,\
+	    $(patch_bench)))

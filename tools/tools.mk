@@ -18,3 +18,6 @@ lay_out = FLOW_HOOKS=tools/hooks $(LAYOUT) -log $(2) $(1) > /dev/null
 
 # $(call log_clean,LOG): an SDC line that matches nothing is only a warning, so it fails the stage here
 log_clean = ! grep -E '\[WARNING STA-[0-9]+\] .* not found|\[WARNING STA-0471\]' $(1)
+
+# $(call map_eco,LOGIC,NETLIST,CELLS,LOG): an ECO's new logic onto the spares' cells
+map_eco = $(SYNTHESIS) tools/eco_map.tcl $(1) $(2) $(3) > $(4) 2>&1
