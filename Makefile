@@ -108,11 +108,19 @@ $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
 # Abstract, timing views and constraints of each routed level, one session a corner
 views: $(TILE_VIEWS)
 
+# $(call level_views,FOLDER): a layout folder holds a level's routed database (LEVEL_ and FINAL_ name
+# them), so that the ECO's folder gets the views of its level too
+LEVEL_cms_tile := cms_tile
+LEVEL_cms_top := cms_top
+LEVEL_cms_top_eco := cms_top
+FINAL_cms_tile := 9_final
+FINAL_cms_top := 9_final
+FINAL_cms_top_eco := 11_final
 define level_views
-$(eval $(call stamp,$(BUILD)/$(1)/views/abstract.sha,$(BUILD)/$(1)/9_final.odb flow/common/write_abstract.tcl \
+$(eval $(call stamp,$(BUILD)/$(1)/views/abstract.sha,$(BUILD)/$(1)/$(FINAL_$(1)).odb flow/common/write_abstract.tcl \
   flow/common/views.tcl))
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/abstract.sha
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/9_final.odb FLOW_OUTPUT=$$@ \
+$(BUILD)/$(1)/views/$(LEVEL_$(1)).lef: $(BUILD)/$(1)/views/abstract.sha
+	FLOW_LEVEL=$(LEVEL_$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/$(FINAL_$(1)).odb FLOW_OUTPUT=$$@ \
 	$$(call lay_out,flow/common/write_abstract.tcl,$(BUILD)/$(1)/views/abstract.log)
 	touch $$@
 
@@ -121,27 +129,29 @@ endef
 MODES := func shift
 
 define mode_view
-$(eval $(call stamp,$(BUILD)/$(1)/views/constraints_$(2).sha,$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/9_final.spef \
-  flow/common/write_constraints.tcl flow/$(1)/setup.tcl flow/common/views.tcl constraints/$(1).sdc $(VIEWS_$(1))))
-$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/views/constraints_$(2).sha
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_MODE=$(2) FLOW_INPUT=$(BUILD)/$(1)/9_final.odb \
-	FLOW_SPEF=$(BUILD)/$(1)/9_final.spef FLOW_OUTPUT=$$@ \
+$(eval $(call stamp,$(BUILD)/$(1)/views/constraints_$(2).sha,$(BUILD)/$(1)/$(FINAL_$(1)).odb \
+  $(BUILD)/$(1)/$(FINAL_$(1)).spef flow/common/write_constraints.tcl flow/$(LEVEL_$(1))/setup.tcl \
+  flow/common/views.tcl constraints/$(LEVEL_$(1)).sdc $(VIEWS_$(LEVEL_$(1)))))
+$(BUILD)/$(1)/views/$(LEVEL_$(1))_$(2).sdc: $(BUILD)/$(1)/views/constraints_$(2).sha
+	FLOW_LEVEL=$(LEVEL_$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_MODE=$(2) FLOW_INPUT=$(BUILD)/$(1)/$(FINAL_$(1)).odb \
+	FLOW_SPEF=$(BUILD)/$(1)/$(FINAL_$(1)).spef FLOW_OUTPUT=$$@ \
 	$$(call lay_out,flow/common/write_constraints.tcl,$(BUILD)/$(1)/views/constraints_$(2).log)
 	touch $$@
 endef
 
 define corner_view
-$(eval $(call stamp,$(BUILD)/$(1)/views/model_$(2).sha,$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/9_final.spef \
-  flow/common/write_model.tcl flow/$(1)/setup.tcl flow/common/views.tcl constraints/$(1).sdc $(VIEWS_$(1))))
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views/model_$(2).sha
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_CORNER=$(2) FLOW_INPUT=$(BUILD)/$(1)/9_final.odb \
-	FLOW_SPEF=$(BUILD)/$(1)/9_final.spef FLOW_OUTPUT=$$@ \
+$(eval $(call stamp,$(BUILD)/$(1)/views/model_$(2).sha,$(BUILD)/$(1)/$(FINAL_$(1)).odb \
+  $(BUILD)/$(1)/$(FINAL_$(1)).spef flow/common/write_model.tcl flow/$(LEVEL_$(1))/setup.tcl \
+  flow/common/views.tcl constraints/$(LEVEL_$(1)).sdc $(VIEWS_$(LEVEL_$(1)))))
+$(BUILD)/$(1)/views/$(LEVEL_$(1))_$(2).lib: $(BUILD)/$(1)/views/model_$(2).sha
+	FLOW_LEVEL=$(LEVEL_$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_CORNER=$(2) FLOW_INPUT=$(BUILD)/$(1)/$(FINAL_$(1)).odb \
+	FLOW_SPEF=$(BUILD)/$(1)/$(FINAL_$(1)).spef FLOW_OUTPUT=$$@ \
 	$$(call lay_out,flow/common/write_model.tcl,$(BUILD)/$(1)/views/model_$(2).log)
 	touch $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))) \
-  $(foreach corner,$(CORNERS),$(eval $(call corner_view,$(level),$(corner)))) \
-  $(foreach mode,$(MODES),$(eval $(call mode_view,$(level),$(mode)))))
+$(foreach folder,$(LEVELS) cms_top_eco,$(eval $(call level_views,$(folder))) \
+  $(foreach corner,$(CORNERS),$(eval $(call corner_view,$(folder),$(corner)))) \
+  $(foreach mode,$(MODES),$(eval $(call mode_view,$(folder),$(mode)))))
 
 # GDS, from the final DEF with the platform's cell layouts and, at the top, the tile's own.
 # The SRAMs have no layout in the platform and stay empty cells.
@@ -169,19 +179,25 @@ $(HANDOFF)/$(1)/$(2): $(3)
 	cp $(4) $$@
 endef
 
+# $(call handoff_level,FOLDER): the views of the level that the folder holds
 define handoff_level
-handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach mode,$(MODES),_$(mode).sdc) \
+handoff-$(LEVEL_$(1)): $(addprefix $(HANDOFF)/$(LEVEL_$(1))/$(LEVEL_$(1)),.gds .lef .v $(foreach mode,$(MODES),_$(mode).sdc) \
   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
-$(eval $(call handoff_file,$(1),$(1).gds,$(BUILD)/$(1)/$(1).gds,$(BUILD)/$(1)/$(1).gds))
-$(eval $(call handoff_file,$(1),$(1).lef,$(BUILD)/$(1)/views/$(1).lef,$(BUILD)/$(1)/views/$(1).lef))
+$(eval $(call handoff_file,$(LEVEL_$(1)),$(LEVEL_$(1)).gds,$(BUILD)/$(1)/$(LEVEL_$(1)).gds,$(BUILD)/$(1)/$(LEVEL_$(1)).gds))
+$(eval $(call handoff_file,$(LEVEL_$(1)),$(LEVEL_$(1)).lef,$(BUILD)/$(1)/views/$(LEVEL_$(1)).lef,$(BUILD)/$(1)/views/$(LEVEL_$(1)).lef))
 $(foreach mode,$(MODES),\
-  $(eval $(call handoff_file,$(1),$(1)_$(mode).sdc,$(BUILD)/$(1)/views/$(1)_$(mode).sdc,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)))
-$(eval $(call handoff_file,$(1),$(1).v,$(BUILD)/$(1)/9_final.odb,$(BUILD)/$(1)/9_final.v))
+  $(eval $(call handoff_file,$(LEVEL_$(1)),$(LEVEL_$(1))_$(mode).sdc,$(BUILD)/$(1)/views/$(LEVEL_$(1))_$(mode).sdc,\
+    $(BUILD)/$(1)/views/$(LEVEL_$(1))_$(mode).sdc)))
+$(eval $(call handoff_file,$(LEVEL_$(1)),$(LEVEL_$(1)).v,$(BUILD)/$(1)/$(FINAL_$(1)).odb,$(BUILD)/$(1)/$(FINAL_$(1)).v))
 $(foreach corner,$(CORNERS),\
-  $(eval $(call handoff_file,$(1),$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib)) \
-  $(eval $(call handoff_file,$(1),$(1)_$(corner).spef,$(BUILD)/$(1)/9_final.odb,$(BUILD)/$(1)/9_final.spef)))
+  $(eval $(call handoff_file,$(LEVEL_$(1)),$(LEVEL_$(1))_$(corner).lib,$(BUILD)/$(1)/views/$(LEVEL_$(1))_$(corner).lib,\
+    $(BUILD)/$(1)/views/$(LEVEL_$(1))_$(corner).lib)) \
+  $(eval $(call handoff_file,$(LEVEL_$(1)),$(LEVEL_$(1))_$(corner).spef,$(BUILD)/$(1)/$(FINAL_$(1)).odb,\
+    $(BUILD)/$(1)/$(FINAL_$(1)).spef)))
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+# The top's hand-off is release 1.2.1's: the routed base with the metal-only ECO
+HANDOFF_TOP ?= cms_top_eco
+$(foreach folder,cms_tile $(HANDOFF_TOP),$(eval $(call handoff_level,$(folder))))
 
 # Worst slack of every accumulator loop in each tile instance and at the top, from flat
 # timing of the hand-off views, with the commit that they were built from
@@ -252,7 +268,7 @@ include tools/equiv.mk
 
 # Continuous integration: the test command
 CI_LOGS := build/ci
-.PHONY: ci signoff own-checks
+.PHONY: ci signoff own-checks own-checks-eco
 ci:
 	scripts/run_steps.sh $(CI_LOGS) \
 	  model-tests "python3 -m unittest discover -s model" \
@@ -268,16 +284,18 @@ ci:
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_LOGS) \
-	  handoff "$(MAKE) handoff gds check" \
+	  handoff "$(MAKE) handoff gds eco check" \
 	  tile-signoff "signoff run signoff/cms_tile.toml" \
 	  top-signoff "signoff run signoff/cms_top.toml" \
-	  own-checks "$(MAKE) own-checks"
+	  eco-signoff "signoff run signoff/cms_top_eco.toml" \
+	  own-checks "$(MAKE) own-checks" \
+	  own-checks-eco "$(MAKE) own-checks-eco"
 
 # Flat timing reads the routed netlists and the hand-off parasitics of both levels
 FLAT_ROUTED := FLAT_TOP_NETLIST=$(HANDOFF)/cms_top/cms_top.v FLAT_TILE_NETLIST=$(HANDOFF)/cms_tile/cms_tile.v \
 	FLAT_TOP_SPEF_SS=$(HANDOFF)/cms_top/cms_top_SS.spef FLAT_TOP_SPEF_FF=$(HANDOFF)/cms_top/cms_top_FF.spef \
 	FLAT_TILE_SPEF_SS=$(HANDOFF)/cms_tile/cms_tile_SS.spef FLAT_TILE_SPEF_FF=$(HANDOFF)/cms_tile/cms_tile_FF.spef \
-	FLAT_TOP_DB=$(BUILD)/cms_top/9_final.odb FLAT_TILE_DB=$(BUILD)/cms_tile/9_final.odb
+	FLAT_TOP_DB=$(BUILD)/$(HANDOFF_TOP)/$(FINAL_$(HANDOFF_TOP)).odb FLAT_TILE_DB=$(BUILD)/cms_tile/9_final.odb
 
 own-checks:
 	scripts/run_steps.sh $(SIGNOFF_LOGS)/own \
@@ -294,7 +312,20 @@ own-checks:
 	  repair-buffers "$(MAKE) repair-buffers" \
 	  repair-buffers-negative "$(MAKE) repair-buffers-negative" \
 	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
-	  negatives "$(MAKE) -f tools/checks.mk check-negative && $(MAKE) -f tools/flat.mk flat-negative"
+	  negatives "$(MAKE) -f tools/checks.mk check-negative && $(MAKE) -f tools/flat.mk flat-negative" \
+	  spares "$(MAKE) spare-check spare-check-negative" \
+	  illegal-size-cost "$(MAKE) -f tools/checks.mk b3-cost b3-cost-negative"
+
+# The project's own checks of the ECO: its patched RTL, its netlist and its layout
+own-checks-eco:
+	scripts/run_steps.sh $(SIGNOFF_LOGS)/own_eco \
+	  illegal-size-cost-eco "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk b3-cost-eco" \
+	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative" \
+	  spares-eco "$(MAKE) spare-check-eco" \
+	  reset-xcheck-eco "$(MAKE) -f tools/checks.mk xcheck-top-netlist NETLIST=$(ECO_LAYOUT)/11_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  scan-shift-eco "$(MAKE) -f tools/checks.mk scan-top NETLIST=$(ECO_LAYOUT)/11_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  vt-share-eco "$(MAKE) -f tools/checks.mk vt-top INPUT=$(ECO_LAYOUT)/11_final.def" \
+	  keepout-wires-eco "python3 scripts/check_keepout_wires.py $(ECO_LAYOUT)/11_final.def"
 
 # Spare cells of each level against the plan drawn again from its final layout
 .PHONY: spare-check spare-check-negative
@@ -316,3 +347,66 @@ spare-check-negative: $(BUILD)/cms_tile/9_final.def
 	grep '^FAULT place: spare_[a-z0-9]*_inv0 ' $(SPARE_CASE)/spares_check.rpt
 	grep '^FAULT output: spare_[a-z0-9]*_nand20 Y ' $(SPARE_CASE)/spares_check.rpt
 
+# Metal-only ECO of release 1.2.1 on release 1.2's routed top
+# The patched RTL's synthesis is compared with the routed base, its new logic is mapped onto the
+# spares' cells and placed on the nearest free spares, and the touched nets are routed again.
+ECO_MODE ?= placement
+ECO_LAYOUT := $(BUILD)/cms_top_eco$(if $(filter metal,$(ECO_MODE)),_metal)
+ECO_PATCH := $(ECO_LAYOUT)/patch
+ECO_SYNTH := build/eco/synth/synth.v
+ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
+	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
+TILE_OUTPUTS := $(shell sed -n 's/^ *output logic *\(\[[^]]*\]\)\? *\([a-z_0-9]*\).*/\2/p' rtl/cms_tile.sv | paste -sd,)
+.PHONY: eco eco-patch
+eco: $(ECO_LAYOUT)/cms_top.gds
+eco-patch: $(ECO_PATCH)/eco_edits.tcl
+
+$(eval $(call stamp,$(ECO_PATCH)/patch.sha,$(BUILD)/cms_top/9_final.odb $(ECO_SYNTH) scripts/eco_patch.py \
+  scripts/netlist.py))
+$(ECO_PATCH)/eco_patch.json: $(ECO_PATCH)/patch.sha
+	python3 scripts/eco_patch.py --top cms_top --base $(BUILD)/cms_top/9_final.v --patched $(ECO_SYNTH) \
+	  --liberty $(ECO_LIBERTY) --macro fakeram_256x128:rd_out --macro cms_tile:$(TILE_OUTPUTS) \
+	  --hold scan_en=0 --ignore 'scan_out*' --out $(@D) > $(@D)/eco_patch.log
+	touch $@
+$(ECO_PATCH)/eco_map.v: $(ECO_PATCH)/eco_patch.json tools/eco_map.tcl
+	$(call map_eco,$(@D)/eco_logic.v,$@,$(shell python3 scripts/spare_plan.py --gate-masters),$(@D)/eco_map.log)
+# The spares do not close the fix in metal alone (runs/eco.rst), so release 1.2.1 places new
+# cells where the logic wants them. ECO_MODE=metal takes the nearest spares instead, in a layout
+# folder of its own.
+ECO_ASSIGN_placement := --new-cells
+ECO_ASSIGN_metal :=
+$(eval $(call stamp,$(ECO_PATCH)/assign.sha,$(ECO_PATCH)/eco_map.v scripts/eco_assign.py $(BUILD)/cms_top/9_final.odb))
+$(ECO_PATCH)/eco_edits.tcl: $(ECO_PATCH)/assign.sha
+	python3 scripts/eco_assign.py $(ECO_ASSIGN_$(ECO_MODE)) --patch $(@D)/eco_patch.json --mapped $(@D)/eco_map.v \
+	  --def $(BUILD)/cms_top/9_final.def --edits $@ --table $(@D)/eco_gates.csv > $(@D)/eco_assign.log
+
+$(eval $(call stamp,$(ECO_LAYOUT)/10_eco.sha,$(BUILD)/cms_top/9_final.odb $(ECO_PATCH)/eco_edits.tcl \
+  flow/cms_top/metal_eco.tcl flow/cms_top/setup.tcl flow/common/views.tcl flow/common/lef.tcl \
+  flow/common/supplies.tcl flow/common/hold.tcl flow/common/reports.tcl constraints/cms_top.sdc \
+  $(LAYOUT_HOOKS) $(TILE_VIEWS)))
+$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/10_eco.sha
+	FLOW_LEVEL=cms_top FLOW_BUILD=$(ECO_LAYOUT) FLOW_OUTPUT=$(ECO_LAYOUT)/10_eco FLOW_REPORTS=$(ECO_LAYOUT)/reports \
+	  FLOW_INPUT=$(BUILD)/cms_top/9_final.odb ECO_EDITS=$(ECO_PATCH)/eco_edits.tcl \
+	  $(call lay_out,flow/cms_top/metal_eco.tcl,$(ECO_LAYOUT)/10_eco.log)
+	$(call log_clean,$(ECO_LAYOUT)/10_eco.log)
+	touch $@
+$(eval $(call stamp,$(ECO_LAYOUT)/11_final.sha,$(ECO_LAYOUT)/10_eco.odb flow/common/final.tcl flow/cms_top/setup.tcl \
+  flow/common/views.tcl flow/common/reports.tcl constraints/cms_top.sdc $(LAYOUT_HOOKS) $(TILE_VIEWS)))
+$(ECO_LAYOUT)/11_final.odb: $(ECO_LAYOUT)/11_final.sha
+	FLOW_LEVEL=cms_top FLOW_BUILD=$(ECO_LAYOUT) FLOW_OUTPUT=$(ECO_LAYOUT)/11_final FLOW_REPORTS=$(ECO_LAYOUT)/reports \
+	  FLOW_INPUT=$(ECO_LAYOUT)/10_eco.odb $(call lay_out,flow/common/final.tcl,$(ECO_LAYOUT)/11_final.log)
+	$(call log_clean,$(ECO_LAYOUT)/11_final.log)
+	touch $@
+$(ECO_LAYOUT)/cms_top.gds: $(ECO_LAYOUT)/11_final.odb $(BUILD)/cms_tile/cms_tile.gds scripts/merge_gds.py
+	$(call merge_gds,$(ECO_LAYOUT)/11_final.def,$@,$(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef,\
+	  $(BUILD)/cms_tile/cms_tile.gds,--empty 'fakeram_*')
+
+# The ECO's layout against the spare plan: the spares that it took are held to their places only
+.PHONY: spare-check-eco
+spare-check-eco:
+	python3 scripts/check_spares.py cms_top $(ECO_LAYOUT)/11_final.def $(REPAIR_LEFS) \
+	  --taken $(ECO_LAYOUT)/reports/10_eco_taken.txt > $(ECO_LAYOUT)/reports/spares_check.rpt; \
+	  status=$$?; tail -n 1 $(ECO_LAYOUT)/reports/spares_check.rpt; exit $$status
+
+# ECO of release 1.2.1, on a patched copy of the RTL
+include eco/eco.mk

@@ -16,6 +16,9 @@ COLOURS = {
     "tile": (80, 120, 200),
     "blockage": (220, 70, 60),
     "pin": (230, 150, 30),
+    "spare": (40, 170, 60),
+    "eco": (220, 30, 160),
+    "wire": (220, 30, 160),
 }
 
 
@@ -55,6 +58,20 @@ def read_def(path):
         if "PLACEMENT" in statement.split():
             for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
                 design["blockages"].append([int(v) / units for v in box])
+    design["wires"] = []
+    for statement in section("NETS"):
+        words = statement.split()
+        if words[:1] != ["-"] or not words[1].startswith("eco_"):
+            continue
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", segment)
+            last = None
+            for x, y in points:
+                x = last[0] if x == "*" else int(x) / units
+                y = last[1] if y == "*" else int(y) / units
+                if last is not None:
+                    design["wires"].append((last[0], last[1], x, y))
+                last = (x, y)
     for statement in section("PINS"):
         found = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
         if found and "USE POWER" not in statement and "USE GROUND" not in statement:
@@ -77,8 +94,11 @@ def write_png(path, image):
 
 
 def main():
-    def_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    sizes = macro_sizes(sys.argv[4:])
+    # --eco marks the spares, the cells that an ECO added and the nets that it routed
+    arguments = [a for a in sys.argv[1:] if a != "--eco"]
+    eco = len(arguments) < len(sys.argv) - 1
+    def_file, png_file, width = arguments[0], arguments[1], int(arguments[2])
+    sizes = macro_sizes(arguments[3:])
     design = read_def(def_file)
     x0, y0, x1, y1 = design["die"]
     scale = width / (x1 - x0)
@@ -114,6 +134,10 @@ def main():
             colour = COLOURS["sram"]
         elif master.startswith("TAPCELL"):
             colour = COLOURS["tap"]
+        elif eco and name.startswith("spare_"):
+            colour = COLOURS["spare"]
+        elif eco and name.startswith("eco_"):
+            colour = COLOURS["eco"]
         else:
             colour = COLOURS["cell"]
         fill((x, y, x + w, y + h), colour)
@@ -121,6 +145,9 @@ def main():
             fill((x, y, x + w, y + h), (30, 40, 60), frame=True)
     for box in design["blockages"]:
         fill(box, COLOURS["blockage"], frame=True)
+    if eco:
+        for xa, ya, xb, yb in design["wires"]:
+            fill((min(xa, xb), min(ya, yb), max(xa, xb) + 0.3, max(ya, yb) + 0.3), COLOURS["wire"])
     for x, y in design["pins"]:
         fill((x - 0.6, y - 0.6, x + 0.6, y + 0.6), COLOURS["pin"])
     write_png(png_file, image)
