@@ -271,10 +271,17 @@ def main():
     for bit in patched.module.port_bits("output"):
         if not any(re.fullmatch(pattern.replace("*", ".*"), bit) for pattern in args.ignore):
             points[("port", bit)] = None
+    # Clock gates: the registers behind one follow its enable as much as their own inputs
+    for name, (master, pins) in patched.instances.items():
+        if cells.get(master, {}).get("clock") and pins.get("ENA"):
+            points[("gate", name)] = None
 
     def point_value(design, point):
         if point[0] == "reg":
             return design.next_state(point[1], free)
+        if point[0] == "gate":
+            pins = design.instances[point[1]][1]
+            return design.override.get((point[1], "ENA", 0), design.value(pins["ENA"][0], free))
         if point[0] == "macro":
             _, name, pin, index = point
             pins = design.instances[name][1]
@@ -285,6 +292,8 @@ def main():
         """The pin that a compare point reads, as (instance, pin, index), or the port's net."""
         if point[0] == "reg":
             return (point[1], "D", 0)
+        if point[0] == "gate":
+            return (point[1], "ENA", 0)
         if point[0] == "macro":
             return point[1:]
         return None
@@ -292,6 +301,8 @@ def main():
     def point_net(design, point):
         if point[0] == "reg":
             return design.instances[point[1]][1]["D"][0]
+        if point[0] == "gate":
+            return design.instances[point[1]][1]["ENA"][0]
         if point[0] == "macro":
             _, name, pin, index = point
             return design.instances[name][1][pin][index]
@@ -311,7 +322,9 @@ def main():
     ports_wrong = sorted(p[1] for p in wrong if p[0] == "port")
     changed = sorted([(p[1], "added" if p[1] in added else "changed") for p in wrong if p[0] == "reg"])
     macros_wrong = sorted(f"{p[1]}/{p[2]}[{p[3]}]" for p in wrong if p[0] == "macro")
-    report = {"changed": changed, "macro_inputs": macros_wrong, "outputs": ports_wrong, "removed": removed}
+    gates_wrong = sorted(p[1] for p in wrong if p[0] == "gate")
+    report = {"changed": changed, "macro_inputs": macros_wrong, "clock_gates": gates_wrong, "outputs": ports_wrong,
+              "removed": removed}
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     if not wrong:
@@ -399,7 +412,9 @@ def main():
         cell = cells.get(master)
         if master in macro_pins:
             return {("macro", instance, pin, index)}
-        if cell is None or cell["clock"]:
+        if cell is not None and cell["clock"]:
+            return {("gate", instance)} if pin == "ENA" else set()
+        if cell is None:
             return set()
         if cell["next"]:
             return {("reg", instance)} if pin == "D" else set()
@@ -650,12 +665,15 @@ def main():
     report["inputs"] = inputs
     report["targets"] = [dict(t, port_name=f"eco_out{i}") for i, t in enumerate(targets)]
     json.dump(report, open(out / "eco_patch.json", "w"), indent=1)
-    print(f"eco patch: {len(changed)} registers and {len(macros_wrong)} macro inputs differ; "
+    print(f"eco patch: {len(changed)} registers, {len(macros_wrong)} macro inputs and {len(gates_wrong)} clock "
+          f"gate enables differ; "
           f"{len(targets)} targets, {len(gates)} gates of the patched synthesis above {len(cuts)} cuts")
     for name, kind in changed:
         print(f"  {kind:8s} {name}")
     for name in macros_wrong:
         print(f"  macro    {name}")
+    for name in gates_wrong:
+        print(f"  gate     {name}")
     for name in removed:
         print(f"  removed  {name}")
 
