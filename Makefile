@@ -278,7 +278,10 @@ ci:
 	  tile-equivalence "$(MAKE) ci-equiv ci-equiv-negative" \
 	  tile-early "signoff run signoff/cms_tile.toml --early $(BUILD)/cms_tile/6_placed.def" \
 	  top-early "$(MAKE) views synth-cms_top && signoff run signoff/cms_top.toml --early $(BUILD)/cms_top/synth.v" \
-	  own-check-negatives "$(MAKE) -f tools/checks.mk check-negative"
+	  own-check-negatives "$(MAKE) -f tools/checks.mk check-negative" \
+	  illegal-size-cost "$(MAKE) -f tools/checks.mk b3-cost b3-cost-negative && $(MAKE) eco-rtl && \
+	    $(MAKE) -f tools/checks.mk b3-cost-eco" \
+	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative"
 
 # Whole sign-off of both levels from a clean checkout, then the project's own checks
 SIGNOFF_LOGS := build/signoff_logs
