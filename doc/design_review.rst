@@ -328,10 +328,16 @@ text, not in the rules as built.
        bank that the replay is just leaving, and the replay waits about 6
        cycles, or about 36 once it has gone idle.
      - minor
-     - No fix. Blocks of illegal sizes are errors, and the throughput
-       target counts legal blocks. The specification states the cost
-       (section Sharing a bank).
-     - not measured; ``size_steps`` holds legal blocks only
+     - Fixed in release 1.2.1 as an ECO (``eco/b3_illegal_size.patch``).
+       Such a block takes no bank. Its fields are appended to the context
+       of the block before it and pushed right after that block's own
+       context (specification, section Sharing a bank). The frozen RTL
+       stays as it is. Measured on the frozen RTL, this case and an
+       illegal block between two 32x32 passes each lose 36 cycles, not
+       6, and 0 on the patched copy. Two or three illegal blocks in a row
+       still cost the replay about 40 cycles (listed miss).
+     - the illegal-size cost bench ``tb/cms_b3_tb.sv`` on the frozen and
+       the patched RTL, and the top bench on the patched copy
    * - B4
      - The worked example said C is written one word a cycle and an 8x8
        pass in 16 cycles, the stage table gave 256 cycles at 32x32 for

@@ -173,8 +173,10 @@ core holds a configuration, and whenever the load stage's two-entry queue is
 full. The queue fills when both source banks are taken, and also while the
 residual stage follows the load stage through a bank, since the load stage
 then writes that bank in every second cycle only and ``ld_ready`` is high
-in about every second cycle. In a sustained stream the port takes on
-average one beat in two cycles.
+in about every second cycle. The ``ld_sop`` beat of a block of an illegal
+size can also wait in the queue, until the context of the block before it
+can take its fields (specification, section Sharing a bank). In a sustained
+stream the port takes on average one beat in two cycles.
 
 Each beat takes the core's WEDGE_EN value with it as the port accepts it,
 and a block uses the value that came with its ``ld_sop`` beat.
