@@ -208,9 +208,55 @@ Chain               Clock        Contents
 the chains are the two asynchronous stages of each reset synchronizer, four
 in all. Clock gates open under ``scan_en``. The SRAMs are not scanned. Hold
 both reset inputs constant while shifting. The chains of each tile hold 721
-and 722 flops, the top's own core chains 823 or 824 and the register chain
-100, so a full load takes 824 shifts. The project's shift simulation of the
+and 722 flops, the top's own core chains 830 or 831 and the register chain
+102, each with its share of the 43 spare flops, so a full load takes 831
+shifts. The project's shift simulation of the
 routed netlists passes through all 23 chains (``runs/recovery.rst``).
+
+
+Spare cells and ECOs
+====================
+
+Both levels carry spare cells in their base layers (specification, section
+Spare cells): 43 groups at the top (913 cells, 84.75 um², 43 of them flops)
+and 10 in the tile (222 cells, 18.17 um², no flop). They are named
+``spare_GROUP_KINDn``, locked, and the gates and tie cells are
+``dont_touch``. Spare gates have their inputs on the group's low tie net and
+their outputs open. Spare flops sit on the clock tree and in the scan chains
+with only D tied, so a full scan load includes them and their captured value
+is 0. ``make spare-check`` holds each final layout to the plan drawn again
+from it, and ``make spare-check-eco`` holds an ECO's layout to it with the
+spares that the ECO took left out of the tie checks.
+
+A functional fix is made as follows:
+
+1. Write the RTL change as a patch in ``eco/`` and list it in ``eco/eco.mk``.
+   ``make eco-rtl`` applies it to a copy of the frozen RTL in
+   ``build/eco/rtl``, with a design description ``build/eco/design.json`` that
+   names the copy, and ``make synth-eco`` synthesizes the copy as the top is
+   synthesized.
+2. ``make eco-patch`` compares the patched synthesis with the routed base.
+   Both netlists are simulated one cycle from the same random register
+   states, inputs and macro outputs, and every register, macro input and
+   output that differs is a target. Loads of routed nets that reach only
+   targets are rewired where that alone puts targets right; the rest of the
+   new logic is taken from the patched synthesis down to nets whose values
+   the layout already has, and mapped onto the spares' cells.
+3. ``make eco`` places that logic, either on the nearest free spares
+   (``ECO_MODE=metal``, a metal-only change) or on new cells where the logic
+   wants them (``ECO_MODE=placement``, the default of release 1.2.1), with
+   every other cell locked, routes the touched nets again, fills, extracts and
+   merges the GDS into ``build/flow/cms_top_eco``.
+4. ``signoff run signoff/cms_top_eco.toml`` signs the result off with the same
+   limits. Its ``[frozen]`` table compares it with the base's final layout, and
+   its ``equiv`` check proves the ECO's netlist equal to the patched synthesis,
+   which is the only proof that the random comparison of step 2 was right.
+   ``make own-checks-eco`` runs the project's own checks on the patched RTL and
+   the ECO's layout.
+
+The random values only propose cuts. A change whose targets are all rare
+conditions can pass step 2 and fail the equivalence check, which then names
+the register.
 
 
 Resets

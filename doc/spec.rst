@@ -429,9 +429,7 @@ register), so a read issued in an even cycle writes in an odd one.
   words of its block left to read. The replay's read bank is always the
   bank of the pass in its turn, also while it waits. Its flag ``ending`` is
   a register, set from the next word to read and the block size of that
-  bank's context, and it is also set for a pass with no scores, whose bank
-  the replay leaves without reading. Padded words take the same three
-  cycles as read words.
+  bank's context. Padded words take the same three cycles as read words.
 * The load stage writes the bank that the residual stage is reading in odd
   cycles only, and any other bank in any cycle. The residual stage counts as
   reading a bank from the first cycle in which it can issue a read of it
@@ -478,20 +476,42 @@ and the error flag again when it issues the last word. By then the load
 stage has closed the block: the last word is either written, and the block
 closes with its last word, or padded, which needs a full bank. The replay
 copies the residual bank's context with a block's first word and the error
-flag again with its last.
+flag again with its last, and it takes the block size for its last-word
+flag from that copy.
 
-Passes with no scores. A block with an illegal size closes its source bank
-at its ``ld_sop`` beat, full and marked as having no scores, and its other
-beats are dropped up to its ``ld_eop``. The residual stage takes such a
-bank in its turn without reading it: it frees the source bank and marks the
-residual bank full at once. The replay leaves that bank without reading
-once its word register is empty and the select unit lets it push a context
-(``release_last``), so the context follows the scored block before it. A
-pass with no scores still takes a bank turn. So the next scored pass can
-start into its residual bank only when the replay leaves the bank of the
-scored pass before, and the replay then waits about 6 cycles for its first
-word, or up to about 36 if it has gone idle. Blocks with illegal sizes are
-errors, and the throughput figures count only legal blocks.
+Passes with no scores. A block with an illegal size takes no bank, so the
+blocks around it keep the banks and the timing that they would have without
+it. Its tag, size code and kind are appended to the context of the block
+before it, in that block's source bank, and its other beats are dropped up
+to its ``ld_eop``. The load stage appends them once the residual stage reads
+that bank or has released it, and then holds the bank full. Until then the
+``ld_sop`` beat waits at the head of the input queue, where it also waits,
+like that of a legal block, for the next bank to be free. The residual
+stage keeps a source bank with an appended context full when it issues the
+block's last word. Once the replay has released the residual bank of the
+same index, the residual stage copies
+the appended fields into that bank's context, marks it full and frees the
+source bank. The replay pushes the appended context as soon as the context
+of the block before it has gone to the select unit, and releases the bank
+with it. It does so in a cycle with no read in flight, since in that cycle
+it reads the other bank's context. So the record with no scores follows the
+record of the block before it, and the next scored pass starts on time. For
+example, with 8x8, 8x8, a block of an illegal size, 8x8 and 32x32 offered
+back to back, the replay sends the four scored passes with no idle cycle,
+and the record with no scores leaves two cycles after that of the second
+8x8 pass.
+
+One appended context waits in a bank pair at a time, and the load stage
+appends one only while the select unit's queue holds two contexts at most.
+A second block of an illegal size right behind the first waits at the head
+of the input queue until the first has been pushed, which is after the
+block before them has left the replay. Two or more in a row therefore
+still cost the replay about 40 cycles, because the next scored pass then
+starts from idle. A block of an illegal size with no scored block before it
+since the last core reset is appended to the other, empty bank and pushed
+at once. The beats that the load stage drops take their cycles at the
+port, and blocks with illegal sizes are errors, so the throughput figures
+count only legal blocks.
 
 Short blocks and surplus beats. An early ``ld_eop`` or a new ``ld_sop``
 closes the bank with fewer words. A residual stage that waits at the count
@@ -674,10 +694,12 @@ residual bank, the load stage finds no free source bank, and ``ld_ready``
 falls. No sum is overwritten before it is read, and no record is lost.
 
 A block with an illegal size has no replay beats. Its context is pushed to
-the select in order, and its record leaves without a gather. It does not
-lower ``release_last``, but ``release_last`` is also low while the select's
-four-entry context queue has fewer than two free entries, so no context,
-with or without scores, is pushed into a full queue.
+the select right after that of the block before it, without waiting for
+``release_last``, and its record leaves without a gather. It does not lower
+``release_last``. Scored contexts are pushed only with ``release_last``,
+which is also low while the select's four-entry context queue has fewer
+than two free entries, and the load stage appends a context with no scores
+only under the same condition, so no context is pushed into a full queue.
 
 
 Clocks, modes and resets
@@ -1101,6 +1123,120 @@ share is measured by the project's own script on the final layout of each
 level. It is 13.7% in the routed tile and 2.75% in the routed top
 (``runs/closure_signoff.rst``).
 
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a late functional
+fix can be made in the metal layers alone: an ECO connects spares to the
+logic that it changes and routes the touched nets again, and no cell moves.
+The plan is drawn from the placed layout by ``scripts/spare_plan.py``. The
+flow places the spares right after global placement, lets an incremental
+placement spread the cells that they overlap, and the spare check holds each
+final layout to the plan drawn again from it.
+
+Mix
+---
+
+A group holds the cells below, all LVT, side by side in three rows at the top
+and two in the tile.
+
+===========  ==============  =====  =====  ==============================================
+Kind         Cell            Top    Tile   Why
+===========  ==============  =====  =====  ==============================================
+nand2        ``NAND2x1``     3      4      any function of two inputs, with inverters
+nor2         ``NOR2x1``      3      4      the same in the other polarity
+inv          ``INVx1``       4      4      polarity, since every flop gives only ``QN``
+aoi22        ``AOI22xp5``    2      2      a 2:1 multiplexer or an and-or in one cell
+oai22        ``OAI22xp5``    3      2      the same in the other polarity, the cell that
+                                           a changed enable maps to most
+xor2         ``XOR2xp5``     1      2      a compare, a parity or a counter bit
+buf          ``BUFx2``       1      1      a long wire
+bufstrong    ``BUFx4f``      1      1      more than four rewired loads
+flop         ``SDFHx1``      1      0      a register, the scan flop of every flop
+tielo        ``TIELOx1``     1      1      drives the inputs of the group's spares
+tiehi        ``TIEHIx1``     1      1      a constant 1 for an ECO
+clockgate    ``ICGx1``       1/4    2/10   a gated register bank, in a placement ECO
+===========  ==============  =====  =====  ==============================================
+
+The two-input gates and the inverter are x1, because an ECO gate drives up to
+a group pitch of wire (below). The AOI22, OAI22 and XOR2 are the smaller xp5,
+because they mostly drive a neighbour in their own group. Every fourth group
+at the top and two groups of the tile add a clock gate. Taking one adds sinks
+to the clock tree, which a metal-only ECO must keep, so it serves a placement
+ECO only.
+
+Count and area
+--------------
+
+The plan was sized with a real fix in hand. The fix of review item B3 (section
+Sharing a bank), the ECO of release 1.2.1, was synthesized and compared with
+the routed top before the count was fixed. It changes the next state of 111 of
+the top's 5,047 registers, the enables of the load stage's two queue clock
+gates and 20 inputs of the residual SRAMs, and adds no register. Written by
+hand over nets that the base already has, the change is about 50 to 60 gates;
+the derivation of the ECO flow, which copies the patched synthesis's logic
+above such nets, takes 215 gates, which map onto about 350 cells of the
+spares' kinds, a third of them OAI22. The first plan had
+two NAND2, two NOR2, two inverters and one each of AOI22 and OAI22 in a group,
+43 OAI22 at the top in all, so the top groups now hold three OAI22 and more of
+the other kinds. The plan still serves a general fix, not this one alone.
+
+The top has 43 groups (913 cells, 84.75 um²), 2.3% of release 1.1's
+3,629.4 um² of own cells, and the tile 10 groups (222 cells, 18.17 um²), 1.3%
+of its 1,426.7 um². One top group of the grid falls inside the keep-out halo
+and is left out. Both outlines count the spare area (section Floorplan).
+
+Places
+------
+
+A group pitch of 25 um follows from the wire that a 1 GHz control path can
+take. A ``NAND2x1`` at the slow corner adds 5.1 ps for each fF of load, and the
+platform's wire estimate is 0.173 fF and 32 ohm per um, so a wire of L um
+adds 0.88·L + 0.0028·L² ps. On a grid of pitch P every cell lies within P
+(x and y together) of a group, so an ECO gate has at most about P of wire on
+each side: 2 · 24 = 48 ps at P = 25 um, and with the gate itself about 75 ps,
+which a control path with 100 ps of slack can afford.
+
+At the top a grid at the pitch covers the band between the tile rows. Groups
+between the grid's, at half the pitch, sit where the control logic is: the
+replay west of the keep-out and the select unit at the result pins. A column
+at the pitch runs along the SRAM channel, with more groups between them
+beside the load and residual stages, and two groups sit at the register port
+on the west side of the upper S1 spine. Spares keep 3 um from the keep-out
+halo and 1.5 um from macros, and none lies in a spine outside the band,
+where the stubs' logic sits. The tile has a 2 x 4 grid at least 7 um from the
+pin edge, and two more groups just south and north of its south-west group,
+next to the replay decode and the output stage's control.
+
+Holding them
+------------
+
+Spares are named ``spare_GROUP_KINDn`` (``spare_band12_nand21``). They are
+locked at their planned sites. Gates, clock gates and tie cells are
+``dont_touch``, with every input on the group's low tie net (also
+``dont_touch``) and the output open, so repair never sizes, buffers, moves or
+removes them. A spare flop has only D on the tie net. Its clock pin is on
+``clk`` (``reg_clk`` at the register port), so the tree builder takes it as a
+sink, its scan enable is on the scan enable's net, and the stitch puts it in
+a chain like any other flop. Flops are locked but not ``dont_touch``, which
+the tree builder refuses, and an ECO that takes one changes neither the
+tree's sinks nor the chains.
+
+Clock power
+-----------
+
+A spare flop costs clock power at every edge. From the platform's ``SDFHx1``
+(about 0.75 fJ a cycle at its clock pin, 0.49 fF on it) and release 1.1's tile
+tree (about 0.5 uW a sink), a spare flop was estimated at 1.5 uW at TT, or
+15 uW for ten in the tile against the 45 uW that its power goal leaves. The
+layouts showed more. Two spare flops in the tile's control groups raised its
+power from 4.613 to 4.683 mW, because the tree balanced them, on the
+free-running clock, against sinks that sit behind the stage clock gates. So
+the tile has no spare flop, and a register in a tile ECO takes a placement
+ECO. At the top the 43 spare flops and the tree that reaches them raised the
+clock power from 2.18 mW in release 1.1 to 2.46 mW, within the top's power
+goals (``runs/eco.rst``).
 
 Status
 ======
