@@ -6,6 +6,7 @@ import os
 import random
 import sys
 import zlib
+from dataclasses import dataclass
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cms_model as model  # noqa: E402
@@ -16,14 +17,131 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUTPUT = os.path.join(ROOT, "tests", "cases", "b3")
 
 ILLEGAL_CODE = 12
+ILLEGAL_CODES = range(9, 16)
 STYLES = ["wedge", "wedge", "natural", "random"]
 
-# Size codes of each case, None for the block of an illegal size
+# Commands of this bench only, which the model does not see
+OP_STALL = 5
+OP_DRAIN = 6
+OP_RESET = 7
+STALL_HELD = 0
+STALL_RANDOM = 1
+
+# Marks the record of a block that a core reset drops
+DROPPED = 1 << 259
+
+
+@dataclass
+class Illegal:
+    """A block of an illegal size with the given number of beats, the last with ld_eop unless
+    the next ld_sop ends it."""
+    beats: int = 1
+    eop: int = 1
+    code: int = 0
+    kind: int = 0
+
+
+@dataclass
+class Short:
+    """A legal block that ends with ld_eop on the given beat."""
+    code: int
+    beats: int
+
+
+@dataclass
+class Cut:
+    """A legal block whose given number of beats is ended by the next ld_sop."""
+    code: int
+    beats: int
+
+
+@dataclass
+class Stray:
+    """Beats without ld_sop, the last with ld_eop if asked for."""
+    beats: int
+    eop: int = 0
+
+
+@dataclass
+class Stall:
+    """res_ready low for a number of core cycles, from the point in the stream where it stands,
+    while the load port goes on."""
+    cycles: int
+    pattern: int = STALL_HELD
+
+
+@dataclass
+class Drain:
+    """The load port idles until every record so far has been taken."""
+
+
+@dataclass
+class Reset:
+    """A short core reset the given number of cycles after the last beat before it. The blocks
+    since the last drain have their records dropped, so they must be too recent to have any
+    record out, and every error that they set must also come from a block that is kept."""
+    cycles: int
+
+
+# Blocks of each case: a size code for a whole legal block, None for the illegal 8x8 of size
+# code 12 with sixteen beats, or one of the items above. The bench checks the records of every
+# case, and it times those with res_ready high in which illegal blocks come one at a time.
 CASES = [
     ("a", [0, 0, None, 0, 6]),
     ("b", [6, None, 6]),
     ("c", [0, 0, None, 6]),
+
+    # Two and three illegal blocks in a row
+    ("d", [0, 0, Illegal(4), Illegal(1), 0, 6]),
+    ("e", [0, 0, Illegal(1), Illegal(2), Illegal(1), 0, 3, 6]),
+
+    # First after the core reset, after short and cut blocks, between passes of either bank
+    ("f", [Illegal(1), 0, Illegal(3), 0, 0, Illegal(1), 6]),
+    ("g", [0, Short(3, 20), Illegal(1), 0, Cut(2, 9), Illegal(2), 1, 6]),
+    ("h", [0, Illegal(1), 0, Illegal(1), 0, Illegal(2), 0, 0, Illegal(1), 0, 2, Illegal(1), 6]),
+
+    # Around 32x32 passes, and while the source bank of the pass before waits for the residual
+    # stage
+    ("i", [6, 0, Illegal(1), 6, 0, 0, Illegal(1), Illegal(1), 6]),
+    ("j", [6, 6, 0, Illegal(1), 0, 6]),
+
+    # res_ready held low from the start, so the select unit's queue fills with illegal blocks
+    ("k", [Stall(1500), 0, 0, Illegal(1), Illegal(1), Illegal(1), Illegal(1), 0, Illegal(16), 6,
+           Illegal(1), 0, Illegal(1)]),
+
+    # The same behind a 32x32 pass, and illegal blocks that the next ld_sop ends
+    ("l", [6, Stall(900), 0, Illegal(5, 0), Illegal(1), 3, Illegal(40, 0), Illegal(1), 0, 0,
+           Stall(400), Illegal(1), Illegal(1), 6, Illegal(1)]),
+
+    # An illegal block first after the core reset with the result port held, then some after
+    # the replay has gone idle
+    ("m", [Stall(300), Illegal(1), Illegal(1), 0, Illegal(1), 6, model.Idle(900),
+           Illegal(256), 0, model.Idle(200), Illegal(1), Illegal(1), 6]),
+
+    # Long illegal blocks while the residual stage still pads a short 32x32 block before them,
+    # in either bank
+    ("p", [Short(6, 12), Illegal(60), 6, 0, Short(6, 30), Illegal(60), 0, 6]),
+
+    # An illegal block that arrives after the residual stage has written the 8x8 pass before it,
+    # while the replay still sends the 32x32 pass before that, in either bank
+    ("q", [0, 6, 0, model.Idle(25), Illegal(1), 0, 6, 0, model.Idle(25), Illegal(1), 0, 6]),
+
+    # A short core reset at each cycle from the last beat of an 8x8 pass and the illegal block
+    # behind it until its context has been appended, with a pass ended at beat 6 in bank 0 and
+    # a whole pass in bank 1. A record that the reset should have dropped shows up in the idle
+    # stretch or the drain after it.
+    ("w", sum(([Drain(), Short(0, 6), Illegal(1), Reset(delay), model.Idle(150)]
+               for delay in range(40)), [])
+          + [Drain(), 0, Illegal(1), Short(0, 6), 6]),
+    ("x", sum(([Drain(), 0, Drain(), 0, Illegal(1), Reset(delay)] for delay in range(40)), [])
+          + [Drain(), 0, Illegal(1), 0, 6]),
+
+    # Beats without ld_sop after short blocks, around illegal blocks
+    ("r", [0, Short(3, 20), Stray(3), 0, Short(0, 5), Stray(2, 1), Illegal(1), 0, Short(6, 40),
+           Stray(5), Illegal(2), 6, Short(1, 1), Stray(1), Illegal(1), 0]),
 ]
+
+RANDOM_CASES = ["n", "o", "s", "t", "u", "v"]
 
 
 def write_hex(path, width, words):
@@ -44,24 +162,121 @@ def illegal_block(rng, tag):
     return beats
 
 
-def case_commands(rng, codes):
+def illegal_beats(rng, item, tag):
+    code = item.code or rng.choice(ILLEGAL_CODES)
+    beats = [model.Beat(data=rng.getrandbits(120), bsize=code, kind=item.kind, ii_mode=rng.randrange(4),
+                        dist_order=rng.randrange(2), tag=tag) for _ in range(item.beats)]
+    beats[0].sop = 1
+    beats[-1].eop = item.eop
+    return beats
+
+
+def legal_beats(rng, code, tag):
+    kind = int(code not in model.INTER_INTRA_ILLEGAL and rng.random() < 0.3)
+    pixels = vectors.top_pixels(rng, code, rng.choice(STYLES))
+    return vectors.block_beats(code, pixels, tag, kind, rng.randrange(4), tag % 2)
+
+
+def case_commands(rng, items):
     commands = []
-    for tag, code in enumerate(codes):
-        if code is None:
-            commands += illegal_block(rng, tag)
+    tag = 0
+    for item in items:
+        if isinstance(item, (Stall, Drain, Reset, model.Idle)):
+            commands.append(item)
             continue
-        kind = int(code not in model.INTER_INTRA_ILLEGAL and rng.random() < 0.3)
-        pixels = vectors.top_pixels(rng, code, rng.choice(STYLES))
-        commands += vectors.block_beats(code, pixels, tag, kind, rng.randrange(4), tag % 2)
+        if item is None:
+            commands += illegal_block(rng, tag)
+        elif isinstance(item, Illegal):
+            commands += illegal_beats(rng, item, tag)
+        elif isinstance(item, Short):
+            beats = legal_beats(rng, item.code, tag)[:item.beats]
+            beats[-1].eop = 1
+            commands += beats
+        elif isinstance(item, Stray):
+            beats = [model.Beat(data=rng.getrandbits(120), bsize=rng.randrange(16)) for _ in range(item.beats)]
+            beats[-1].eop = item.eop
+            commands += beats
+            continue
+        elif isinstance(item, Cut):
+            beats = legal_beats(rng, item.code, tag)[:item.beats]
+            beats[-1].eop = 0
+            commands += beats
+        else:
+            commands += legal_beats(rng, item, tag)
+        tag = (tag + 1) % 256
     return commands + [model.End()]
 
 
+def random_items(rng, count):
+    """A mixed stream with runs of one to four illegal blocks, short blocks of a few beats, and
+    long stalls of the result port, so that the select unit's queue often fills."""
+    items = []
+    while len(items) < count:
+        draw = rng.random()
+        if draw < 0.15:
+            items.append(Stall(rng.randrange(100, 1500), rng.choice((STALL_HELD, STALL_RANDOM))))
+        elif draw < 0.55:
+            for _ in range(rng.choice((1, 2, 3, 4))):
+                items.append(Illegal(rng.choice((1, 1, 2, 5)), int(rng.random() < 0.9),
+                                     kind=int(rng.random() < 0.3)))
+        elif draw < 0.62:
+            items.append(Short(rng.choice((0, 0, 1, 3, 6)), rng.choice((1, 1, 2, 5))))
+        else:
+            items.append(rng.choice((0, 0, 0, 0, 1, 2, 3, 6)))
+    return items
+
+
+def encode(command):
+    if isinstance(command, Stall):
+        return OP_STALL << 156 | command.pattern << 32 | command.cycles
+    if isinstance(command, Drain):
+        return OP_DRAIN << 156
+    if isinstance(command, Reset):
+        return OP_RESET << 156 | command.cycles
+    return vectors.encode_command(command)
+
+
+def reset_drops(commands):
+    """Numbers of the blocks whose records a reset drops, and the stream without their beats."""
+    dropped = set()
+    kept = []
+    group = None
+    block = -1
+    for command in commands:
+        if isinstance(command, Drain):
+            if group:
+                kept += group[0]
+            group = ([], set())
+        elif isinstance(command, Reset):
+            if group is None:
+                raise ValueError("a reset needs a drain before it")
+            dropped |= group[1]
+            group = None
+        elif group is None:
+            kept.append(command)
+        else:
+            group[0].append(command)
+            if isinstance(command, model.Beat) and command.sop:
+                group[1].add(block + 1)
+        if isinstance(command, model.Beat) and command.sop:
+            block += 1
+    if group:
+        kept += group[0]
+    return dropped, kept
+
+
 def write_case(folder, name, commands):
-    records, errors = model.run_stream(commands)
-    if records[0].err:
-        raise ValueError(f"case {name}: the first record must be a legal pass")
-    write_hex(os.path.join(folder, f"{name}_cmd.hex"), 160, [vectors.encode_command(c) for c in commands])
-    write_hex(os.path.join(folder, f"{name}_rec.hex"), 260, [vectors.encode_record(r) for r in records])
+    def model_view(stream):
+        return [c for c in stream if not isinstance(c, (Stall, Drain, Reset))]
+
+    records, errors = model.run_stream(model_view(commands))
+    dropped, kept = reset_drops(commands)
+    if model.run_stream(model_view(kept))[1] != errors:
+        raise ValueError(f"case {name}: a block that a reset drops sets an error of its own")
+    write_hex(os.path.join(folder, f"{name}_cmd.hex"), 160, [encode(c) for c in commands])
+    words = [vectors.encode_record(record) | (DROPPED if number in dropped else 0)
+             for number, record in enumerate(records)]
+    write_hex(os.path.join(folder, f"{name}_rec.hex"), 260, words)
     write_hex(os.path.join(folder, f"{name}_meta.hex"), 32, [len(commands), len(records), errors])
     return len(commands), len(records), errors
 
@@ -71,9 +286,12 @@ def main():
     parser.add_argument("--output", default=OUTPUT, help="folder of the vector files")
     options = parser.parse_args()
     os.makedirs(options.output, exist_ok=True)
-    for name, codes in CASES:
+    for name, items in CASES + [(name, None) for name in RANDOM_CASES]:
         rng = random.Random(zlib.crc32(f"b3_{name}".encode()))
-        lines, records, errors = write_case(options.output, name, case_commands(rng, codes))
+        if items is None:
+            items = random_items(rng, 90)
+        commands = case_commands(rng, items)
+        lines, records, errors = write_case(options.output, name, commands)
         print(f"{name}: {lines} commands, {records} records, ERRORS {errors:#x}")
 
 

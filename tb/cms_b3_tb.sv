@@ -6,21 +6,26 @@ module cms_b3_tb;
   localparam real PERIOD_NS = 1.0;
   localparam real REG_PERIOD_NS = 4.0;
   localparam real REG_PHASE_NS = 1.29;
-  localparam int CASES = 3;
+  localparam int CASES = 24;
   localparam int COMMANDS_MAX = 4096;
-  localparam int RECORDS_MAX = 64;
+  localparam int RECORDS_MAX = 128;
   localparam int REGISTER_TIMEOUT = 400;
   localparam int STALL_LIMIT = 5000;
   localparam int CASE_LIMIT = 20000;
   localparam real CASE_RESET_NS = 20.0;
+  localparam real SHORT_RESET_NS = 0.5;
 
   localparam logic [3:0] OP_BEAT = 4'd0;
+  localparam logic [3:0] OP_IDLE = 4'd3;
   localparam logic [3:0] OP_END = 4'd4;
+  localparam logic [3:0] OP_STALL = 4'd5;
+  localparam logic [3:0] OP_DRAIN = 4'd6;
+  localparam logic [3:0] OP_RESET = 4'd7;
   localparam logic [3:0] ADDR_ID = 4'd0;
   localparam logic [3:0] ADDR_ERRORS = 4'd4;
   localparam logic [27:0] ID_CONSTANT = {16'h434D, 8'h01, 4'h0};
 
-  // Cases, each with a beat offered in every cycle and res_ready high
+  // Timed cases, with res_ready high and a beat offered in every cycle outside the idle stretches
   //   a  8x8, 8x8, illegal, 8x8, 32x32
   //   b  32x32, illegal, 32x32
   //   c  8x8, 8x8, illegal, 32x32
@@ -30,7 +35,17 @@ module cms_b3_tb;
   // with its word register empty, so it starts the 32x32 pass from idle and waits for 16
   // words, which the residual stage writes one in two cycles while it follows the load stage
   // through the source bank.
-  string case_names [CASES] = '{"a", "b", "c"};
+  // Cases f, g, h, j, p and q put single illegal blocks first after the core reset, after short
+  // and cut blocks, between passes of either bank, where the source bank of the pass before is
+  // still full, while the residual stage pads the block before, and where the residual stage
+  // has already written the block before.
+  // The other cases check records only. Cases d, e and i have two or three illegal blocks in a
+  // row, which cost the replay about 40 cycles even with the fix of release 1.2.1, because a
+  // bank pair holds one appended context with no scores at a time. Case r has beats without
+  // ld_sop after short blocks, and the rest stall the result port.
+  string case_names [CASES] = '{"a", "b", "c", "d", "e", "f", "g", "h", "i", "j", "k", "l", "m", "n", "o", "p",
+                                  "q", "r", "s", "t", "u", "v", "w", "x"};
+  bit case_timed [CASES] = '{1, 1, 1, 0, 0, 1, 1, 1, 0, 1, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0, 0};
   string cases = "tests/cases/b3";
   int expected_lost [CASES];
   bit expected_given [CASES];
@@ -131,6 +146,8 @@ module cms_b3_tb;
   // Scoreboard
   int pending [$];
   int records_taken = 0;
+  int records_dropped = 0;
+  bit timing = 1'b0;
   longint first_record_cycle = 0;
   longint last_record_cycle = 0;
   longint later_pixels = 0;
@@ -197,21 +214,46 @@ module cms_b3_tb;
     end
   endtask
 
-  // An illegal size has no replay beats, so its record adds no pixels
+  // The span starts at the first scored record. An illegal size has no replay beats, so its
+  // record adds no pixels.
   task automatic take_record();
     int index;
+    int words;
     if (pending.size() == 0) begin
       fail($sformatf("record with tag %h and no block outstanding", res_tag));
       return;
     end
     index = pending.pop_front();
+    if (records[index][259]) fail($sformatf("record %0d (tag %h) should have gone in a core reset", index, res_tag));
     compare_record(index, port_record());
-    if (records_taken == 0) first_record_cycle = core_cycle;
-    else later_pixels += 4 * block_words(records[index][250:247]);
+    words = block_words(records[index][250:247]);
+    if (timing) later_pixels += 4 * words;
+    else if (words != 0) begin
+      timing = 1'b1;
+      first_record_cycle = core_cycle;
+    end
     last_record_cycle = core_cycle;
     records_taken++;
     last_progress_cycle = core_cycle;
   endtask
+
+  // Result port stalls, from a command of the case
+  longint stall_end = 0;
+  bit stall_random = 1'b0;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  always @(negedge clk) begin
+    if (core_cycle >= stall_end) res_ready = 1'b1;
+    else if (stall_random) res_ready = next_random() % 3 == 0;
+    else res_ready = 1'b0;
+  end
 
   // Port checks, an eighth of a period after the falling edge
   always begin
@@ -288,9 +330,11 @@ module cms_b3_tb;
     last_progress_cycle = core_cycle;
   endtask
 
-  // Beats go out back to back, so the port sees a beat offered in every cycle
+  // Beats go out back to back, so the port sees a beat offered in every cycle. A stall runs
+  // beside the beats that follow it.
   task automatic play_case();
     int block;
+    int waited;
     block = -1;
     for (int i = 0; i < command_count; i++) begin
       case (commands[i][159:156])
@@ -298,6 +342,38 @@ module cms_b3_tb;
           if (commands[i][147]) block++;
           if (block < 0) fail($sformatf("command %0d: a beat before the first ld_sop", i));
           send_beat(commands[i], block);
+        end
+        OP_IDLE: begin
+          idle_load();
+          repeat (int'(commands[i][31:0])) @(negedge clk);
+          last_progress_cycle = core_cycle;
+        end
+        OP_STALL: begin
+          stall_random = commands[i][32];
+          stall_end = core_cycle + longint'(commands[i][31:0]);
+        end
+        OP_DRAIN: begin
+          idle_load();
+          waited = 0;
+          while (pending.size() != 0 && waited < CASE_LIMIT) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (pending.size() != 0) fail($sformatf("command %0d: %0d records still out", i, pending.size()));
+        end
+
+        // A short pulse gives two cycles of core reset. The records of the blocks since the last
+        // drain go with it.
+        OP_RESET: begin
+          idle_load();
+          repeat (int'(commands[i][31:0])) @(negedge clk);
+          core_reset_pulse(SHORT_RESET_NS);
+          foreach (pending[p]) begin
+            if (!records[pending[p]][259]) fail($sformatf("record %0d lost in a core reset", pending[p]));
+          end
+          records_dropped += pending.size();
+          pending.delete();
+          last_progress_cycle = core_cycle;
         end
         OP_END: break;
         default: fail($sformatf("command %0d: op %0d is not played by this bench", i, commands[i][159:156]));
@@ -307,8 +383,9 @@ module cms_b3_tb;
     if (block + 1 != record_count) fail($sformatf("%0d blocks sent for %0d records", block + 1, record_count));
   endtask
 
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input bit timed);
     string path;
+    bit scored;
     for (int i = 0; i < 3; i++) meta[i] = 32'hFFFF_FFFF;
     path = {cases, "/", name, "_meta.hex"};
     $readmemh(path, meta);
@@ -329,9 +406,15 @@ module cms_b3_tb;
       $finish;
     end
 
-    // The span is timed from the first record, which must come from a scored pass
-    if (records[0][245] || block_words(records[0][250:247]) == 0) begin
-      $error("BENCH FAIL: case %s does not start with a legal pass", name);
+    // A timed case needs a scored pass to start its span, and a beat in every cycle
+    if (!timed) return;
+    scored = 1'b0;
+    for (int i = 0; i < record_count; i++) scored |= block_words(records[i][250:247]) != 0;
+    for (int i = 0; i < command_count; i++) begin
+      if (commands[i][159:156] inside {OP_STALL, OP_DRAIN, OP_RESET}) scored = 1'b0;
+    end
+    if (!scored) begin
+      $error("BENCH FAIL: case %s has no scored pass to time, or a stall, drain or reset", name);
       $finish;
     end
   endtask
@@ -350,25 +433,28 @@ module cms_b3_tb;
     longint lost;
     int waited;
     case_name = case_names[k];
-    load_case(case_name);
+    load_case(case_name, case_timed[k]);
 
     // A core reset puts the bank pointers and phase where a run of this case alone has them
     core_reset_pulse(CASE_RESET_NS);
     pending.delete();
     records_taken = 0;
+    records_dropped = 0;
+    timing = 1'b0;
     later_pixels = 0;
+    stall_end = 0;
     last_progress_cycle = core_cycle;
     in_case = 1'b1;
     play_case();
 
     waited = 0;
-    while (records_taken < record_count && waited < CASE_LIMIT) begin
+    while (records_taken + records_dropped < record_count && waited < CASE_LIMIT) begin
       @(negedge clk);
       waited++;
     end
     in_case = 1'b0;
-    if (records_taken != record_count) begin
-      fail($sformatf("%0d of %0d records taken", records_taken, record_count));
+    if (records_taken + records_dropped != record_count) begin
+      fail($sformatf("%0d of %0d records taken and %0d dropped", records_taken, record_count, records_dropped));
       return;
     end
 
@@ -377,6 +463,10 @@ module cms_b3_tb;
     register_access(1'b0, ADDR_ERRORS, 32'd0, value);
     if (value !== {29'd0, errors_expected}) fail($sformatf("ERRORS reads %h, expected %h", value, errors_expected));
     register_access(1'b1, ADDR_ERRORS, 32'h7, value);
+    if (!case_timed[k]) begin
+      $display("case %s: %0d records, %0d dropped in core resets", case_name, records_taken, records_dropped);
+      return;
+    end
 
     lost = last_record_cycle - first_record_cycle - later_pixels / longint'(lanes);
     $display("FIGURE b3_lost_cycles_%s %0d", case_name, lost);
