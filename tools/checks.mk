@@ -149,8 +149,10 @@ negative-vt-truncated:
 
 # Replay cycles lost to a block of an illegal size
 # The frozen RTL must give exactly its recorded figures, and the ECO's patched copy 0 in every case.
-B3_FROZEN_LOST ?= +expect_a=36 +expect_b=36 +expect_c=36
-B3_ECO_LOST := +expect_a=0 +expect_b=0 +expect_c=0
+B3_FROZEN_LOST ?= +expect_a=36 +expect_b=36 +expect_c=36 +expect_f=72 +expect_g=72 +expect_h=180 \
+	+expect_j=36 +expect_p=72 +expect_q=72
+B3_ECO_LOST := +expect_a=0 +expect_b=0 +expect_c=0 +expect_f=0 +expect_g=0 +expect_h=0 \
+	+expect_j=0 +expect_p=0 +expect_q=0
 ECO_RTL_DIR ?= build/eco/rtl
 ECO_RTL_FILES = $(ECO_RTL_DIR)/cms_pkg.sv $(filter-out $(ECO_RTL_DIR)/cms_pkg.sv,$(sort $(wildcard $(ECO_RTL_DIR)/*.sv)))
 
