@@ -413,3 +413,11 @@ spare-check-eco:
 
 # ECO of release 1.2.1, on a patched copy of the RTL
 include eco/eco.mk
+
+# Worst setup and hold paths through the ECO's cells, at SS and FF
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT)/11_final.odb
+	FLOW_LEVEL=cms_top FLOW_BUILD=$(ECO_LAYOUT) FLOW_INPUT=$< FLOW_SPEF=$(ECO_LAYOUT)/11_final.spef \
+	  FLOW_OUTPUT=$(ECO_LAYOUT)/reports/eco_paths.rpt \
+	  $(call lay_out,scripts/eco_paths.tcl,$(ECO_LAYOUT)/reports/eco_paths.log)
+	cat $(ECO_LAYOUT)/reports/eco_paths.rpt

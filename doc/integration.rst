@@ -5,11 +5,14 @@ Melfort-CMS integration notes
 Each encoder core holds one ``cms_top``, a hard macro in ASAP7 that sits
 between motion compensation (load port, west edge) and mode decision
 (result port, east edge), with a register port on the north edge. The
-outline of release 1.1 is 268.110 x 207.900 um (``runs/recovery.rst``), and the
-LEF gives the same figure. Release 1.0 (commit ``823ff45``) had the same RTL and
-ports in an outline of 273.186 x 212.220 um; the two releases differ in layout
-alone, so a chip that planned for release 1.0 must take the new outline, pin
-positions and clock arrivals from this note.
+outline of release 1.2.1 is 268.056 x 210.060 um (``runs/eco.rst``), and the
+LEF gives the same figure. Release 1.1 (commit ``8490093``) had 268.110 x
+207.900 um and release 1.0 (commit ``823ff45``) 273.186 x 212.220 um. The
+ports are the same in all three, but the spare cells of release 1.2 changed
+the outline, so a chip that planned for an earlier release must take the new
+outline, pin positions and clock arrivals from this note. Release 1.2.1
+changes the function in one case only, a block of an illegal size, whose
+error record now costs the passes around it no replay cycles.
 The eight tiles inside are hardened once and placed in the top, so the chip sees
 a single macro.
 
@@ -22,10 +25,9 @@ Views
 
 ``make handoff`` builds every view from a checkout of the repository and the
 installed tools, into ``build/handoff``. It takes about four minutes on
-eight cores and rebuilds only what its inputs' content changed. The views of
-release 1.1 are those that ``make signoff`` built from a clean clone of commit
-``8490093``, byte for byte the same as the working build that was signed off
-(``runs/release_1_1.rst``).
+eight cores and rebuilds only what its inputs' content changed. The views are those
+of release 1.2.1: the tile of release 1.2 and the top with its ECO
+(``runs/eco.rst``). ``runs/release_1_2.rst`` records the clean build that made them.
 
 =====================================  ======================================================
 File                                   Contents
@@ -65,9 +67,9 @@ clocks, resets, test   south   51     M7        scan ports on their chain's
 =====================  ======  =====  ========  ==============================
 
 The west and east pins lie between the two tile rows, because the tiles cover
-the rest of those edges: the load pins from y 65.30 to 142.61 um and the
-result pins from y 81.30 to 130.58 um. The register pins and the south pins
-spread over x 2.06 to 266.00 um of their edges. The LEF gives each pin's
+the rest of those edges: the load pins from y 95.12 to 144.78 um and the
+result pins from y 81.68 to 132.88 um. The register pins and the south pins
+spread over x 2.06 to 265.87 um of their edges. The LEF gives each pin's
 place. The south pins are
 ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in[22:0]``
 and ``scan_out[22:0]``.
@@ -85,21 +87,21 @@ faster than a fifth of ``clk`` (200 MHz with ``clk`` at 1.0 GHz). In shift mode 
 
 The macro's own clock tree balances its port registers, SRAMs and tiles.
 Inside, the tile clock pins are reached early by the tile's insertion delay
-(166 ps at SS and 94 ps at FF in release 1.1), which the top's tree takes from
+(182 ps at SS and 103 ps at FF in release 1.2), which the top's tree takes from
 the tile's Liberty model. Integration therefore sees only the ``clk`` and ``reg_clk`` pins of
 the macro. The macro was closed with these mean arrivals at its port
-registers (release 1.1, ``runs/recovery.rst``), which the Liberty models also
+registers (release 1.2.1, ``runs/eco.rst``), which the Liberty models also
 give and which the chip's tree should treat as the latency of each pin:
 
 ===========  ==========  ==========  ==========  ==============================
 Clock        SS          TT          FF          spread over the port registers
 ===========  ==========  ==========  ==========  ==============================
-``clk``      347 ps      257 ps      205 ps      17 ps at SS
-``reg_clk``  133 ps      101 ps      82 ps       3 ps at SS
+``clk``      382 ps      282 ps      223 ps      9 ps at SS
+``reg_clk``  132 ps      101 ps      83 ps       1 ps at SS
 ===========  ==========  ==========  ==========  ==============================
 
-Release 1.0 had 314, 232 and 185 ps on ``clk`` and 153, 115 and 93 ps on
-``reg_clk``.
+Release 1.1 had 347, 257 and 205 ps on ``clk`` and release 1.0 314, 232
+and 185 ps.
 
 Port budgets
 ============
@@ -155,7 +157,7 @@ connection that the monitor needs from above must be agreed before the
 macro's routing is final. The chip places the monitor and owns what lies
 inside the keep-out. The macro owns keeping it clear, which the project's
 floorplan and keep-out checks hold on every layout (0 cells and 0 signal
-wires below M6 inside the halo, ``runs/recovery.rst``). Since release 1.1 an
+wires below M6 inside the halo, ``runs/eco.rst``). Since release 1.1 an
 M5 strap pair of the macro's grid runs along each side of the halo, outside
 it. In the
 macro's coordinates:
@@ -163,8 +165,8 @@ macro's coordinates:
 ==============  ==============================================
 Shape           Corners (um)
 ==============  ==============================================
-keep-out        (92.244, 109.740) to (122.244, 139.740)
-halo            (90.244, 107.740) to (124.244, 141.740)
+keep-out        (92.222, 111.036) to (122.222, 141.036)
+halo            (90.222, 109.036) to (124.222, 143.036)
 ==============  ==============================================
 
 The LEF shows the same area as the gap in the M1 to M5 obstructions.
@@ -181,11 +183,11 @@ The static IR drop inside the macro is limited to 3% per rail, measured from
 its supply pins, and it is shared as 2% in the top level and 1% in each
 tile. The SRAMs count 5 mW each, an estimate. The drop in the chip's own
 grid comes on top of this. Power is measured on the sustained 32x32
-workload of the top bench. In release 1.1 a tile takes 4.61 mW with a static
-drop of 0.21%, and the whole macro takes 79.4 mW, with the eight tiles at their
-own 4.61 mW each and the SRAMs as estimates; the top's static drop is 1.58%, so
-the two levels together drop 1.79% of the 3% (``runs/recovery.rst``; release
-1.0: 81.1 mW, 1.60% and 0.24%). The SRAM model of the platform has a typical
+workload of the top bench. In release 1.2.1 a tile takes 4.64 mW with a
+static drop of 0.19%, and the whole macro takes 80.0 mW, with the eight tiles
+at their own 4.64 mW each and the SRAMs as estimates; the top's static drop is
+1.59%, so the two levels together drop 1.78% of the 3% (``runs/eco.rst``;
+release 1.1: 79.4 mW, 1.58% and 0.21%). The SRAM model of the platform has a typical
 view only, so every SRAM figure (its power, the drop and the SRAM paths at
 SS and FF) is an estimate.
 
@@ -211,7 +213,7 @@ both reset inputs constant while shifting. The chains of each tile hold 721
 and 722 flops, the top's own core chains 830 or 831 and the register chain
 102, each with its share of the 43 spare flops, so a full load takes 831
 shifts. The project's shift simulation of the
-routed netlists passes through all 23 chains (``runs/recovery.rst``).
+routed netlists passes through all 23 chains (``runs/eco.rst``).
 
 
 Spare cells and ECOs

@@ -40,6 +40,13 @@ top sign-off 8        top       sign-off    +38.3     0         +4.3     0      
 flat timing 3         macro     routed      +28.8     0         +4.2     n/a       n/a    n/a         flat_timing.txt
 clean make signoff 3  both      sign-off    +35.9     0         +4.3     0         0      see record  release_1_1.rst
 release 1.1           both      sign-off    +35.9     0         +4.3     0         0      see record  release_1_1.rst
+spare plan, tile      tile      routed      see       0         see      0         0      see record  eco.rst
+tile sign-off 4       tile      sign-off    +39.0     0         +9.6     0         0      1,451       eco.rst
+top sign-off 9        top       sign-off    +41.0     0         +1.6     0         0      3,735       eco.rst
+ECO, metal only, 2    top       routed      -2,061    n/a       +2.9     0         0      n/a         eco.rst
+ECO, metal only, 3    top       routed      -1,580    -53,737   +4.0     0         0      n/a         eco.rst
+ECO, first sign-off   top       sign-off    n/a       n/a       n/a      0         n/a    n/a         eco.rst
+ECO sign-off          top       sign-off    +41.0     0         +1.2     0         0      3,762       eco.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with

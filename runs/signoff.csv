@@ -29,3 +29,22 @@ cms_top,setup_slack_ns,0.040959
 cms_top,synth_cells,18574
 cms_top,timed_endpoints,23440
 cms_top,wire_length_um,282729
+cms_top_eco,added_cells,358
+cms_top_eco,bench_mixed_lost_cycles,0
+cms_top_eco,bench_pass_cycles,512
+cms_top_eco,bench_pass_cycles_8x8,32
+cms_top_eco,cell_area_um2,3762.21
+cms_top_eco,core_area_um2,55792.6
+cms_top_eco,die_area_um2,56307.8
+cms_top_eco,excepted_endpoints,184
+cms_top_eco,exceptions,10
+cms_top_eco,hold_slack_ns,0.001219
+cms_top_eco,max_delays_ns,15
+cms_top_eco,own_power_mw,11.3591
+cms_top_eco,period_ns,1
+cms_top_eco,power_mw,79.9683
+cms_top_eco,rerouted_nets,675
+cms_top_eco,setup_slack_ns,0.040959
+cms_top_eco,synth_cells,18974
+cms_top_eco,timed_endpoints,23440
+cms_top_eco,wire_length_um,286047
