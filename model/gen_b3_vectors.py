@@ -193,7 +193,8 @@ def case_commands(rng, items):
             beats[-1].eop = 1
             commands += beats
         elif isinstance(item, Stray):
-            beats = [model.Beat(data=rng.getrandbits(120), bsize=rng.randrange(16)) for _ in range(item.beats)]
+            beats = [model.Beat(data=rng.getrandbits(120), bsize=rng.randrange(16))
+                     for _ in range(item.beats)]
             beats[-1].eop = item.eop
             commands += beats
             continue

@@ -42,9 +42,10 @@ module cms_b3_tb;
   // The other cases check records only. Cases d, e and i have two or three illegal blocks in a
   // row, which cost the replay about 40 cycles even with the fix of release 1.2.1, because a
   // bank pair holds one appended context with no scores at a time. Case r has beats without
-  // ld_sop after short blocks, and the rest stall the result port.
-  string case_names [CASES] = '{"a", "b", "c", "d", "e", "f", "g", "h", "i", "j", "k", "l", "m", "n", "o", "p",
-                                  "q", "r", "s", "t", "u", "v", "w", "x"};
+  // ld_sop after short blocks, cases w and x put a short core reset at each cycle around an
+  // illegal block, and the rest stall the result port.
+  string case_names [CASES] = '{"a", "b", "c", "d", "e", "f", "g", "h", "i", "j", "k", "l",
+                                "m", "n", "o", "p", "q", "r", "s", "t", "u", "v", "w", "x"};
   bit case_timed [CASES] = '{1, 1, 1, 0, 0, 1, 1, 1, 0, 1, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0, 0};
   string cases = "tests/cases/b3";
   int expected_lost [CASES];
@@ -224,7 +225,7 @@ module cms_b3_tb;
       return;
     end
     index = pending.pop_front();
-    if (records[index][259]) fail($sformatf("record %0d (tag %h) should have gone in a core reset", index, res_tag));
+    if (records[index][259]) fail($sformatf("record %0d (tag %h) outlived a core reset", index, res_tag));
     compare_record(index, port_record());
     words = block_words(records[index][250:247]);
     if (timing) later_pixels += 4 * words;
@@ -362,8 +363,8 @@ module cms_b3_tb;
           if (pending.size() != 0) fail($sformatf("command %0d: %0d records still out", i, pending.size()));
         end
 
-        // A short pulse gives two cycles of core reset. The records of the blocks since the last
-        // drain go with it.
+        // A pulse of half a period gives the shortest core reset, two or three cycles. The
+        // records of the blocks since the last drain go with it.
         OP_RESET: begin
           idle_load();
           repeat (int'(commands[i][31:0])) @(negedge clk);
@@ -454,7 +455,7 @@ module cms_b3_tb;
     end
     in_case = 1'b0;
     if (records_taken + records_dropped != record_count) begin
-      fail($sformatf("%0d of %0d records taken and %0d dropped", records_taken, record_count, records_dropped));
+      fail($sformatf("%0d of %0d records taken, %0d dropped", records_taken, record_count, records_dropped));
       return;
     end
 
