@@ -348,6 +348,55 @@ text, not in the rules as built.
        open, about 30 cycles for the 8x8 pass, 256 to 512 cycles, the
        rate at LANES = 1, and no replay beats.
      - review of the text
+   * - E1
+     - Review of the illegal-size fix. The text did not say whether a
+       block with no scores moves ``release_last``; if its start raised
+       it, a scored block held behind a record with no scores under
+       back-pressure could read the next block's sums.
+     - serious as written
+     - The design raises and lowers it for scored blocks alone (the
+       select's hold and release count take no-scores contexts as
+       nothing); the section Release rule now says so.
+     - ``k`` (back-pressure) of the illegal-size bench, ``backpressure``
+   * - E2
+     - The text did not say what clears an appended context, so a later
+       block in the same bank, or the first block after a core reset,
+       could be read to repeat a stale record with no scores.
+     - moderate as written
+     - A bank that is opened takes the whole new context, and a core
+       reset frees every bank; the section Sharing a bank says so.
+     - ``h``, ``w``, ``x`` (records counted, resets around an illegal
+       block)
+   * - E3
+     - "A cycle with no read in flight" did not bound the wait for the
+       appended push during a 32x32 pass.
+     - minor
+     - Reads are two cycles apart, so the push comes within two cycles
+       and no scored push comes between; stated.
+     - ``b``, ``p``
+   * - E4
+     - Whether an illegal block's ``ld_sop`` also waits for the next
+       bank, and whether one appended context is allowed per bank pair
+       or in all, read two ways.
+     - minor
+     - Not yet reworded. The design allows one in all and appends once
+       the residual stage reads, or has released, the block before's
+       bank, with room in the select's queue.
+     - ``d``, ``e``, ``i`` (runs of illegal blocks, records checked)
+   * - E5
+     - "The blocks around it keep the banks and the timing": the block
+       after next in the earlier block's pair gets its banks later, and
+       the worked example does not give the illegal block's beats.
+     - minor
+     - Not yet reworded. The replay's timing is kept (cases a, b, c lose
+       0 cycles); the load port's timing of that later block is not.
+     - ``a``, ``b``, ``c``
+   * - E6
+     - Whether the dropped beats of an illegal block set
+       ``ERRORS.FRAMING`` as well as ``ERRORS.SIZE``.
+     - minor
+     - They set only ``ERRORS.SIZE``, as in release 1.1; stated.
+     - ``malformed``
 
 The reviewer also named points that an implementer must settle, each with
 a case that fails under a plausible reading. The specification now settles

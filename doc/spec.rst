@@ -494,8 +494,14 @@ the appended fields into that bank's context, marks it full and frees the
 source bank. The replay pushes the appended context as soon as the context
 of the block before it has gone to the select unit, and releases the bank
 with it. It does so in a cycle with no read in flight, since in that cycle
-it reads the other bank's context. So the record with no scores follows the
-record of the block before it, and the next scored pass starts on time. For
+it reads the other bank's context; reads are at least two cycles apart, so
+such a cycle comes within two cycles, and no scored context is pushed in
+between. So the record with no scores follows the record of the block before
+it, and the next scored pass starts on time. A bank that the load stage
+opens for a new block takes the whole new context, so nothing of an appended
+context stays behind, and a core reset frees every bank with whatever it
+holds. The dropped beats of such a block set only ``ERRORS.SIZE``, never
+``ERRORS.FRAMING``. For
 example, with 8x8, 8x8, a block of an illegal size, 8x8 and 32x32 offered
 back to back, the replay sends the four scored passes with no idle cycle,
 and the record with no scores leaves two cycles after that of the second
@@ -627,9 +633,10 @@ The hazard is a tile output taking block N+1's sums before the select has
 read block N's. The replay therefore issues a block's last beat only while
 ``release_last`` from the select is high, and otherwise keeps that beat in
 its word register and holds the stream behind it. ``release_last`` is high
-after reset, falls in the cycle after the replay pushes a context, and rises
-again in cycle c + RELEASE_DELAY for the block that the select started in
-cycle c. A beat released in cycle x still passes the replay's pixel register
+after reset, falls in the cycle after the replay pushes a scored context,
+and rises again in cycle c + RELEASE_DELAY for the scored block that the
+select started in cycle c. A context with no scores leaves it as it is, when
+it is pushed, when the select starts it and when its record leaves. A beat released in cycle x still passes the replay's pixel register
 and reaches the root in cycle x + 2.
 
 The rule needs L_{N+1} to be no earlier than c + RELEASE_DELAY. The last

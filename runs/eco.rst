@@ -144,8 +144,20 @@ The locked benches pass on the patched copy unchanged (the ECO sign-off's ``benc
 that the patch adds and runs the top bench and the illegal-size bench on each: 40 of
 40 are killed. A first draw on an earlier draft of the patch left 7 of 40 alive (stuck
 inputs of the new append conditions, a widened ending window), and the illegal-size
-bench got the cases that kill them: illegal blocks in a row, after a core reset, after
-a cut block, under back-pressure and in both bank parities. The negative runs show the
+bench grew from 3 cases to 24: illegal blocks first after a core reset, after short
+and cut blocks, while the previous pass's source bank is still full, while the residual
+stage pads, after the load port has gone idle, in a row, under back-pressure, across a
+short core reset at each cycle around them, and random mixes. Cases a, b, c, f, g, h,
+j, p and q are timed (frozen 36, 36, 36, 72, 72, 180, 36, 72 and 72 lost cycles,
+patched 0); the others check every record against the model. A sweep of all 465
+mutants that the check can draw on the final patch, run once outside the check, left
+11 alive: seven change nothing that any input can reach (for example a branch entered
+only when the register already holds the value), and four are open. A stuck block-open
+term in the load stage's pop drops surplus beats at half rate in a band of about five
+beats (it shows as 32 lost cycles in one hand-made sequence, not in a case); two
+terms of the appended push (``~in_flight``, ``~ctx_valid``) never differed in any case;
+and a queue-room threshold of one instead of two changes only ``ld_ready``'s timing
+under back-pressure, which the interface leaves free. The negative runs show the
 check failing on a bench that always passes (8 of 8 survive) and on a patch that
 changes only a comment. The sign-off command's own mutant and coverage checks pass on
 the patched copy as well.
