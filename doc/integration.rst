@@ -135,15 +135,16 @@ with its setup slack at SS and hold slack at FF in ``func`` and ``shift``,
 and a first line that names the commit of the views it timed. ``make
 handoff`` makes it with ``make -f tools/flat.mk flat-timing`` on the
 hand-off netlists and parasitics of both levels, as the flat-timing step of
-``make own-checks`` does. The report of the layouts of release 1.1 (commit ``ef51c35``)
-is kept as ``runs/flat_accumulators.csv``, with the summary in
-``runs/flat_timing.txt``.
+``make own-checks`` does. The report of release 1.2.1, from the clean build
+of its candidate commit (``runs/release_1_2.rst``), is kept as
+``runs/flat_accumulators.csv``, with the summary in ``runs/flat_timing.txt``.
 
-In that report every loop is positive, the least at +51.9 ps setup (mask 1
-m*m*d^2 in every tile instance, as in the tile alone) and +29.0 ps hold (the
-top's unmasked r1*d sum). The whole macro has a setup WNS of +28.8 ps at SS,
-inside the tiles, and a hold WNS of +4.2 ps at FF. Inside the tiles the
-worst setup slack is +28.8 ps in every instance.
+In that report every loop is positive. The least setup slack is +44.1 ps, on
+the top slot's m*d^2 sum, and in the tiles +105.6 ps (mask 1 m*r1*d, alike in
+every instance); the least hold slack is +29.8 ps (the top's unmasked r1*d
+sum). The whole macro has a setup WNS of +32.9 ps at SS, inside the tiles,
+and a hold WNS of +2.3 ps at FF, on a load port input. Release 1.1 had +28.8
+and +4.2 ps, and its least loop +51.9 ps.
 
 Keep-out
 ========
