@@ -24,10 +24,12 @@ Views
 =====
 
 ``make handoff`` builds every view from a checkout of the repository and the
-installed tools, into ``build/handoff``. It takes about four minutes on
-eight cores and rebuilds only what its inputs' content changed. The views are those
-of release 1.2.1: the tile of release 1.2 and the top with its ECO
-(``runs/eco.rst``). ``runs/release_1_2.rst`` records the clean build that made them.
+installed tools, into ``build/handoff``. From an empty build folder it takes
+about ten minutes on eight cores, the ECO included, and it rebuilds only what
+its inputs' content changed. The views are those of release 1.2.1 (commit
+``8d3b15e``): the tile of release 1.2 and the top with its ECO
+(``runs/eco.rst``). ``runs/release_1_2.rst`` records the clean build that made
+them.
 
 =====================================  ======================================================
 File                                   Contents
@@ -136,7 +138,7 @@ and a first line that names the commit of the views it timed. ``make
 handoff`` makes it with ``make -f tools/flat.mk flat-timing`` on the
 hand-off netlists and parasitics of both levels, as the flat-timing step of
 ``make own-checks`` does. The report of release 1.2.1, from the clean build
-of its candidate commit (``runs/release_1_2.rst``), is kept as
+of its commit ``8d3b15e`` (``runs/release_1_2.rst``), is kept as
 ``runs/flat_accumulators.csv``, with the summary in ``runs/flat_timing.txt``.
 
 In that report every loop is positive. The least setup slack is +44.1 ps, on
