@@ -1263,3 +1263,11 @@ the tile and 273.186 x 212.220 um for the top. Release 1.1 keeps the RTL and
 the limits and changes the flow alone (``runs/recovery.rst``); its outlines
 are 40.986 x 62.640 um and 268.110 x 207.900 um, under the limits' ceilings
 of 2,660 and 58,200 um² of die area.
+Release 1.2 adds the spare cells of section Spare cells and keeps the RTL and
+the limits; its outlines are 41.472 x 62.640 um and 268.056 x 210.060 um.
+Release 1.2.1 is the first such ECO: the fix of review item B3 (section
+Sharing a bank) as ``eco/b3_illegal_size.patch``, laid out on release 1.2's
+routed top with new cells beside the logic that it changes, since it did not
+close in the spares alone (``runs/eco.rst``). Both are commit ``8d3b15e``
+(``runs/release_1_2.rst``). The frozen RTL in ``rtl/`` still describes
+releases 1.0 to 1.2; the patched copy describes release 1.2.1.
