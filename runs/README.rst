@@ -47,6 +47,8 @@ ECO, metal only, 2    top       routed      -2,061    n/a       +2.9     0      
 ECO, metal only, 3    top       routed      -1,580    -53,737   +4.0     0         0      n/a         eco.rst
 ECO, first sign-off   top       sign-off    n/a       n/a       n/a      0         n/a    n/a         eco.rst
 ECO sign-off          top       sign-off    +41.0     0         +1.2     0         0      3,762       eco.rst
+clean make signoff 4  all       sign-off    +39.0     0         +1.2     0         0      see record  release_1_2.rst
+release 1.2, 1.2.1    all       sign-off    +39.0     0         +1.2     0         0      see record  release_1_2.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with

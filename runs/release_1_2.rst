@@ -39,7 +39,13 @@ unchanged from the base's final layout. ``lock`` had no locked files beside the 
 and is not applicable there; the working checkout's runs passed it.
 
 The release bars, in which nothing may be open, were then applied to the same
-layouts: <RELEASE VERDICTS>
+layouts::
+
+    SIGNOFF PASS cms_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cms_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cms_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The tile's release run took 6.0 minutes, the top's 20.1 and the ECO's 20.7.
 
 All sixteen own checks of the base passed (four-state reset of the RTL and both
 netlists, scan shift through every chain, SLVT share, floorplan, keep-out wires and
