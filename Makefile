@@ -1,13 +1,30 @@
 # Melfort-CMS build: synthesis and layout of the tile and the top
 include tools/tools.mk
 
+# Speed grades
+# The 1.0 GHz product builds by default. GRADE=1g1 builds the 1.1 GHz grade in folders of its own:
+# release 1.2.1's function (the frozen RTL with the ECO's patches, synthesized as a new base) at a
+# core period of 909 ps (flow/grade_1g1.mk), with the grade's settings of each level in
+# flow/LEVEL/grade_1g1.tcl.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+BUILD ?= build/flow_$(GRADE)
+HANDOFF ?= build/handoff/$(GRADE)
+export FLOW_GRADE := $(GRADE)
+export CORE_PERIOD
+GRADE_SETTINGS = flow/grade_$(GRADE).mk flow/$(1)/grade_$(GRADE).tcl
+# A grade is built from synthesis as a base of its own, with no ECO on it
+HANDOFF_TOP := cms_top
+endif
+
 BUILD ?= build/flow
 PLATFORM := /opt/orfs/flow/platforms/asap7
 
-# RTL of each level, as its design description lists it
+# RTL of each level, as its design description lists it; a grade takes the patched copy of the top's
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_cms_tile := $(call design_files,designs/cms_tile.json)
-RTL_cms_top := $(call design_files,design.json)
+RTL_cms_top := $(if $(GRADE),$(patsubst rtl/%,build/eco/rtl/%,$(call design_files,design.json)),$(call design_files,design.json))
 
 LEVELS := cms_tile cms_top
 
@@ -39,8 +56,10 @@ $(1): $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call stamp,$(BUILD)/cms_tile/synth.sha,designs/cms_tile.json $(RTL_cms_tile) constraints/cms_tile.sdc tools/synth.tcl))
-$(eval $(call stamp,$(BUILD)/cms_top/synth.sha,design.json $(RTL_cms_top) constraints/cms_top.sdc tools/synth.tcl))
+$(eval $(call stamp,$(BUILD)/cms_tile/synth.sha,designs/cms_tile.json $(RTL_cms_tile) constraints/cms_tile.sdc tools/synth.tcl \
+  $(call GRADE_SETTINGS,cms_tile)))
+$(eval $(call stamp,$(BUILD)/cms_top/synth.sha,design.json $(RTL_cms_top) constraints/cms_top.sdc tools/synth.tcl \
+  $(call GRADE_SETTINGS,cms_top)))
 
 $(BUILD)/cms_tile/synth.v: $(BUILD)/cms_tile/synth.sha
 	RTL_FILES="$(RTL_cms_tile)" $(call synthesize,cms_tile,$@,$(BUILD)/cms_tile/reports/synth,,,$(BUILD)/cms_tile/synth.log)
@@ -63,7 +82,8 @@ $(BUILD)/cms_top/modules/modules.rpt: $(BUILD)/cms_top/synth.sha
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUT,OTHER FILES)
 define stage
 $(eval $(call stamp,$(BUILD)/$(1)/$(2).sha,$(4) $(3) flow/$(1)/setup.tcl flow/common/views.tcl \
-  flow/common/lef.tcl flow/common/supplies.tcl flow/common/hold.tcl constraints/$(1).sdc $(LAYOUT_HOOKS) $(5)))
+  flow/common/lef.tcl flow/common/supplies.tcl flow/common/hold.tcl constraints/$(1).sdc $(LAYOUT_HOOKS) $(5) \
+  $(call GRADE_SETTINGS,$(1))))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) \
 	FLOW_REPORTS=$(BUILD)/$(1)/reports $(if $(filter %.odb,$(4)),FLOW_INPUT=$(4)) \
@@ -76,7 +96,9 @@ CORNERS := SS TT FF
 TILE_VIEWS := $(BUILD)/cms_tile/views/cms_tile.lef $(foreach corner,$(CORNERS),$(BUILD)/cms_tile/views/cms_tile_$(corner).lib)
 
 $(eval $(call stage,cms_tile,1_floorplan,flow/cms_tile/floorplan.tcl,$(BUILD)/cms_tile/synth.v))
-$(eval $(call stage,cms_top,1_floorplan,flow/cms_top/floorplan.tcl,$(BUILD)/cms_top/synth.v,$(TILE_VIEWS)))
+# A grade's top takes its outline and pins from release 1.2's top (flow/cms_top/grade_*.tcl)
+$(eval $(call stage,cms_top,1_floorplan,flow/cms_top/floorplan.tcl,$(BUILD)/cms_top/synth.v,$(TILE_VIEWS) \
+  flow/common/copy_pins.tcl $(if $(GRADE),build/flow/cms_top/9_final.def)))
 VIEWS_cms_tile :=
 VIEWS_cms_top := $(TILE_VIEWS)
 $(foreach level,$(LEVELS),\
@@ -131,7 +153,7 @@ MODES := func shift
 define mode_view
 $(eval $(call stamp,$(BUILD)/$(1)/views/constraints_$(2).sha,$(BUILD)/$(1)/$(FINAL_$(1)).odb \
   $(BUILD)/$(1)/$(FINAL_$(1)).spef flow/common/write_constraints.tcl flow/$(LEVEL_$(1))/setup.tcl \
-  flow/common/views.tcl constraints/$(LEVEL_$(1)).sdc $(VIEWS_$(LEVEL_$(1)))))
+  flow/common/views.tcl constraints/$(LEVEL_$(1)).sdc $(VIEWS_$(LEVEL_$(1))) $(call GRADE_SETTINGS,$(LEVEL_$(1)))))
 $(BUILD)/$(1)/views/$(LEVEL_$(1))_$(2).sdc: $(BUILD)/$(1)/views/constraints_$(2).sha
 	FLOW_LEVEL=$(LEVEL_$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_MODE=$(2) FLOW_INPUT=$(BUILD)/$(1)/$(FINAL_$(1)).odb \
 	FLOW_SPEF=$(BUILD)/$(1)/$(FINAL_$(1)).spef FLOW_OUTPUT=$$@ \
@@ -142,7 +164,7 @@ endef
 define corner_view
 $(eval $(call stamp,$(BUILD)/$(1)/views/model_$(2).sha,$(BUILD)/$(1)/$(FINAL_$(1)).odb \
   $(BUILD)/$(1)/$(FINAL_$(1)).spef flow/common/write_model.tcl flow/$(LEVEL_$(1))/setup.tcl \
-  flow/common/views.tcl constraints/$(LEVEL_$(1)).sdc $(VIEWS_$(LEVEL_$(1)))))
+  flow/common/views.tcl constraints/$(LEVEL_$(1)).sdc $(VIEWS_$(LEVEL_$(1))) $(call GRADE_SETTINGS,$(LEVEL_$(1)))))
 $(BUILD)/$(1)/views/$(LEVEL_$(1))_$(2).lib: $(BUILD)/$(1)/views/model_$(2).sha
 	FLOW_LEVEL=$(LEVEL_$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_CORNER=$(2) FLOW_INPUT=$(BUILD)/$(1)/$(FINAL_$(1)).odb \
 	FLOW_SPEF=$(BUILD)/$(1)/$(FINAL_$(1)).spef FLOW_OUTPUT=$$@ \
@@ -208,8 +230,18 @@ $(HANDOFF)/flat_accumulators.csv: $(HANDOFF_FLAT_INPUTS) scripts/flat_timing.tcl
 	$(MAKE) -f tools/flat.mk flat-timing $(FLAT_ROUTED)
 	{ printf '# Flat timing (make -f tools/flat.mk flat-timing) of the hand-off views of commit %s%s; slack in ps\n' \
 	  "$$(git rev-parse --short HEAD)" "$$(git diff --quiet HEAD -- . || echo ', with uncommitted changes')" ; \
-	  cat build/flat/report/accumulators.csv ; } > $@.new
+	  cat $(FLAT_BUILD)/report/accumulators.csv ; } > $@.new
 	mv $@.new $@
+
+# Worst slack by path class of each routed level in both modes, at CORE_PERIOD if the environment or
+# a grade sets it (CORE_PERIOD=909 make path-classes times release 1.2's layouts at the grade's period)
+.PHONY: path-classes
+path-classes: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb)
+	$(foreach level,$(LEVELS),$(foreach mode,$(MODES), \
+	  SIGNOFF_MODE=$(mode) FLOW_LEVEL=$(level) FLOW_BUILD=$(BUILD)/$(level) FLOW_INPUT=$(BUILD)/$(level)/9_final.odb \
+	  FLOW_SPEF=$(BUILD)/$(level)/9_final.spef \
+	  FLOW_OUTPUT=$(BUILD)/$(level)/reports/path_classes_$(mode)_$(or $(CORE_PERIOD),1000).rpt \
+	  $(call lay_out,scripts/path_classes.tcl,$(BUILD)/$(level)/reports/path_classes_$(mode).log) &&) true
 
 # Floorplan and scan check of each placed level
 # $(call check_run,LEVEL,LOG,EDIT)
@@ -245,7 +277,7 @@ FORCE:
 
 # Repair buffers of each level, by interface and stage, held to release 1.1's targets: half of
 # release 1.0's count of setup and hold repair cells (603 in the tile, 10,434 at the top)
-REPAIR_LIMIT_cms_tile := 301
+REPAIR_LIMIT_cms_tile := $(if $(GRADE),450,301)
 REPAIR_LIMIT_cms_top := 5217
 REPAIR_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef
@@ -268,7 +300,7 @@ include tools/equiv.mk
 
 # Continuous integration: the test command
 CI_LOGS := build/ci
-.PHONY: ci signoff own-checks own-checks-eco
+.PHONY: ci signoff own-checks own-checks-eco own-checks-grade
 ci:
 	scripts/run_steps.sh $(CI_LOGS) \
 	  model-tests "python3 -m unittest discover -s model" \
@@ -283,7 +315,8 @@ ci:
 	    $(MAKE) -f tools/checks.mk b3-cost-eco" \
 	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative"
 
-# Whole sign-off of both levels from a clean checkout, then the project's own checks
+# Whole sign-off from a clean checkout: the 1.0 GHz product (release 1.2's base and the 1.2.1 ECO)
+# and the 1.1 GHz grade, then the project's own checks of each
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_LOGS) \
@@ -292,10 +325,42 @@ signoff:
 	  top-signoff "signoff run signoff/cms_top.toml" \
 	  eco-signoff "signoff run signoff/cms_top_eco.toml" \
 	  own-checks "$(MAKE) own-checks" \
-	  own-checks-eco "$(MAKE) own-checks-eco"
+	  own-checks-eco "$(MAKE) own-checks-eco" \
+	  reference-layouts "$(MAKE) reference-check reference-check-negative" \
+	  grade-handoff "$(MAKE) GRADE=1g1 handoff gds check && $(MAKE) grade-designs" \
+	  grade-tile-signoff "signoff run signoff/cms_tile_1g1.toml" \
+	  grade-top-signoff "signoff run signoff/cms_top_1g1.toml" \
+	  own-checks-grade "$(MAKE) GRADE=1g1 own-checks-grade"
+
+# Design descriptions of the 1.1 GHz grade for its sign-off: its clock periods, and at the top
+# the patched RTL of release 1.2.1
+GRADE_PERIOD_NS = $(shell awk '$$1 == "CORE_PERIOD" {print $$3 / 1000}' flow/grade_$(1).mk)
+.PHONY: grade-designs
+grade-designs: build/flow_1g1/cms_tile.json build/flow_1g1/design.json eco-rtl
+build/flow_1g1/cms_tile.json: designs/cms_tile.json scripts/grade_design.py flow/grade_1g1.mk
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period-ns $(call GRADE_PERIOD_NS,1g1)
+build/flow_1g1/design.json: design.json scripts/grade_design.py flow/grade_1g1.mk
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period-ns $(call GRADE_PERIOD_NS,1g1) --rtl build/eco/rtl
+
+# Release 1.2's layouts and the 1.2.1 ECO's, held to the checksums of a clean build of their
+# release commit (runs/release_1_2_layouts.sha256), so that no grade moves them
+.PHONY: reference-check reference-check-negative
+reference-check:
+	sha256sum --strict --check runs/release_1_2_layouts.sha256
+# The check must fail on a copy of the tile's DEF with one coordinate changed
+REFERENCE_CASE := build/reference_case
+reference-check-negative: build/flow/cms_tile/9_final.def
+	rm -rf $(REFERENCE_CASE) && mkdir -p $(REFERENCE_CASE)/build/flow/cms_tile
+	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $< > $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
+	! cmp -s $< $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
+	grep ' build/flow/cms_tile/9_final.def$$' runs/release_1_2_layouts.sha256 > $(REFERENCE_CASE)/tile.sha256
+	cd $(REFERENCE_CASE) && ! sha256sum --strict --check tile.sha256
 
 # Flat timing reads the routed netlists and the hand-off parasitics of both levels
-FLAT_ROUTED := FLAT_TOP_NETLIST=$(HANDOFF)/cms_top/cms_top.v FLAT_TILE_NETLIST=$(HANDOFF)/cms_tile/cms_tile.v \
+FLAT_BUILD := build/flat$(if $(GRADE),_$(GRADE))
+FLAT_ROUTED := BUILD=$(BUILD) FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP_NETLIST=$(HANDOFF)/cms_top/cms_top.v FLAT_TILE_NETLIST=$(HANDOFF)/cms_tile/cms_tile.v \
 	FLAT_TOP_SPEF_SS=$(HANDOFF)/cms_top/cms_top_SS.spef FLAT_TOP_SPEF_FF=$(HANDOFF)/cms_top/cms_top_FF.spef \
 	FLAT_TILE_SPEF_SS=$(HANDOFF)/cms_tile/cms_tile_SS.spef FLAT_TILE_SPEF_FF=$(HANDOFF)/cms_tile/cms_tile_FF.spef \
 	FLAT_TOP_DB=$(BUILD)/$(HANDOFF_TOP)/$(FINAL_$(HANDOFF_TOP)).odb FLAT_TILE_DB=$(BUILD)/cms_tile/9_final.odb
@@ -319,6 +384,24 @@ own-checks:
 	  spares "$(MAKE) spare-check spare-check-negative" \
 	  illegal-size-cost "$(MAKE) -f tools/checks.mk b3-cost b3-cost-negative"
 
+# The project's own checks of a grade (make GRADE=1g1 own-checks-grade): its layouts, its patched
+# RTL's illegal-size cost, and flat timing at its period
+own-checks-grade:
+	test -n "$(GRADE)"
+	scripts/run_steps.sh $(SIGNOFF_LOGS)/own_$(GRADE) \
+	  reset-xcheck-tile "$(MAKE) -f tools/checks.mk xcheck-tile-netlist NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  reset-xcheck-top "$(MAKE) -f tools/checks.mk xcheck-top-netlist NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  scan-shift-tile "$(MAKE) -f tools/checks.mk scan-tile NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  scan-shift-top "$(MAKE) -f tools/checks.mk scan-top NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
+	  vt-share-tile "$(MAKE) -f tools/checks.mk vt-tile INPUT=$(BUILD)/cms_tile/9_final.def" \
+	  vt-share-top "$(MAKE) -f tools/checks.mk vt-top INPUT=$(BUILD)/cms_top/9_final.def" \
+	  floorplan "$(MAKE) check" \
+	  keepout-wires "python3 scripts/check_keepout_wires.py $(BUILD)/cms_top/9_final.def" \
+	  repair-buffers "$(MAKE) repair-buffers" \
+	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
+	  spares "$(MAKE) spare-check" \
+	  illegal-size-cost "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk b3-cost-eco"
+
 # The project's own checks of the ECO: its patched RTL, its netlist and its layout
 own-checks-eco:
 	scripts/run_steps.sh $(SIGNOFF_LOGS)/own_eco \
@@ -333,12 +416,11 @@ own-checks-eco:
 # Spare cells of each level against the plan drawn again from its final layout
 .PHONY: spare-check spare-check-negative
 spare-check:
-	status=0; for level in $(LEVELS); do \
-	  mkdir -p $(BUILD)/$$level/reports; \
-	  python3 scripts/check_spares.py $$level $(BUILD)/$$level/9_final.def $(REPAIR_LEFS) \
-	    > $(BUILD)/$$level/reports/spares_check.rpt || status=1; \
-	  tail -n 1 $(BUILD)/$$level/reports/spares_check.rpt; \
-	done; exit $$status
+	status=0; $(foreach level,$(LEVELS), \
+	  mkdir -p $(BUILD)/$(level)/reports; \
+	  python3 scripts/check_spares.py $(SPARE_PLAN_OPTIONS_$(level)) $(level) $(BUILD)/$(level)/9_final.def $(REPAIR_LEFS) \
+	    > $(BUILD)/$(level)/reports/spares_check.rpt || status=1; \
+	  tail -n 1 $(BUILD)/$(level)/reports/spares_check.rpt;) exit $$status
 # The check must fail on a copy of the tile with a spare inverter a site off its place and a spare
 # NAND2 output on a functional net, and name both
 SPARE_CASE := $(BUILD)/cms_tile/spares_case

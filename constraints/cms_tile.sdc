@@ -8,8 +8,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
+# A speed grade sets the core period in CORE_PERIOD (1000 ps unless set).
 if {$mode eq "shift"} {
   set period 10000
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set period $::env(CORE_PERIOD)
 } else {
   set period 1000
 }

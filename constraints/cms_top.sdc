@@ -8,9 +8,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Clocks
+# A speed grade sets the core period in CORE_PERIOD (1000 ps unless set). The register clock is
+# timed at four core periods, the rate at which the testbench runs it.
 if {$mode eq "shift"} {
   set core_period 10000
   set register_period 10000
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+  set register_period [expr {4 * $core_period}]
 } else {
   set core_period 1000
   set register_period 4000

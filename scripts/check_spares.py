@@ -349,13 +349,13 @@ class Checker:
         return found
 
 
-def check(level, def_path, lef_paths, taken_path):
+def check(level, def_path, lef_paths, taken_path, narrow=False):
     faults = Faults()
     notes = []
 
     # Plan, cells and nets
     try:
-        cells, sizes = spare_plan.plan(level, def_path, lef_paths)
+        cells, sizes = spare_plan.plan(level, def_path, lef_paths, narrow)
     except SystemExit:
         faults.add("plan", f"no plan could be drawn from {def_path}")
         return faults, notes, None
@@ -496,8 +496,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--taken", help="file of spare names that an ECO has used, one a line")
+    parser.add_argument("--narrow", action="store_true", help="the plan was drawn with spare_plan.py --narrow")
     args = parser.parse_args()
-    faults, notes, summary = check(args.level, args.def_file, args.lef, args.taken)
+    faults, notes, summary = check(args.level, args.def_file, args.lef, args.taken, args.narrow)
     for line in notes + faults.lines:
         print(line)
     if faults.lines:

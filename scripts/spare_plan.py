@@ -307,7 +307,20 @@ def tile_anchors(layout):
     return anchors
 
 
-def plan(level, def_path, lef_paths):
+def split_rows(rows, count, sizes):
+    """The cells of a group's rows laid again in count rows of about equal width."""
+    cells = [kind for row in rows for kind in row]
+    total = sum(sizes[MASTERS[kind]][0] for kind in cells)
+    split = [[] for _ in range(count)]
+    width = 0
+    for kind in cells:
+        line = min(count - 1, int(width * count // total))
+        split[line].append(kind)
+        width += sizes[MASTERS[kind]][0]
+    return split
+
+
+def plan(level, def_path, lef_paths, narrow=False):
     sizes = read_lef_sizes(lef_paths)
     for master in MASTERS.values():
         if master not in sizes:
@@ -337,6 +350,9 @@ def plan(level, def_path, lef_paths):
         if level == "cms_tile" and region == TILE_FLOP_REGION:
             rows[1].insert(0, "flop")
         placed = packer.place_group(group, anchor, rows)
+        if placed is None and narrow:
+            # Where a channel is too narrow for the group, one more row of fewer cells
+            placed = packer.place_group(group, anchor, split_rows(rows, len(rows) + 1, sizes))
         if placed is None:
             print(f"spare plan: group {group} at ({anchor[0]:.1f}, {anchor[1]:.1f}) has no room and is left out",
                   file=sys.stderr)
@@ -362,8 +378,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--summary", action="store_true")
+    parser.add_argument("--narrow", action="store_true", help="a group that does not fit may take one more row")
     args = parser.parse_args()
-    cells, sizes = plan(args.level, args.def_file, args.lef)
+    cells, sizes = plan(args.level, args.def_file, args.lef, args.narrow)
     if args.summary:
         kinds = {}
         for cell in cells:

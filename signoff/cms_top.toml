@@ -6,6 +6,21 @@ synth = "build/flow/cms_top/synth.v"
 def = "build/flow/cms_top/9_final.def"
 gds = "build/flow/cms_top/cms_top.gds"
 
+# The hardened tile, eight copies
+[[macro]]
+name = "cms_tile"
+lef = "build/flow/cms_tile/views/cms_tile.lef"
+gds = "build/flow/cms_tile/cms_tile.gds"
+lib = { slow = "build/flow/cms_tile/views/cms_tile_SS.lib", typical = "build/flow/cms_tile/views/cms_tile_TT.lib", fast = "build/flow/cms_tile/views/cms_tile_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cms_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cms_top.sdc"]
+
 # Targets of release 1.1, against release 1.0's figures (runs/recovery.rst). The count of repair
 # buffers is the project's own check (make repair-buffers), since sign-off has no such figure.
 [[goal]]

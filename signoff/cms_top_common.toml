@@ -1,24 +1,9 @@
-# Macros, modes, ports, crossings and exceptions of the top, for the base and its ECO
+# Macros, ports, crossings and exceptions of the top, for every grade and the ECO
 
 # Source/prediction and residual banks
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
-
-# The hardened tile, eight copies
-[[macro]]
-name = "cms_tile"
-lef = "build/flow/cms_tile/views/cms_tile.lef"
-gds = "build/flow/cms_tile/cms_tile.gds"
-lib = { slow = "build/flow/cms_tile/views/cms_tile_SS.lib", typical = "build/flow/cms_tile/views/cms_tile_TT.lib", fast = "build/flow/cms_tile/views/cms_tile_FF.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cms_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cms_top.sdc"]
 
 # Scan ports: 30% of their clock's period outside, in both modes
 [[timing.port]]

@@ -8,6 +8,21 @@ synth = "build/eco/synth/synth.v"
 def = "build/flow/cms_top_eco/11_final.def"
 gds = "build/flow/cms_top_eco/cms_top.gds"
 
+# The hardened tile, eight copies
+[[macro]]
+name = "cms_tile"
+lef = "build/flow/cms_tile/views/cms_tile.lef"
+gds = "build/flow/cms_tile/cms_tile.gds"
+lib = { slow = "build/flow/cms_tile/views/cms_tile_SS.lib", typical = "build/flow/cms_tile/views/cms_tile_TT.lib", fast = "build/flow/cms_tile/views/cms_tile_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cms_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cms_top.sdc"]
+
 # ECO of release 1.2.1 on release 1.2's routed top. In the spares and metal alone the fix missed
 # setup by 1.5 ns (runs/eco.rst), so it places new cells beside the logic: the base layers change,
 # the pins, the outline and the clock tree do not, and no flop is added.

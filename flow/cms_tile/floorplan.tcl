@@ -21,9 +21,14 @@ set core_area [expr {($cell_area * (1 + $growth) + $spare_area) / $utilization}]
 # The outline height is whole rows and on the M4 track pitch, so that the top can stack tiles on
 # its own rows and tracks.
 set pitch [[[[ord::get_db] getTech] findLayer $pin_layer] getPitch]
-set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
-while {(round($rows * $row_height * $dbu) + round(2 * $core_margin * $dbu)) % $pitch} {
-  incr rows
+if {[info exists outline_rows]} {
+  # A speed grade keeps the height of the release that it replaces.
+  set rows $outline_rows
+} else {
+  set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
+  while {(round($rows * $row_height * $dbu) + round(2 * $core_margin * $dbu)) % $pitch} {
+    incr rows
+  }
 }
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
 # The height moves in steps of 16 rows (4.32 um) to stay on the pitch, so the width takes the area:
@@ -31,6 +36,9 @@ set die_height [expr {$rows * $row_height + 2 * $core_margin}]
 set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
 set narrowest [expr {int(ceil(($die_height / ($aspect * 1.02) - 2 * $core_margin) / $site_width))}]
 set sites [expr {max($sites, $narrowest)}]
+if {[info exists outline_sites]} {
+  set sites $outline_sites
+}
 set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 puts [format "Tile outline %.3f x %.3f um, %d rows of %d sites, cells %.1f um2" \
   $die_width $die_height $rows $sites $cell_area]

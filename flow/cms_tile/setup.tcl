@@ -37,6 +37,7 @@ set core_margin 0.54
 
 # Spare cells of the plan (scripts/spare_plan.py --summary), placed after global placement
 set spare_area 18.17
+set spare_plan_options {}
 set pin_layer M4
 set routing_layers M2-M5
 
@@ -61,3 +62,8 @@ set layer_adjustments {M2-M5 0.25}
 
 # Interfaces whose registers share one clock arrival, for the reports
 set port_groups {replay rp_* sums acc_*}
+
+# Settings of a speed grade
+if {[info exists ::env(FLOW_GRADE)]} {
+  source flow/cms_tile/grade_$::env(FLOW_GRADE).tcl
+}

@@ -46,11 +46,17 @@ set core_area [expr {($cell_area + $spare_area) / $utilization}]
 
 # The north core edge lies on the M4 track pitch, so the upper tiles sit flush with it.
 set pitch [[[$db getTech] findLayer M4] getPitch]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-while {(round($rows * $row_height * $dbu) + round($core_margin * $dbu)) % $pitch} {
-  incr rows
+if {[info exists outline_rows]} {
+  # A speed grade keeps the outline of the release that it replaces.
+  set rows $outline_rows
+  set sites $outline_sites
+} else {
+  set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+  while {(round($rows * $row_height * $dbu) + round($core_margin * $dbu)) % $pitch} {
+    incr rows
+  }
+  set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
 }
-set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
 set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
 set core_left $core_margin
@@ -163,6 +169,12 @@ set_io_pin_constraint -pin_names [get_ports res_*] -region right:$band_bottom-$b
 set_io_pin_constraint -pin_names [get_ports cfg_*] -region top:*
 set_io_pin_constraint -pin_names [get_ports {clk rst_n reg_clk reg_rst_n scan_*}] -region bottom:*
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2
+
+# A speed grade takes every signal pin's shape and place from the release that it replaces.
+if {[info exists reference_pins]} {
+  source flow/common/copy_pins.tcl
+  copy_pins $block $reference_pins
+}
 
 source flow/common/supplies.tcl
 write_db $::env(FLOW_OUTPUT).odb

@@ -44,6 +44,7 @@ set core_margin 0.54
 
 # Spare cells of the plan (scripts/spare_plan.py --summary), placed after global placement
 set spare_area 84.75
+set spare_plan_options {}
 set routing_layers M2-M7
 set horizontal_pin_layer M6
 set vertical_pin_layer M7
@@ -90,3 +91,8 @@ set layer_adjustments {M2-M5 0.25 M6-M7 0.0}
 
 # Interfaces whose registers share one clock arrival, for the reports
 set port_groups {load ld_* result res_* register cfg_*}
+
+# Settings of a speed grade
+if {[info exists ::env(FLOW_GRADE)]} {
+  source flow/cms_top/grade_$::env(FLOW_GRADE).tcl
+}

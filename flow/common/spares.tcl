@@ -11,7 +11,7 @@ if {$level eq "cms_top"} {
 }
 set plan_file $::env(FLOW_BUILD)/reports/spares.csv
 file mkdir [file dirname $plan_file]
-exec python3 scripts/spare_plan.py $level [file rootname $::env(FLOW_INPUT)].def {*}$lefs > $plan_file 2> $plan_file.notes
+exec python3 scripts/spare_plan.py {*}$spare_plan_options $level [file rootname $::env(FLOW_INPUT)].def {*}$lefs > $plan_file 2> $plan_file.notes
 set notes [open $plan_file.notes]
 puts [read $notes]
 close $notes

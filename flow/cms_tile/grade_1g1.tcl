@@ -1,0 +1,7 @@
+# 1.1 GHz grade of the tile
+
+# Outline
+# The height is release 1.2's: one more step of rows would put the upper tile row into the top's
+# keep-out halo. The width is the most that the die ceiling of 2,625 um2 allows, 756 sites.
+set outline_rows 228
+set outline_sites 756
