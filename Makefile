@@ -4,7 +4,7 @@ include tools/tools.mk
 # Speed grades
 # The 1.0 GHz product builds by default. GRADE=1g1 builds the 1.1 GHz grade in folders of its own:
 # release 1.2.1's function (the frozen RTL with the ECO's patches, synthesized as a new base) at a
-# core period of 909 ps (flow/grade_1g1.mk), with the grade's settings of each level in
+# core period of 908 ps (flow/grade_1g1.mk), with the grade's settings of each level in
 # flow/LEVEL/grade_1g1.tcl.
 GRADE ?=
 ifneq ($(GRADE),)
@@ -16,6 +16,9 @@ export CORE_PERIOD
 GRADE_SETTINGS = flow/grade_$(GRADE).mk flow/$(1)/grade_$(GRADE).tcl
 # A grade is built from synthesis as a base of its own, with no ECO on it
 HANDOFF_TOP := cms_top
+else
+# The 1.0 GHz product never takes a period from the environment
+unexport CORE_PERIOD FLOW_GRADE
 endif
 
 BUILD ?= build/flow
@@ -79,6 +82,9 @@ $(BUILD)/cms_top/modules/modules.rpt: $(BUILD)/cms_top/synth.sha
 	RTL_FILES="$(RTL_cms_top)" $(call synthesize,cms_top,$(@D)/modules.v,$(@D),cms_tile,modules,$(@D)/synth.log)
 
 # Layout stages
+# Extraction as sign-off extracts, where a level's settings ask for it (flow/common/extract.tcl)
+EXTRACTION := openroad -exit -no_init -no_splash -threads $(THREADS)
+
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUT,OTHER FILES)
 define stage
 $(eval $(call stamp,$(BUILD)/$(1)/$(2).sha,$(4) $(3) flow/$(1)/setup.tcl flow/common/views.tcl \
@@ -86,7 +92,7 @@ $(eval $(call stamp,$(BUILD)/$(1)/$(2).sha,$(4) $(3) flow/$(1)/setup.tcl flow/co
   $(call GRADE_SETTINGS,$(1))))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) \
-	FLOW_REPORTS=$(BUILD)/$(1)/reports $(if $(filter %.odb,$(4)),FLOW_INPUT=$(4)) \
+	FLOW_REPORTS=$(BUILD)/$(1)/reports $(if $(filter %.odb,$(4)),FLOW_INPUT=$(4)) FLOW_EXTRACT="$(EXTRACTION)" \
 	$$(call lay_out,$(3),$(BUILD)/$(1)/$(2).log)
 	$$(call log_clean,$(BUILD)/$(1)/$(2).log)
 	touch $$@
@@ -101,6 +107,7 @@ $(eval $(call stage,cms_top,1_floorplan,flow/cms_top/floorplan.tcl,$(BUILD)/cms_
   flow/common/copy_pins.tcl $(if $(GRADE),build/flow/cms_top/9_final.def)))
 VIEWS_cms_tile :=
 VIEWS_cms_top := $(TILE_VIEWS)
+EXTRACTION_SCRIPTS := flow/common/extract.tcl flow/common/signoff_extraction.tcl
 $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),2_pdn,flow/$(level)/pdn.tcl,$(BUILD)/$(level)/1_floorplan.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),3_scan,flow/common/scan_swap.tcl,$(BUILD)/$(level)/2_pdn.odb,$(VIEWS_$(level)))) \
@@ -111,8 +118,10 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),6_placed,flow/common/placed_timing.tcl,$(BUILD)/$(level)/5_stitch.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
   $(eval $(call stage,$(level),7_clock,flow/$(level)/clock.tcl,$(BUILD)/$(level)/6_placed.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
   $(eval $(call stage,$(level),8_route,flow/common/route.tcl,$(BUILD)/$(level)/7_clock.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
-  $(eval $(call stage,$(level),8_eco,flow/$(level)/eco.tcl,$(BUILD)/$(level)/8_route.odb,$(VIEWS_$(level)) flow/common/reports.tcl)) \
-  $(eval $(call stage,$(level),9_final,flow/common/final.tcl,$(BUILD)/$(level)/8_eco.odb,$(VIEWS_$(level)) flow/common/reports.tcl)))
+  $(eval $(call stage,$(level),8_eco,flow/$(level)/eco.tcl,$(BUILD)/$(level)/8_route.odb,$(VIEWS_$(level)) flow/common/reports.tcl \
+    $(EXTRACTION_SCRIPTS))) \
+  $(eval $(call stage,$(level),9_final,flow/common/final.tcl,$(BUILD)/$(level)/8_eco.odb,$(VIEWS_$(level)) flow/common/reports.tcl \
+    $(EXTRACTION_SCRIPTS))))
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/1_floorplan.odb))
@@ -221,6 +230,15 @@ endef
 HANDOFF_TOP ?= cms_top_eco
 $(foreach folder,cms_tile $(HANDOFF_TOP),$(eval $(call handoff_level,$(folder))))
 
+# The 1.0 GHz product's views go to build/handoff, the 1.1 GHz grade's to build/handoff/1g1.
+# The grade's top takes its pins from release 1.2's top, so the product is built first.
+ifeq ($(GRADE),)
+.PHONY: handoff-grades
+handoff: handoff-grades
+handoff-grades: handoff-cms_tile handoff-cms_top
+	$(MAKE) GRADE=1g1 handoff
+endif
+
 # Worst slack of every accumulator loop in each tile instance and at the top, from flat
 # timing of the hand-off views, with the commit that they were built from
 handoff: $(HANDOFF)/flat_accumulators.csv
@@ -233,15 +251,18 @@ $(HANDOFF)/flat_accumulators.csv: $(HANDOFF_FLAT_INPUTS) scripts/flat_timing.tcl
 	  cat $(FLAT_BUILD)/report/accumulators.csv ; } > $@.new
 	mv $@.new $@
 
-# Worst slack by path class of each routed level in both modes, at CORE_PERIOD if the environment or
-# a grade sets it (CORE_PERIOD=909 make path-classes times release 1.2's layouts at the grade's period)
+# Worst slack by path class of each routed level in both modes, at the grade's period or at
+# PERIOD (make path-classes PERIOD=908 times release 1.2's layouts at the 1.1 GHz grade's period).
+# It reads the routed levels as they stand and builds nothing.
+CLASS_PERIOD = $(or $(PERIOD),$(CORE_PERIOD),1000)
 .PHONY: path-classes
-path-classes: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb)
+path-classes:
 	$(foreach level,$(LEVELS),$(foreach mode,$(MODES), \
-	  SIGNOFF_MODE=$(mode) FLOW_LEVEL=$(level) FLOW_BUILD=$(BUILD)/$(level) FLOW_INPUT=$(BUILD)/$(level)/9_final.odb \
-	  FLOW_SPEF=$(BUILD)/$(level)/9_final.spef \
-	  FLOW_OUTPUT=$(BUILD)/$(level)/reports/path_classes_$(mode)_$(or $(CORE_PERIOD),1000).rpt \
-	  $(call lay_out,scripts/path_classes.tcl,$(BUILD)/$(level)/reports/path_classes_$(mode).log) &&) true
+	  test -f $(BUILD)/$(level)/9_final.odb && \
+	  CORE_PERIOD=$(CLASS_PERIOD) SIGNOFF_MODE=$(mode) FLOW_LEVEL=$(level) FLOW_BUILD=$(BUILD)/$(level) \
+	  FLOW_INPUT=$(BUILD)/$(level)/9_final.odb FLOW_SPEF=$(BUILD)/$(level)/9_final.spef \
+	  FLOW_OUTPUT=$(BUILD)/$(level)/reports/path_classes_$(mode)_$(CLASS_PERIOD).rpt \
+	  $(call lay_out,scripts/path_classes.tcl,$(BUILD)/$(level)/reports/path_classes_$(mode).log) &&)) true
 
 # Floorplan and scan check of each placed level
 # $(call check_run,LEVEL,LOG,EDIT)
@@ -313,7 +334,10 @@ ci:
 	  own-check-negatives "$(MAKE) -f tools/checks.mk check-negative" \
 	  illegal-size-cost "$(MAKE) -f tools/checks.mk b3-cost b3-cost-negative && $(MAKE) eco-rtl && \
 	    $(MAKE) -f tools/checks.mk b3-cost-eco" \
-	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative"
+	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative" \
+	  grade-function "$(MAKE) grade-designs && \
+	    signoff run signoff/cms_tile_1g1.toml --only lock,design,bench --out $(CI_LOGS)/grade_tile_function && \
+	    signoff run signoff/cms_top_1g1.toml --only lock,design,bench --out $(CI_LOGS)/grade_top_function"
 
 # Whole sign-off from a clean checkout: the 1.0 GHz product (release 1.2's base and the 1.2.1 ECO)
 # and the 1.1 GHz grade, then the project's own checks of each
@@ -344,19 +368,27 @@ build/flow_1g1/design.json: design.json scripts/grade_design.py flow/grade_1g1.m
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $< $@ --period-ns $(call GRADE_PERIOD_NS,1g1) --rtl build/eco/rtl
 
-# Release 1.2's layouts and the 1.2.1 ECO's, held to the checksums of a clean build of their
-# release commit (runs/release_1_2_layouts.sha256), so that no grade moves them
+# Release 1.2's layouts and the 1.2.1 ECO's, held to a clean build of their release commit, so that
+# no grade moves them: the tile's and the top's final DEFs byte for byte
+# (runs/release_1_2_layouts.sha256), and all three with each net's pins sorted
+# (runs/release_1_2_layouts.digest), since the ECO's derivation orders a rewired net's loads anew
+# in each run
 .PHONY: reference-check reference-check-negative
 reference-check:
 	sha256sum --strict --check runs/release_1_2_layouts.sha256
-# The check must fail on a copy of the tile's DEF with one coordinate changed
+	python3 scripts/def_digest.py --check runs/release_1_2_layouts.digest
+# Both comparisons must fail on a copy of the tile's DEF with one coordinate changed
 REFERENCE_CASE := build/reference_case
 reference-check-negative: build/flow/cms_tile/9_final.def
 	rm -rf $(REFERENCE_CASE) && mkdir -p $(REFERENCE_CASE)/build/flow/cms_tile
 	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $< > $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
 	! cmp -s $< $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
 	grep ' build/flow/cms_tile/9_final.def$$' runs/release_1_2_layouts.sha256 > $(REFERENCE_CASE)/tile.sha256
-	cd $(REFERENCE_CASE) && ! sha256sum --strict --check tile.sha256
+	grep ' build/flow/cms_tile/9_final.def$$' runs/release_1_2_layouts.digest > $(REFERENCE_CASE)/tile.digest
+	cd $(REFERENCE_CASE) && ! sha256sum --strict --check tile.sha256 > sha256.log 2>&1
+	grep -x 'build/flow/cms_tile/9_final.def: FAILED' $(REFERENCE_CASE)/sha256.log
+	cd $(REFERENCE_CASE) && ! python3 $(CURDIR)/scripts/def_digest.py --check tile.digest > digest.log 2>&1
+	grep -x 'build/flow/cms_tile/9_final.def: FAILED' $(REFERENCE_CASE)/digest.log
 
 # Flat timing reads the routed netlists and the hand-off parasitics of both levels
 FLAT_BUILD := build/flat$(if $(GRADE),_$(GRADE))

@@ -76,6 +76,7 @@ foreach corner $corners {
 
 set results {}
 set counts {}
+set cells {}
 foreach {check corner} {max SS min FF} {
   set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 200000 \
     -endpoint_path_count 1 -slack_max 200]
@@ -94,6 +95,18 @@ foreach {check corner} {max SS min FF} {
     if {$slack < 0} {
       dict incr counts $key
     }
+    # Cells on the data part of setup paths within 100 ps of missing, for the thresholds by class
+    if {$check eq "max" && $slack < 100} {
+      foreach pin [[$path path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL"} {
+          dict set cells $class [get_full_name $inst] [get_property $inst ref_name]
+        }
+        if {[pin_name $pin] eq $start} {
+          break
+        }
+      }
+    }
   }
 }
 
@@ -103,5 +116,30 @@ puts $out [format "# %s, %s mode, core period %s ps: class, worst slack within 2
 foreach key [lsort [dict keys $results]] {
   lassign [dict get $results $key] slack start end
   puts $out [format "%-6s %-4s %-17s %8.1f %6d  %s -> %s" {*}$key $slack [dict get $counts $key] $start $end]
+}
+puts $out "# Thresholds of the cells on setup paths within 100 ps: class, cells, SLVT, LVT, RVT in %, flops and their LVT %"
+foreach class [lsort [dict keys $cells]] {
+  set shares {SL 0 L 0 R 0}
+  set flops 0
+  set lvt_flops 0
+  dict for {name master} [dict get $cells $class] {
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
+      continue
+    }
+    dict incr shares $vt
+    if {[regexp {^(SDF|DFF)} $master]} {
+      incr flops
+      if {$vt eq "L"} {
+        incr lvt_flops
+      }
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $shares]]
+  if {$total == 0} {
+    continue
+  }
+  puts $out [format "vt %-17s %6d %6.1f %6.1f %6.1f %6d %6.1f" $class $total \
+    [expr {100.0 * [dict get $shares SL] / $total}] [expr {100.0 * [dict get $shares L] / $total}] \
+    [expr {100.0 * [dict get $shares R] / $total}] $flops [expr {$flops ? 100.0 * $lvt_flops / $flops : 0}]]
 }
 close $out

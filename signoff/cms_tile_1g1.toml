@@ -1,6 +1,6 @@
 include = "signoff/cms_tile.limits.toml"
 name = "cms_tile_1g1"
-# The grade's design description (make grade-designs): the tile's RTL with a 0.909 ns clock
+# The grade's design description (make grade-designs): the tile's RTL with a 0.908 ns clock
 design = "build/flow_1g1/cms_tile.json"
 
 [files]
@@ -11,19 +11,19 @@ gds = "build/flow_1g1/cms_tile/cms_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cms_tile.sdc"]
-vars = { CORE_PERIOD = "909" }
+vars = { CORE_PERIOD = "908" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cms_tile.sdc"]
-vars = { CORE_PERIOD = "909" }
+vars = { CORE_PERIOD = "908" }
 
 # Tile boundary: the top keeps 65% of the period each way for its stub registers and wires,
-# 590.85 ps at 0.909 ns
+# 590.2 ps at the 0.908 ns that the grade is timed at (flow/grade_1g1.mk)
 [[timing.port]]
 name = "*"
-input_ns = [0.03, 0.5908]
-output_ns = [0.0, 0.5908]
+input_ns = [0.03, 0.5902]
+output_ns = [0.0, 0.5902]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 

@@ -1,7 +1,8 @@
 include = ["signoff/cms_top.limits.toml", "signoff/cms_top_common.toml"]
 name = "cms_top_1g1"
 # The grade's design description (make grade-designs): release 1.2.1's patched RTL, the core clock
-# at 0.909 ns and the register clock at four core periods, 3.636 ns, as the testbench runs it
+# at 0.908 ns (flow/grade_1g1.mk says why not 0.909) and the register clock at four core periods,
+# 3.632 ns, as the testbench runs it
 design = "build/flow_1g1/design.json"
 
 [files]
@@ -20,12 +21,12 @@ report = "build/signoff/cms_tile_1g1/report.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/cms_top.sdc"]
-vars = { CORE_PERIOD = "909" }
+vars = { CORE_PERIOD = "908" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cms_top.sdc"]
-vars = { CORE_PERIOD = "909" }
+vars = { CORE_PERIOD = "908" }
 
 # A drop-in for release 1.2.1: the outline and every pin of release 1.2's top, built in the same run
 [frozen]

@@ -5,3 +5,8 @@
 # keep-out halo. The width is the most that the die ceiling of 2,625 um2 allows, 756 sites.
 set outline_rows 228
 set outline_sites 756
+
+# Routing
+# After routing, repair and the views read the wires as sign-off extracts them: the router's own
+# extraction put the tile 6 ps behind sign-off at SS.
+set signoff_extraction 1

@@ -58,6 +58,8 @@ set setup_margin 10
 set hold_margin 6
 
 # Routing
+# Extraction after routing by the router's own rules (0) or as sign-off extracts (1)
+set signoff_extraction 0
 set layer_adjustments {M2-M5 0.25}
 
 # Interfaces whose registers share one clock arrival, for the reports

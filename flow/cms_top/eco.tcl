@@ -6,8 +6,13 @@ source flow/common/reports.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Misses on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+if {$signoff_extraction} {
+  source flow/common/signoff_extraction.tcl
+  read_signoff_extraction [file rootname $::env(FLOW_INPUT)].def $::env(FLOW_OUTPUT)_input.spef
+} else {
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing
+}
 stage_reports 8_eco_before
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 # Hold repair before routing keeps the margin on estimated wires and pads nothing beyond it, so

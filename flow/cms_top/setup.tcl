@@ -85,6 +85,8 @@ set setup_margin 10
 set hold_margin 4
 
 # Routing
+# Extraction after routing by the router's own rules (0) or as sign-off extracts (1)
+set signoff_extraction 0
 # M6 and M7 keep all their tracks. They carry only the nets that cross the SRAMs and tiles, and
 # even derated by 15% they overflowed by two tracks over the residual SRAMs' pin edge.
 set layer_adjustments {M2-M5 0.25 M6-M7 0.0}

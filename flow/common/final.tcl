@@ -33,13 +33,18 @@ write_verilog -remove_cells $physical_cells $output.v
 
 # Extraction
 # The platform has one set of extraction rules, so the three corners share one extraction.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output.spef
-foreach corner $corners {
-  read_spef -corner $corner $output.spef
+if {$signoff_extraction} {
+  source flow/common/signoff_extraction.tcl
+  read_signoff_extraction $output.def $output.spef
+} else {
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $output.spef
+  foreach corner $corners {
+    read_spef -corner $corner $output.spef
+  }
 }
 
 # Timing
