@@ -10,3 +10,8 @@ set outline_sites 756
 # After routing, repair and the views read the wires as sign-off extracts them: the router's own
 # extraction put the tile 6 ps behind sign-off at SS.
 set signoff_extraction 1
+
+# Scan chains
+# The accumulators load on a block's first beat and hold no known value after reset until then, so
+# none ends a chain: the chain's scan_out would stay unknown after reset (own four-state check).
+set scan_end_avoid {{g_slot\[*\].u_*.sum\[*}}

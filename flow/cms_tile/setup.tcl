@@ -44,6 +44,8 @@ set routing_layers M2-M5
 # Scan chains by clock: scan_in and scan_out bits of each
 set scan_chains {clk {0 1}}
 set scan_port_buffer BUFx2_ASAP7_75t_R
+# Flops that may not end a chain: none
+set scan_end_avoid {}
 
 # Placement
 set place_density 0.66

@@ -70,6 +70,8 @@ set place_density 0.62
 # Scan chains by clock: scan_in and scan_out bits of each
 set scan_chains {clk {16 17 18 19 20 21} reg_clk {22}}
 set scan_port_buffer BUFx2_ASAP7_75t_R
+# Flops that may not end a chain: none
+set scan_end_avoid {}
 
 # Clock tree, skew limit in ps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -20,6 +20,16 @@ foreach root [dict keys $flops] {
   }
 }
 
+proc avoided_end {name} {
+  set name [string map {\\ {}} $name]
+  foreach pattern $::scan_end_avoid {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 dict for {clock bits} $scan_chains {
   if {![dict exists $flops $clock]} {
     error "No scan flops on clock $clock"
@@ -67,13 +77,15 @@ dict for {clock bits} $scan_chains {
   for {set k 0} {$k < $count} {incr k} {
     set chain [lrange $order [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
 
-    # Move a first stage off the chain's end
+    # Move a first stage off the chain's end, and a register of scan_end_avoid, whose value stays
+    # unknown after reset until traffic arrives
     set last [expr {[llength $chain] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
-      if {![first_stage [lindex $chain $i]]} break
+      set candidate [lindex $chain $i]
+      if {![first_stage $candidate] && ![avoided_end [$candidate getName]]} break
     }
     if {$i < 0} {
-      error "Chain $k of $clock holds only synchronizer first stages"
+      error "Chain $k of $clock has no flop that may end it"
     }
     if {$i != $last} {
       set tail [lindex $chain $i]
