@@ -264,6 +264,17 @@ path-classes:
 	  FLOW_OUTPUT=$(BUILD)/$(level)/reports/path_classes_$(mode)_$(CLASS_PERIOD).rpt \
 	  $(call lay_out,scripts/path_classes.tcl,$(BUILD)/$(level)/reports/path_classes_$(mode).log) &&)) true
 
+# Setup and hold repair cells of each routed level by the class of the worst setup path through
+# each, for comparing a grade's repair with the product's (make repair-paths, GRADE=1g1 for the grade)
+.PHONY: repair-paths
+repair-paths:
+	$(foreach level,$(LEVELS),$(foreach prefix,rebuffer hold, \
+	  test -f $(BUILD)/$(level)/9_final.odb && \
+	  CORE_PERIOD=$(CLASS_PERIOD) REPAIR_PREFIX=$(prefix) FLOW_LEVEL=$(level) FLOW_BUILD=$(BUILD)/$(level) \
+	  FLOW_INPUT=$(BUILD)/$(level)/9_final.odb FLOW_SPEF=$(BUILD)/$(level)/9_final.spef \
+	  FLOW_OUTPUT=$(BUILD)/$(level)/reports/repair_paths_$(prefix).rpt \
+	  $(call lay_out,scripts/repair_paths.tcl,$(BUILD)/$(level)/reports/repair_paths_$(prefix).log) &&)) true
+
 # Floorplan and scan check of each placed level
 # $(call check_run,LEVEL,LOG,EDIT)
 check_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/6_placed.odb $(if $(3),CHECK_EDIT=$(3)) \

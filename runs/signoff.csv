@@ -13,18 +13,18 @@ cms_tile,synth_cells,8521
 cms_tile,timed_endpoints,6310
 cms_tile,wire_length_um,38013.6
 cms_tile_1g1,bench_tile_latency,7
-cms_tile_1g1,cell_area_um2,1490.59
+cms_tile_1g1,cell_area_um2,1480.63
 cms_tile_1g1,core_area_um2,2513.13
 cms_tile_1g1,die_area_um2,2624.87
 cms_tile_1g1,excepted_endpoints,0
 cms_tile_1g1,exceptions,2
-cms_tile_1g1,hold_slack_ns,0.006373
+cms_tile_1g1,hold_slack_ns,0.008681
 cms_tile_1g1,period_ns,0.908
-cms_tile_1g1,power_mw,5.25051
-cms_tile_1g1,setup_slack_ns,0.039313
+cms_tile_1g1,power_mw,5.14791
+cms_tile_1g1,setup_slack_ns,0.037511
 cms_tile_1g1,synth_cells,8888
 cms_tile_1g1,timed_endpoints,6310
-cms_tile_1g1,wire_length_um,39641.9
+cms_tile_1g1,wire_length_um,39321.2
 cms_top,bench_mixed_lost_cycles,0
 cms_top,bench_pass_cycles,512
 cms_top,bench_pass_cycles_8x8,32
@@ -45,20 +45,20 @@ cms_top,wire_length_um,282729
 cms_top_1g1,bench_mixed_lost_cycles,0
 cms_top_1g1,bench_pass_cycles,512
 cms_top_1g1,bench_pass_cycles_8x8,32
-cms_top_1g1,cell_area_um2,3794.01
+cms_top_1g1,cell_area_um2,3756.65
 cms_top_1g1,core_area_um2,55792.6
 cms_top_1g1,die_area_um2,56307.8
 cms_top_1g1,excepted_endpoints,184
 cms_top_1g1,exceptions,10
-cms_top_1g1,hold_slack_ns,0.002994
+cms_top_1g1,hold_slack_ns,0.003666
 cms_top_1g1,max_delays_ns,14.54
-cms_top_1g1,own_power_mw,12.8373
+cms_top_1g1,own_power_mw,12.6006
 cms_top_1g1,period_ns,0.908
-cms_top_1g1,power_mw,87.4602
-cms_top_1g1,setup_slack_ns,0.06405
+cms_top_1g1,power_mw,86.4022
+cms_top_1g1,setup_slack_ns,0.052801
 cms_top_1g1,synth_cells,19103
 cms_top_1g1,timed_endpoints,23440
-cms_top_1g1,wire_length_um,285610
+cms_top_1g1,wire_length_um,284620
 cms_top_eco,added_cells,358
 cms_top_eco,bench_mixed_lost_cycles,0
 cms_top_eco,bench_pass_cycles,512
