@@ -10,7 +10,8 @@ found five more faults during design work. The change to shared banks that
 closed D5 had a review of its own, with cases B1 to B4 and the points of
 the specification that it settled. The fixes are part of the
 specification, and the last column names the bench run or check that covers
-each one.
+each one. The 1.1 GHz grade settled a flow item of a later review (H3) and
+found four faults of its own (G1 to G4).
 
 Top bench runs are given by their ``+test`` name. The tile bench runs once
 per ``+tile_id=N`` and in its reset runs (``+test=reset``, also with
@@ -281,6 +282,72 @@ Findings during design work
        (specification, section Sharing a bank).
      - ``size_steps`` (``FIGURE mixed_lost_cycles``, at most 0),
        ``workload``, ``b2b8x8``
+
+Items of the 1.1 GHz grade
+==========================
+
+A review of release 1.2 left one item on the flow that the grade had to
+settle first (H3), and the grade's own work found four more faults (G1 to
+G4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H3
+     - The flow read the routed tile 6 to 7 ps worse at SS than sign-off
+       (+32.9 against +39.0 ps in release 1.2, and the top +36.9 against
+       +41.0 ps), so its repair bought cells that sign-off did not ask for.
+     - minor
+     - Found: the router's own extraction gives about 8% more capacitance
+       a net than sign-off's OpenRCX on the same DEF and rules; with the
+       same SPEF both timers agree within 0.1 ps. The grade's ECO round
+       and final stage extract as sign-off does; the 1.0 GHz product keeps
+       its extraction, so that its layouts stay as released.
+     - the grade's flow and sign-off figures (``runs/grade_1_3.rst``,
+       Agreement with sign-off)
+   * - G1
+     - At a period of 0.909 ns the locked top testbench's clock ran at
+       0.910 ns, since it steps each half period in whole picoseconds, and
+       its own output-edge check, made against the exact period, failed
+       every run after about 100 cycles.
+     - serious
+     - The grade is built and signed off at 0.908 ns, where the half
+       period is whole; its goal stays a period of at most 0.909 ns. The
+       locked bench is unchanged.
+     - sign-off's bench and gatesim checks of ``cms_top_1g1``
+   * - G2
+     - The 1.2.1 ECO's derivation lists a rewired net's loads in an order
+       that changes from run to run, so a clean build's ECO DEF differs
+       from another's in one net's pin order (the connections are the
+       same).
+     - minor
+     - The comparison with release 1.2.1's layouts sorts each net's pins
+       before its checksum; the tile's and top's DEFs are also compared
+       byte for byte.
+     - ``make reference-check`` and its failing case
+   * - G3
+     - In the grade's tile a scan chain ended on an accumulator register,
+       which holds no known value after reset until a block's first beat,
+       so that chain's ``scan_out`` stayed unknown in the four-state reset
+       check.
+     - minor
+     - No accumulator register may end a chain of the grade's tile
+       (``scan_end_avoid``).
+     - the four-state reset check of the grade's tile netlist
+   * - G4
+     - With the tiles 0.486 um wider, ten spare groups of the plan no
+       longer fitted the SRAM channel in three rows, and the plan dropped
+       them.
+     - minor
+     - A group that does not fit takes a fourth row, so the grade holds
+       all of release 1.2's spares.
+     - the spare check of the grade's layouts
 
 Review of shared banks
 ======================

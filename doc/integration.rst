@@ -20,11 +20,48 @@ The function, timing and floorplan are described in the specification, and
 the ports and registers in the interface specification.
 
 
+Speed grades
+============
+
+The macro comes in two grades with the same outline, the same pins (names,
+layers and places) and the same function, so that a chip can take either in
+the same place. Release 1.2.1 is the 1.0 GHz grade. Release 1.3 is the
+1.1 GHz grade, for encoder cores on a 0.909 ns clock. It carries release
+1.2.1's function, built from synthesis as a base of its own, and its
+``[frozen]`` sign-off check holds its outline and pins equal to release
+1.2's. What differs:
+
+============================  ========================  ==========================
+                              1.0 GHz, release 1.2.1    1.1 GHz, release 1.3
+============================  ========================  ==========================
+core clock, timed at          1.000 ns                  0.908 ns
+register clock, timed at      4.000 ns                  3.632 ns (275 MHz)
+power, workload at TT         80.0 mW                   87.5 mW
+own cells' power              11.36 mW                  12.84 mW
+SLVT share, tile and top      12.5%, 7.2%               17.4%, 13.9%
+tile outline                  41.418 x 62.640 um        41.904 x 62.640 um
+views                         ``build/handoff``         ``build/handoff/1g1``
+============================  ========================  ==========================
+
+The grade is timed 1 ps faster than 0.909 ns, because the locked top
+testbench can run its clock without drift only at a whole number of
+picoseconds a half period (specification, section 1.1 GHz grade). The
+register clock is timed at four core periods, as the testbench runs it:
+3.632 ns is stricter than the product's 4.0 ns and covers the specified
+250 MHz. The register port's 2.0 ns budget each way is unchanged, and the
+rule of section Clocks becomes ``reg_clk`` faster than a fifth of ``clk``,
+182 MHz at 0.909 ns. Each grade has its own Liberty, SPEF, netlist and
+SDC; the grade's SDC names a 0.908 ns core clock. The clock arrivals of the
+1.1 GHz grade at its port registers are in its Liberty, and in section
+Clocks beside the product's. Take the views of one grade, never a mix.
+
+
 Views
 =====
 
 ``make handoff`` builds every view from a checkout of the repository and the
-installed tools, into ``build/handoff``. From an empty build folder it takes
+installed tools, into ``build/handoff``, and the 1.1 GHz grade's views, the
+same files, into ``build/handoff/1g1``. From an empty build folder it takes
 about ten minutes on eight cores, the ECO included, and it rebuilds only what
 its inputs' content changed. The views are those of release 1.2.1 (commit
 ``8d3b15e``): the tile of release 1.2 and the top with its ECO
@@ -103,7 +140,11 @@ Clock        SS          TT          FF          spread over the port registers
 ===========  ==========  ==========  ==========  ==============================
 
 Release 1.1 had 347, 257 and 205 ps on ``clk`` and release 1.0 314, 232
-and 185 ps.
+and 185 ps. The 1.1 GHz grade (release 1.3, ``runs/grade_1_3.rst``) was
+closed with mean arrivals of 356, 263 and 210 ps on ``clk`` and 135, 102
+and 83 ps on ``reg_clk`` (sign-off's figures, 17 ps of spread over the port
+registers at SS), and its tile clock pins are reached 164 ps ahead of the
+top's registers at SS.
 
 Port budgets
 ============
@@ -141,7 +182,12 @@ hand-off netlists and parasitics of both levels, as the flat-timing step of
 of its commit ``8d3b15e`` (``runs/release_1_2.rst``), is kept as
 ``runs/flat_accumulators.csv``, with the summary in ``runs/flat_timing.txt``.
 
-In that report every loop is positive. The least setup slack is +44.1 ps, on
+The 1.1 GHz grade's report is ``build/handoff/1g1/flat_accumulators.csv``,
+timed at 0.908 ns: every loop is positive, the least at +59.3 ps (a tile's
+mask 1 m*m*d^2 sum) and at the top +60.9 ps (the slot's m*d^2 sum), and the
+whole macro has +39.4 ps of setup at SS and +3.4 ps of hold at FF.
+
+In release 1.2.1's report every loop is positive. The least setup slack is +44.1 ps, on
 the top slot's m*d^2 sum, and in the tiles +105.6 ps (mask 1 m*r1*d, alike in
 every instance); the least hold slack is +29.8 ps (the top's unmasked r1*d
 sum). The whole macro has a setup WNS of +32.9 ps at SS, inside the tiles,
@@ -192,7 +238,9 @@ at their own 4.64 mW each and the SRAMs as estimates; the top's static drop is
 1.59%, so the two levels together drop 1.78% of the 3% (``runs/eco.rst``;
 release 1.1: 79.4 mW, 1.58% and 0.21%). The SRAM model of the platform has a typical
 view only, so every SRAM figure (its power, the drop and the SRAM paths at
-SS and FF) is an estimate.
+SS and FF) is an estimate. The 1.1 GHz grade takes 86.40 mW in all,
+with its tiles at 5.15 mW each, and drops 1.76% at the top and 0.19% in
+the tile (``runs/grade_1_3.rst``).
 
 
 Test

@@ -914,7 +914,9 @@ flush with it, which gives 766 rows (206.82 um). The width is then 4,945
 sites (267.03 um), and the outline is 268.110 x 207.900 um (1.290:1), a die
 of 55,739.9 um², against release 1.0's 273.186 x 212.220 um (57,976 um²).
 The width follows the top's synthesized area, so it moves by a site or two
-when the top's logic changes.
+when the top's logic changes. The 1.1 GHz grade keeps release 1.2's outline
+and takes its wider tiles out of the channel and the spines (section 1.1 GHz
+grade, Area).
 
 From west to east the regions are:
 
@@ -1039,7 +1041,8 @@ Constraints
 -----------
 
 The core clock is 1.0 ns at the SS corner (0.63 V, 100 C), and hold is also
-checked at FF. Uncertainty is 30 ps for setup and 8 ps for hold. Cells and
+checked at FF. The 1.1 GHz grade times it at 0.908 ns and the register
+clock at four core periods (section 1.1 GHz grade). Uncertainty is 30 ps for setup and 8 ps for hold. Cells and
 nets get 5% derates early and late, and the SRAMs get 10% because they have
 only a typical view.
 
@@ -1128,7 +1131,9 @@ where timing needs it, and at most 25% of the cells at each level. The
 wrapper cells of the reset synchronizer and the clock gate are RVT. The SLVT
 share is measured by the project's own script on the final layout of each
 level. It is 13.7% in the routed tile and 2.75% in the routed top
-(``runs/closure_signoff.rst``).
+(``runs/closure_signoff.rst``), 12.52% and 7.18% in release 1.2, and 18.27%
+and 11.02% in the 1.1 GHz grade, whose plan by path class is given in
+section 1.1 GHz grade.
 
 
 Spare cells
@@ -1245,6 +1250,166 @@ ECO. At the top the 43 spare flops and the tree that reaches them raised the
 clock power from 2.18 mW in release 1.1 to 2.46 mW, within the top's power
 goals (``runs/eco.rst``).
 
+1.1 GHz grade
+=============
+
+Release 1.3 is a second speed grade of the macro for encoder cores on a
+faster clock, a drop-in for release 1.2.1. It carries release 1.2.1's
+function, the frozen RTL with ``eco/b3_illegal_size.patch``, synthesized
+from the patched copy as a base of its own rather than as an ECO, and it
+keeps release 1.2.1's outline and every pin (names, layers and places), so
+that chip integration can take either grade. Everything else stands as for
+the 1.0 GHz product: the corners, derates and uncertainty, scan shift at
+100 MHz, the port budgets in nanoseconds, the SLVT cap, the shares of the
+static drop, the routing layers, the keep-out, the tile latency and the
+throughput in cycles. ``make GRADE=1g1`` builds it in ``build/flow_1g1``,
+with its settings in ``flow/grade_1g1.mk`` and
+``flow/LEVEL/grade_1g1.tcl``.
+
+Period and clocks
+-----------------
+
+The grade is meant for a core period of 0.909 ns. It is built and signed
+off at 0.908 ns, 1 ps faster. The locked top testbench steps each half
+period in whole picoseconds and checks that the outputs change only right
+after a rising edge, against the exact period. At 0.909 ns its clock runs
+at 0.910 ns, and within about 100 cycles its edges drift 0.1 ns away from
+the ones it checks against, so every run failed its own edge check (see the
+run record). At 0.908 ns the half period is a whole number of picoseconds,
+the bench passes, and every timing figure of the grade holds at 0.909 ns
+with 1 ps to spare.
+
+The constraints take the core period from ``CORE_PERIOD`` (in ps, 1000
+unless set). The register clock is timed at four core periods, 3.632 ns,
+because the testbench runs it at that rate and no workload may run a clock
+faster than the constraints time it. That is stricter than the product's
+4.0 ns and covers the 250 MHz of the specification. The grade's design
+descriptions, written by ``make grade-designs``, give the same periods.
+
+The tile keeps 65% of the period outside each way, 590.2 ps, which leaves
+908 - 30 - 590.2 = 287.8 ps inside for a port path, against 320 ps at
+1.0 GHz.
+
+Area
+----
+
+The top's outline is fixed, so the grade's growth has to fit the room that
+release 1.2 left in it. The core is 266.976 x 208.980 = 55,792.6 um², and at
+54% within one point the placed cells may fill 55% of it, 30,686 um². Release
+1.2's placed cells, tiles and SRAMs at their full outline, fill 54.1%, so
+about 500 um² is left for all growth.
+
+The tile keeps its 228 rows (62.640 um), since one more step of 16 rows
+would put the upper tile row into the keep-out's halo and the tile's die
+over its ceiling, and grows in width alone. Its die may be at most
+2,625 um², so at most (2,625 / 62.640 - 1.08) / 0.054 = 756 sites wide:
+41.904 um, a die of 2,624.9 um² and a core of 40.824 x 61.56 = 2,513.1 um².
+At 58% within one point its placed cells may fill 1,432.6 to 1,482.8 um².
+Nine more sites than release 1.2's 747 take 8 x 0.486 x 62.640 = 243.5 um²
+of the top's room, which leaves about 250 um² for the top's own cells. The
+goal on the top's own routed cell area is 3,950 um², against release
+1.2.1's 3,762.2 um².
+
+In the grade's layouts the placed tile fills 59.0% of its core and the top's
+placed cells 54.5% of its own. The wider tiles narrow the SRAM channel from 7.722 to 7.236 um and each
+spine from 27.486 to 26.784 um. The corridor west of the halo stays at
+6.022 um and the halo's clearance to the upper row at 3.844 um. The spare
+groups that no longer fit the channel in three rows take a fourth row
+(``scripts/spare_plan.py --narrow``), so the grade holds release 1.2's 43
+groups and 913 spare cells at the top and 10 groups in the tile.
+
+Timing by path class
+--------------------
+
+Release 1.2's routed layouts, timed at 0.908 ns with the flow's own
+extraction (which reads 4 to 6 ps worse than sign-off's, see below), show
+where the grade has to gain. The worst setup slack at SS of each class, and
+the number of endpoints below zero, against the grade's layouts
+(``make path-classes``, ``runs/grade_1_3.rst``):
+
+================================  ==================  =====================
+Class                             release 1.2, 908    grade, 908
+================================  ==================  =====================
+tile: products (mask x terms)     -59.1 ps, 81 ends   +37.4 ps
+tile: lane sums                   -33.9 ps, 5 ends    +37.5 ps
+tile: adds into the accumulators  -31.3 ps, 9 ends    +47.9 ps
+tile: mask generator              +12.7 ps            +82.9 ps
+top: slot                         -55.1 ps, 69 ends   +52.7 ps
+top: unmasked sums                -46.6 ps, 9 ends    +61.8 ps
+top: select                       -36.2 ps, 38 ends   +61.3 ps
+top: replay spine and stubs       -35.6 ps, 12 ends   +61.3 ps
+top: accumulator loops            -33.2 ps, 11 ends   +60.9 ps
+top: SRAM writes                  +35.7 ps            over +100 ps
+top: result port                  +48.7 ps            +110.5 ps
+top: load port                    +76.7 ps            +101.6 ps
+top: SRAM reads, crossings        over +100 ps        over +100 ps
+================================  ==================  =====================
+
+Flat timing of release 1.2.1's hand-off views at 0.908 ns misses setup by
+59.1 ps at 918 endpoints, and three of the 54 accumulator loops miss: the
+top slot's m·d² sum by 47.9 ps, the unmasked r1·d and r1² sums by 36.8 and
+33.2 ps. The tiles' loops keep at least +13.6 ps. Hold and scan shift do
+not move with the period.
+
+No class needed a change to the RTL. Each is closed at its cause by the
+grade's synthesis and layout at the grade's period: synthesis maps the
+multipliers and adders for 0.908 ns (3.0% more tile area, 1.0% more of the
+top's own), and the layout's repair sizes the cells and takes SLVT cells
+on the paths that need them. The accumulator loops are self-loops, which
+no clock skew can help, and they close by the faster adders and SLVT alone.
+No path borrows skew. The flops stay LVT.
+
+Threshold voltages
+------------------
+
+LVT and RVT are unrestricted, and SLVT may be used where timing needs it,
+at most 25% of the cells at each level. Flops, clock buffers and ties stay
+LVT in the grade as in the product, because no class needed faster flops.
+The repair takes SLVT by path class as the table shows, counted on the
+cells of the setup paths within 100 ps of missing in the grade's layouts:
+
+================================  ===========  ========  ========  ========
+Class                             cells        SLVT      LVT       RVT
+================================  ===========  ========  ========  ========
+tile: products                    736          42.8%     46.2%     11.0%
+tile: adds into the accumulators  241          51.0%     48.5%     0.4%
+tile: lane sums                   181          39.2%     56.9%     3.9%
+tile: mask generator              56           30.4%     69.6%     0%
+top: slot                         673          60.0%     33.0%     7.0%
+top: select                       446          50.2%     43.0%     6.7%
+top: accumulator loops            220          55.9%     40.5%     3.6%
+top: unmasked sums                213          73.2%     23.0%     3.8%
+top: replay spine                 184          41.8%     48.4%     9.8%
+================================  ===========  ========  ========  ========
+
+Over each level the SLVT share stays well inside the cap: 18.27% of the
+tile's 9,801 cells and 11.02% of the top's own 23,837 (own count on the final
+layouts, against 12.52% and 7.18% in release 1.2).
+
+Agreement with sign-off
+-----------------------
+
+Release 1.2's flow read the tile 6 ps and the top 4 ps worse at SS than
+sign-off (review item H3). The whole gap is extraction: the router's own
+extraction, with the platform's rules, gives about 8% more capacitance a
+net than sign-off's OpenRCX on the same DEF, so every gate drives more wire
+in the flow's view. The timers agree to 0.1 ps once they read the same
+parasitics. The grade's ECO round and final stage therefore extract as
+sign-off does (``flow/common/extract.tcl``), and the grade's flow and
+sign-off then give the same figures at both levels (run record). The
+1.0 GHz product keeps its own extraction, so that its layouts stay as
+released.
+
+Scan
+----
+
+The grade's tile chains are stitched by location as in the product, but no
+accumulator register may end a chain: the accumulators load on a block's
+first beat, so after reset their value stays unknown until traffic comes,
+and a chain ending on one left its ``scan_out`` unknown in the four-state
+reset check.
+
+
 Status
 ======
 
@@ -1264,10 +1429,13 @@ the limits and changes the flow alone (``runs/recovery.rst``); its outlines
 are 40.986 x 62.640 um and 268.110 x 207.900 um, under the limits' ceilings
 of 2,660 and 58,200 um² of die area.
 Release 1.2 adds the spare cells of section Spare cells and keeps the RTL and
-the limits; its outlines are 41.472 x 62.640 um and 268.056 x 210.060 um.
+the limits; its outlines are 41.418 x 62.640 um and 268.056 x 210.060 um.
 Release 1.2.1 is the first such ECO: the fix of review item B3 (section
 Sharing a bank) as ``eco/b3_illegal_size.patch``, laid out on release 1.2's
 routed top with new cells beside the logic that it changes, since it did not
 close in the spares alone (``runs/eco.rst``). Both are commit ``8d3b15e``
 (``runs/release_1_2.rst``). The frozen RTL in ``rtl/`` still describes
-releases 1.0 to 1.2; the patched copy describes release 1.2.1.
+releases 1.0 to 1.2; the patched copy describes release 1.2.1 and release
+1.3, the 1.1 GHz grade of section 1.1 GHz grade, which builds it from
+synthesis as a base of its own at 0.908 ns with release 1.2's outline and
+pins (``runs/grade_1_3.rst``).
