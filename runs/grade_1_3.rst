@@ -40,7 +40,9 @@ Flat timing of release 1.2.1's hand-off views at 0.908 ns (``tools/flat.mk`` wit
 ``CORE_PERIOD=908``) misses setup by 59.1 ps at 918 endpoints (TNS -27.6 ns), inside the
 tiles on the product paths. Three of the 54 accumulator loops miss: the top slot's m·d²
 sum by 47.9 ps, the unmasked r1·d sum by 36.8 ps and the unmasked r1² sum by 33.2 ps; the
-tiles' loops keep at least +13.6 ps. Hold at FF is +2.3 ps on a load port input. The SS
+tiles' loops keep at least +13.6 ps. Hold at FF is +2.3 ps on a load port input, and
+scan shift keeps +6.52 ns of setup, as at 1.0 GHz; at 0.909 ns every register-to-register
+figure reads 1 ps better. The SS
 ``func`` session stopped at its last step, the check that alike tile instances time
 alike, on a fault of the router's timer after it had listed the 918 endpoints
 (``tools/README.rst``); the figures above come from the lines that it had written before,
@@ -188,6 +190,26 @@ The worst class slacks of the grade (``make GRADE=1g1 path-classes``): tile prod
 +82.9 ps; top slot +52.7 ps, accumulator loops +60.9 ps, select +61.3 ps, replay spine
 +61.3 ps, unmasked sums +61.8 ps, load port +101.6 ps, result port +110.5 ps, SRAM
 writes and reads and the crossings over +100 ps.
+
+Worst paths
+-----------
+
+Sign-off's worst paths of the grade, in each mode:
+
+* tile, setup at SS: +37.5 ps, ``g_slot[1].u_wedge_mask.mask_square[2]`` to
+  ``g_slot[1].u_mask_sums.product_m2d2[0][30]``, a squared mask through the m²·d²
+  multiplier; in shift mode +3.35 ns, ``rp_x[2]`` to ``in_x[2]``.
+* tile, hold at FF: +8.7 ps, ``in_r1d[14]`` to ``decode_r1d[14]``, both modes.
+* top, setup at SS: +52.8 ps, ``u_slot.lane_first`` to ``u_slot.u_acc_mrd.sum[38]``, the
+  slot's load-or-add control into its m·r1·d accumulator; in shift mode +6.63 ns,
+  ``scan_in[10]`` into a tile chain.
+* top, hold at FF: +3.7 ps, ``ld_data[36]`` to ``u_load.head[36]``, a load port input,
+  both modes.
+* top, the tiles' minimum period: +36.3 ps at SS.
+
+The pictures of the grade's routed levels, drawn from the final DEFs by
+``scripts/picture.py``, are ``doc/images/cms_top_1g1.png`` and
+``doc/images/cms_tile_1g1.png``.
 
 Thresholds by class
 -------------------
