@@ -49,6 +49,17 @@ ECO, first sign-off   top       sign-off    n/a       n/a       n/a      0      
 ECO sign-off          top       sign-off    +41.0     0         +1.2     0         0      3,762       eco.rst
 clean make signoff 4  all       sign-off    +39.0     0         +1.2     0         0      see record  release_1_2.rst
 release 1.2, 1.2.1    all       sign-off    +39.0     0         +1.2     0         0      see record  release_1_2.rst
+1.2 at 0.908 ns       tile      routed      -59.1     n/a       +9.4     0         0      1,468       grade_1_3.rst
+1.2 at 0.908 ns       top       routed      -55.1     n/a       +4.2     0         0      3,735       grade_1_3.rst
+1.2.1 flat, 0.908 ns  macro     routed      -59.1     -27,608   +2.3     n/a       n/a    n/a         grade_1_3.rst
+grade A, 766 sites    tile      floorplan   n/a       n/a       n/a      n/a       n/a    n/a         grade_1_3.rst
+grade B, 0.909 ns     tile      sign-off    +34.5     0         +5.7     0         0      1,488       grade_1_3.rst
+grade B, 0.909 ns     top       sign-off    +37.0     0         +4.2     0         0      3,782       grade_1_3.rst
+grade C, 0.908 ns     tile      sign-off    +39.3     0         +6.4     0         0      1,491       grade_1_3.rst
+grade C, 0.908 ns     top       sign-off    +64.1     0         +3.0     0         0      3,794       grade_1_3.rst
+grade D, 0.908 ns     tile      sign-off    +37.5     0         +8.7     0         0      1,481       grade_1_3.rst
+grade D, 0.908 ns     top       sign-off    +52.8     0         +3.7     0         0      3,757       grade_1_3.rst
+grade D, flat         macro     routed      +39.4     0         +3.4     n/a       n/a    n/a         grade_1_3.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with
