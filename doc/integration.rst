@@ -25,8 +25,9 @@ Speed grades
 
 The macro comes in two grades with the same outline, the same pins (names,
 layers and places) and the same function, so that a chip can take either in
-the same place. Release 1.2.1 is the 1.0 GHz grade. Release 1.3 is the
-1.1 GHz grade, for encoder cores on a 0.909 ns clock. It carries release
+the same place. Release 1.2.1 is the 1.0 GHz grade. Release 1.3 (commit
+``c59cb95``, ``runs/release_1_3.rst``) is the 1.1 GHz grade, for encoder
+cores on a 0.909 ns clock. It carries release
 1.2.1's function, built from synthesis as a base of its own, and its
 ``[frozen]`` sign-off check holds its outline and pins equal to release
 1.2's. What differs:
