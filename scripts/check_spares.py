@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a final DEF against the plan drawn again from that DEF."""
+"""Spare cells of a final DEF against the plan drawn again from that DEF, or the one stored at the spare stage."""
 
 import argparse
 import re
@@ -349,19 +349,75 @@ class Checker:
         return found
 
 
-def check(level, def_path, lef_paths, taken_path, narrow=False):
+PLAN_FIELDS = ["name", "group", "kind", "master", "x", "y", "orient"]
+
+
+def read_plan(path, lef_paths, faults):
+    """Cells of a plan that the spare stage stored, and the cell sizes, or None."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        faults.add("plan", f"cannot read {path}: {error.strerror}")
+        return None
+    if not lines or lines[0].split(",") != PLAN_FIELDS:
+        faults.add("plan", f"{path} does not start with '{','.join(PLAN_FIELDS)}'")
+        return None
+    cells = []
+    names = set()
+    for number, line in enumerate(lines[1:], 2):
+        values = line.split(",")
+        if len(values) != len(PLAN_FIELDS):
+            faults.add("plan", f"{path} line {number}: {len(values)} fields")
+            continue
+        cell = dict(zip(PLAN_FIELDS, values))
+        try:
+            cell["x"], cell["y"] = int(cell["x"]), int(cell["y"])
+        except ValueError:
+            faults.add("plan", f"{path} line {number}: place '{cell['x']} {cell['y']}' is not in database units")
+            continue
+        if spare_plan.MASTERS.get(cell["kind"]) != cell["master"] or cell["orient"] not in ORIENTS:
+            faults.add("plan", f"{path} line {number}: {cell['kind']} {cell['master']} {cell['orient']} is not a spare")
+            continue
+        pattern = rf"spare_{re.escape(cell['group'])}_{cell['kind']}\d+"
+        if cell["name"] in names or not re.fullmatch(pattern, cell["name"]):
+            faults.add("plan", f"{path} line {number}: name {cell['name']} is repeated or not its group's")
+            continue
+        names.add(cell["name"])
+        cells.append(cell)
+    if not cells:
+        faults.add("plan", f"{path} holds no spare")
+    if faults.lines:
+        return None
+    try:
+        sizes = spare_plan.read_lef_sizes(lef_paths)
+    except OSError as error:
+        faults.add("read", f"cannot read a LEF: {error.strerror}")
+        return None
+    for master in sorted({cell["master"] for cell in cells} - set(sizes)):
+        faults.add("read", f"no LEF gives the size of {master}")
+    return None if faults.lines else (cells, sizes)
+
+
+def check(level, def_path, lef_paths, taken_path, narrow=False, plan_path=None):
     faults = Faults()
     notes = []
 
     # Plan, cells and nets
-    try:
-        cells, sizes = spare_plan.plan(level, def_path, lef_paths, narrow)
-    except SystemExit:
-        faults.add("plan", f"no plan could be drawn from {def_path}")
-        return faults, notes, None
-    except OSError as error:
-        faults.add("plan", f"no plan could be drawn from {def_path}: {error.strerror}")
-        return faults, notes, None
+    if plan_path:
+        stored = read_plan(plan_path, lef_paths, faults)
+        if stored is None:
+            return faults, notes, None
+        cells, sizes = stored
+        notes.append(f"plan read from {plan_path}")
+    else:
+        try:
+            cells, sizes = spare_plan.plan(level, def_path, lef_paths, narrow)
+        except SystemExit:
+            faults.add("plan", f"no plan could be drawn from {def_path}")
+            return faults, notes, None
+        except OSError as error:
+            faults.add("plan", f"no plan could be drawn from {def_path}: {error.strerror}")
+            return faults, notes, None
     lef_pins, blocks = read_lef_pins(lef_paths, faults)
     design = Design(def_path, faults)
     if faults.lines:
@@ -496,9 +552,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--taken", help="file of spare names that an ECO has used, one a line")
-    parser.add_argument("--narrow", action="store_true", help="the plan was drawn with spare_plan.py --narrow")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--narrow", action="store_true", help="the plan was drawn with spare_plan.py --narrow")
+    source.add_argument("--plan-file", help="the plan that the spare stage stored, in place of one drawn again")
     args = parser.parse_args()
-    faults, notes, summary = check(args.level, args.def_file, args.lef, args.taken, args.narrow)
+    faults, notes, summary = check(args.level, args.def_file, args.lef, args.taken, args.narrow, args.plan_file)
     for line in notes + faults.lines:
         print(line)
     if faults.lines:

@@ -2,8 +2,9 @@
 """Spare cell plan of a level: groups, their cells and their places, from a placed DEF.
 
 The layout's spare stage creates the cells that this plan lists, and the spare check compares a
-final DEF with the plan drawn again from that DEF. Places depend only on the die, the rows, the
-macros, the tap cells and the placement blockages, which no later stage changes.
+final DEF with the plan drawn again from that DEF, or with the plan that the stage stored. Places
+depend only on the die, the rows, the macros, the tap cells and the placement blockages, which no
+later stage changes.
 """
 
 import argparse
@@ -57,6 +58,14 @@ HALO_CLEARANCE = 3.0
 
 # Tile groups stay this far from the pin edge, in um
 TILE_PIN_CLEARANCE = 7.0
+
+# Portrait top: within this reach of a stage region, in um, groups stand at a third of the area
+# each, so at the pitch over the square root of three
+STAGE_REACH = 40.0
+STAGE_PITCH = PITCH / math.sqrt(3)
+
+# Most that the spares may take of the top's own cell area
+SPARE_SHARE = 0.05
 
 INPUTS = {
     "nand2": ("A", "B"), "nor2": ("A", "B"), "inv": ("A",), "aoi22": ("A1", "A2", "B1", "B2"),
@@ -307,6 +316,81 @@ def tile_anchors(layout):
     return anchors
 
 
+def distance(point, box):
+    """Distance in um from a point to a box, zero inside it."""
+    dx = max(box[0] - point[0], 0.0, point[0] - box[2])
+    dy = max(box[1] - point[1], 0.0, point[1] - box[3])
+    return math.hypot(dx, dy)
+
+
+def nearest_stage(point, stages):
+    """Name of the stage region nearest to a point, or None beyond the reach of every stage.
+
+    Stage regions overlap, so a point inside two of them goes to the one whose centre is nearer.
+    """
+    reach = []
+    for name, box in stages:
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        reach.append((distance(point, box), math.dist(point, centre), name))
+    best = min(reach)
+    return best[2] if best[0] <= STAGE_REACH else None
+
+
+def grid(box, pitch):
+    """Centres of a grid over a box, in um, at the pitch rounded to whole steps, as in the band of
+    the product's top."""
+    columns = max(1, round((box[2] - box[0]) / pitch))
+    lines = max(1, round((box[3] - box[1]) / pitch))
+    step_x = (box[2] - box[0]) / columns
+    step_y = (box[3] - box[1]) / lines
+    return [(box[0] + (i + 0.5) * step_x, box[1] + (j + 0.5) * step_y) for j in range(lines) for i in range(columns)]
+
+
+def portrait_areas(layout):
+    """Free standard-cell areas of the portrait top, in um: the spine between the tile columns, the
+    SRAM channel between the stacks' pin edges, and the east band south and north of the stacks."""
+    tiles = [box for _, master, box in layout.macros if master == "cms_tile"]
+    srams = [box for _, master, box in layout.macros if master.startswith("fakeram")]
+    if len(tiles) != 8 or len(srams) != 4:
+        fail(f"expected 8 tiles and 4 SRAMs, found {len(tiles)} and {len(srams)}")
+    u = layout.units
+    tile_columns = sorted({(box[0], box[2]) for box in tiles})
+    sram_columns = sorted({(box[0], box[2]) for box in srams})
+    if len(tile_columns) != 2 or len(sram_columns) != 2:
+        fail(f"expected two tile columns and two SRAM stacks, found {len(tile_columns)} and {len(sram_columns)}")
+    west_column, east_column = tile_columns
+    source_stack, residual_stack = sram_columns
+    core_south = layout.rows[0][1] / u
+    core_north = (layout.rows[-1][1] + layout.row_height) / u
+    core_east = max(row[0] + row[3] * row[4] for row in layout.rows) / u
+    stack_south = min(box[1] for box in srams) / u
+    stack_north = max(box[3] for box in srams) / u
+    band_west = east_column[1] / u
+    return [
+        ("spine", (west_column[1] / u, core_south, east_column[0] / u, core_north)),
+        ("channel", (source_stack[1] / u, stack_south, residual_stack[0] / u, stack_north)),
+        ("south", (band_west, core_south, core_east, stack_south)),
+        ("north", (band_west, stack_north, core_east, core_north)),
+    ]
+
+
+def portrait_anchors(layout, stages):
+    """Group anchors of the portrait top, in um: a grid at the stage pitch within reach of the stage
+    regions, named after the nearest, and a grid at the pitch over the rest of the free areas."""
+    halo = [tuple(v / layout.units for v in grow(box, layout.um(HALO_CLEARANCE))) for box in layout.blockages]
+    near = {name: [] for name, _ in stages}
+    rest = []
+    for _, box in portrait_areas(layout):
+        for point in grid(box, STAGE_PITCH):
+            stage = nearest_stage(point, stages)
+            if stage and not any(distance(point, other) == 0 for other in halo):
+                near[stage].append((stage, point))
+        for point in grid(box, PITCH):
+            if nearest_stage(point, stages) is None and not any(distance(point, other) == 0 for other in halo):
+                rest.append(("grid", point))
+    return [anchor for name, _ in stages for anchor in near[name]] + rest
+
+
 def split_rows(rows, count, sizes):
     """The cells of a group's rows laid again in count rows of about equal width."""
     cells = [kind for row in rows for kind in row]
@@ -320,14 +404,19 @@ def split_rows(rows, count, sizes):
     return split
 
 
-def plan(level, def_path, lef_paths, narrow=False):
+def plan(level, def_path, lef_paths, narrow=False, stages=None):
     sizes = read_lef_sizes(lef_paths)
     for master in MASTERS.values():
         if master not in sizes:
             fail(f"no LEF gives the size of {master}")
     layout = Layout(def_path, sizes)
     packer = Packer(layout, sizes)
-    if level == "cms_top":
+    if stages is not None:
+        if level != "cms_top":
+            fail("the portrait plan is a plan of cms_top")
+        anchors = portrait_anchors(layout, stages)
+        group_rows = TOP_GROUP
+    elif level == "cms_top":
         anchors = top_anchors(layout)
         group_rows = TOP_GROUP
     elif level == "cms_tile":
@@ -368,6 +457,115 @@ def plan(level, def_path, lef_paths, narrow=False):
     return cells, sizes
 
 
+def own_cell_area(def_path, sizes):
+    """Count and area in um2 of the placed standard cells that are not spares, taps or macros."""
+    text = open(def_path).read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    count, area = 0, 0.0
+    for m in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:FIXED|PLACED|FIRM)", section.group(1), re.M):
+        name, master = m.groups()
+        if name.startswith("spare_") or master.startswith("TAPCELL") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if height > 0.3:
+            continue
+        count += 1
+        area += width * height
+    return count, area
+
+
+def free_areas(layout, stages):
+    """Free standard-cell area in um2 within reach of the stages and elsewhere: the rows, less the
+    taps and the clearances of the macros and the halo."""
+    u = layout.units
+    blocked = [grow(box, layout.um(MACRO_CLEARANCE)) for _, _, box in layout.macros]
+    blocked += [grow(box, layout.um(HALO_CLEARANCE)) for box in layout.blockages] + layout.taps
+    near = rest = 0.0
+    for x0, y, _, count, step in layout.rows:
+        top = y + layout.row_height
+        spans = [(x0, x0 + count * step)]
+        for box in blocked:
+            if box[1] >= top or box[3] <= y:
+                continue
+            spans = [piece for left, right in spans
+                     for piece in ((left, min(right, box[0])), (max(left, box[2]), right)) if piece[1] > piece[0]]
+        middle = (y + top) / 2 / u
+        reach = []
+        for _, box in stages:
+            dy = max(box[1] - middle, 0.0, middle - box[3])
+            if dy <= STAGE_REACH:
+                half = math.sqrt(STAGE_REACH ** 2 - dy ** 2)
+                reach.append((u * (box[0] - half), u * (box[2] + half)))
+        for left, right in spans:
+            inside = 0.0
+            for start, end in merged(reach):
+                inside += max(0.0, min(right, end) - max(left, start))
+            near += inside * layout.row_height / u ** 2
+            rest += (right - left - inside) * layout.row_height / u ** 2
+    return near, rest
+
+
+def merged(spans):
+    result = []
+    for start, end in sorted(spans):
+        if result and start <= result[-1][1]:
+            result[-1] = (result[-1][0], max(result[-1][1], end))
+        else:
+            result.append((start, end))
+    return result
+
+
+def portrait_summary(def_path, cells, sizes, stages):
+    def area_of(items):
+        return sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in items)
+
+    groups = {}
+    for cell in cells:
+        groups.setdefault(cell["group"], []).append(cell)
+    regions = {}
+    for group, members in groups.items():
+        regions.setdefault(re.sub(r"\d+$", "", group), []).append(members)
+    print("  region       groups  cells    um2")
+    for region, members in regions.items():
+        flat = [c for m in members for c in m]
+        print(f"  {region:12s} {len(members):6d} {len(flat):6d} {area_of(flat):7.2f}")
+
+    # Near a stage: the centre of the group's cells within reach of its region
+    layout = Layout(def_path, sizes)
+    u = layout.units
+    height = layout.row_height
+    centres = {}
+    for group, members in groups.items():
+        left = min(c["x"] for c in members)
+        right = max(c["x"] + round(sizes[c["master"]][0] * u) for c in members)
+        bottom = min(c["y"] for c in members)
+        top = max(c["y"] for c in members) + height
+        centres[group] = ((left + right) / 2 / u, (bottom + top) / 2 / u)
+    print(f"  within {STAGE_REACH:.0f} um  groups  cells  logic  oai22    um2")
+    either = set()
+    for name, box in stages + [("either", None)]:
+        if box is None:
+            near = [group for group in groups if group in either]
+        else:
+            near = [group for group in groups if distance(centres[group], box) <= STAGE_REACH]
+            either.update(near)
+        flat = [c for g in near for c in groups[g]]
+
+        # Logic cells: every spare but the ties
+        logic = [c for c in flat if c["kind"] not in ("tielo", "tiehi")]
+        oai22 = [c for c in flat if c["kind"] == "oai22"]
+        print(f"  {name:12s} {len(near):6d} {len(flat):6d} {len(logic):6d} {len(oai22):6d} {area_of(flat):7.2f}")
+
+    near, rest = free_areas(layout, stages)
+    print(f"  free rows: {near:.1f} um2 within {STAGE_REACH:.0f} um of a stage "
+          f"(a group per {STAGE_PITCH ** 2:.1f} um2), {rest:.1f} um2 elsewhere (a group per {PITCH ** 2:.1f} um2)")
+    own_count, own_area = own_cell_area(def_path, sizes)
+    share = area_of(cells) / own_area if own_area else float("inf")
+    verdict = "within" if share <= SPARE_SHARE else "over"
+    print(f"  own cells: {own_count} cells, {own_area:.2f} um2; spares {area_of(cells):.2f} um2 are "
+          f"{100 * share:.2f}% of it ({verdict} the {100 * SPARE_SHARE:.0f}% cap, {SPARE_SHARE * own_area:.2f} um2)")
+
+
 def main():
     if sys.argv[1:] == ["--gate-masters"]:
         # Cells that an ECO's logic may be mapped onto
@@ -379,8 +577,28 @@ def main():
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--summary", action="store_true")
     parser.add_argument("--narrow", action="store_true", help="a group that does not fit may take one more row")
+    parser.add_argument("--plan", choices=("portrait",), help="the plan of a derivative, in place of the product's")
+    parser.add_argument("--stage", nargs=5, action="append", default=[], metavar=("NAME", "X0", "Y0", "X1", "Y1"),
+                        help="a stage region of the portrait plan, in um")
     args = parser.parse_args()
-    cells, sizes = plan(args.level, args.def_file, args.lef, args.narrow)
+    stages = None
+    if args.plan:
+        if not args.stage:
+            parser.error("--plan portrait needs at least one --stage")
+        stages = []
+        for name, *corners in args.stage:
+            if not re.fullmatch(r"[a-z]+", name) or name in ("grid", "register") or name in dict(stages):
+                parser.error(f"bad stage name {name}")
+            try:
+                box = tuple(float(v) for v in corners)
+            except ValueError:
+                parser.error(f"stage {name} has a corner that is not a number")
+            if box[0] >= box[2] or box[1] >= box[3]:
+                parser.error(f"stage {name} is empty")
+            stages.append((name, box))
+    elif args.stage:
+        parser.error("--stage needs --plan")
+    cells, sizes = plan(args.level, args.def_file, args.lef, args.narrow, stages)
     if args.summary:
         kinds = {}
         for cell in cells:
@@ -390,6 +608,8 @@ def main():
         print(f"{args.level}: {groups} groups, {len(cells)} cells, {area:.2f} um2")
         for kind, count in sorted(kinds.items()):
             print(f"  {kind:10s} {MASTERS[kind]:24s} {count:4d}")
+        if stages is not None:
+            portrait_summary(args.def_file, cells, sizes, stages)
         return
     print("name,group,kind,master,x,y,orient")
     for cell in cells:
