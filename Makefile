@@ -1,24 +1,28 @@
 # Melfort-CMS build: synthesis and layout of the tile and the top
 include tools/tools.mk
 
-# Speed grades
+# Speed grades and derivatives
 # The 1.0 GHz product builds by default. GRADE=1g1 builds the 1.1 GHz grade in folders of its own:
 # release 1.2.1's function (the frozen RTL with the ECO's patches, synthesized as a new base) at a
 # core period of 908 ps (flow/grade_1g1.mk), with the grade's settings of each level in
-# flow/LEVEL/grade_1g1.tcl.
+# flow/LEVEL/grade_1g1.tcl. DERIVATIVE=portrait builds the portrait derivative of the top at
+# 1.0 GHz around the product's tile (flow/portrait.mk, flow/cms_top/portrait*.tcl).
 GRADE ?=
-ifneq ($(GRADE),)
-include flow/grade_$(GRADE).mk
-BUILD ?= build/flow_$(GRADE)
-HANDOFF ?= build/handoff/$(GRADE)
-export FLOW_GRADE := $(GRADE)
+DERIVATIVE ?=
+VARIANT := $(or $(GRADE),$(DERIVATIVE))
+VARIANT_SETTINGS := $(if $(GRADE),grade_$(GRADE),$(DERIVATIVE))
+ifneq ($(VARIANT),)
+include flow/$(VARIANT_SETTINGS).mk
+BUILD ?= build/flow_$(VARIANT)
+HANDOFF ?= build/handoff/$(VARIANT)
+export FLOW_SETTINGS := $(VARIANT_SETTINGS)
 export CORE_PERIOD
-GRADE_SETTINGS = flow/grade_$(GRADE).mk flow/$(1)/grade_$(GRADE).tcl
-# A grade is built from synthesis as a base of its own, with no ECO on it
+GRADE_SETTINGS = $(wildcard flow/$(VARIANT_SETTINGS).mk flow/$(1)/$(VARIANT_SETTINGS).tcl)
+# A grade or derivative is built from synthesis as a base of its own, with no ECO on it
 HANDOFF_TOP := cms_top
 else
-# The 1.0 GHz product never takes a period from the environment
-unexport CORE_PERIOD FLOW_GRADE
+# The 1.0 GHz product never takes a period or settings from the environment
+unexport CORE_PERIOD FLOW_SETTINGS FLOW_TILE_VIEWS
 endif
 
 BUILD ?= build/flow
@@ -27,9 +31,11 @@ PLATFORM := /opt/orfs/flow/platforms/asap7
 # RTL of each level, as its design description lists it; a grade takes the patched copy of the top's
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_cms_tile := $(call design_files,designs/cms_tile.json)
-RTL_cms_top := $(if $(GRADE),$(patsubst rtl/%,build/eco/rtl/%,$(call design_files,design.json)),$(call design_files,design.json))
+RTL_cms_top := $(if $(VARIANT),$(patsubst rtl/%,build/eco/rtl/%,$(call design_files,design.json)),$(call design_files,design.json))
 
-LEVELS := cms_tile cms_top
+# A derivative builds the top alone, around the product's tile (TILE_BUILD)
+LEVELS ?= cms_tile cms_top
+TILE_BUILD ?= $(BUILD)
 
 .PHONY: all place route gds handoff synth modules ci-place views pictures check clean FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) scan-$(level) \
@@ -38,11 +44,11 @@ LEVELS := cms_tile cms_top
 .DELETE_ON_ERROR:
 
 all: place views pictures check
-place: timing-cms_tile timing-cms_top
-route: final-cms_tile final-cms_top
-gds: gds-cms_tile gds-cms_top
-handoff: handoff-cms_tile handoff-cms_top
-synth: synth-cms_tile synth-cms_top
+place: $(addprefix timing-,$(LEVELS))
+route: $(addprefix final-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
 
 # CI: the tile through global placement, repair and the floorplan check
 ci-place: timing-cms_tile check-cms_tile test-check
@@ -99,19 +105,25 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 endef
 
 CORNERS := SS TT FF
-TILE_VIEWS := $(BUILD)/cms_tile/views/cms_tile.lef $(foreach corner,$(CORNERS),$(BUILD)/cms_tile/views/cms_tile_$(corner).lib)
+TILE_VIEWS := $(TILE_BUILD)/cms_tile/views/cms_tile.lef $(foreach corner,$(CORNERS),$(TILE_BUILD)/cms_tile/views/cms_tile_$(corner).lib)
 
-$(eval $(call stage,cms_tile,1_floorplan,flow/cms_tile/floorplan.tcl,$(BUILD)/cms_tile/synth.v))
-# A grade's top takes its outline and pins from release 1.2's top (flow/cms_top/grade_*.tcl)
-$(eval $(call stage,cms_top,1_floorplan,flow/cms_top/floorplan.tcl,$(BUILD)/cms_top/synth.v,$(TILE_VIEWS) \
-  flow/common/copy_pins.tcl $(if $(GRADE),build/flow/cms_top/9_final.def)))
+# Stage scripts of each level; a derivative names its own (flow/portrait.mk)
+$(foreach level,cms_tile cms_top,$(foreach step,floorplan pdn place,\
+  $(eval SCRIPT_$(step)_$(level) ?= flow/$(level)/$(step).tcl)))
+
+$(if $(filter cms_tile,$(LEVELS)),\
+  $(eval $(call stage,cms_tile,1_floorplan,flow/cms_tile/floorplan.tcl,$(BUILD)/cms_tile/synth.v)))
+# A grade's top takes its outline and pins from release 1.2's top (flow/cms_top/grade_*.tcl), and a
+# derivative's floorplan starts only once the tile that it reads has passed the reference check
+$(eval $(call stage,cms_top,1_floorplan,$(SCRIPT_floorplan_cms_top),$(BUILD)/cms_top/synth.v,$(TILE_VIEWS) \
+  flow/common/copy_pins.tcl $(if $(GRADE),build/flow/cms_top/9_final.def) $(DERIVATIVE_FLOORPLAN_INPUTS)))
 VIEWS_cms_tile :=
 VIEWS_cms_top := $(TILE_VIEWS)
 EXTRACTION_SCRIPTS := flow/common/extract.tcl flow/common/signoff_extraction.tcl
 $(foreach level,$(LEVELS),\
-  $(eval $(call stage,$(level),2_pdn,flow/$(level)/pdn.tcl,$(BUILD)/$(level)/1_floorplan.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),2_pdn,$(SCRIPT_pdn_$(level)),$(BUILD)/$(level)/1_floorplan.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),3_scan,flow/common/scan_swap.tcl,$(BUILD)/$(level)/2_pdn.odb,$(VIEWS_$(level)))) \
-  $(eval $(call stage,$(level),4_place,flow/$(level)/place.tcl,$(BUILD)/$(level)/3_scan.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),4_place,$(SCRIPT_place_$(level)),$(BUILD)/$(level)/3_scan.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),4_spares,flow/common/spares.tcl,$(BUILD)/$(level)/4_place.odb,$(VIEWS_$(level)) \
     scripts/spare_plan.py)) \
   $(eval $(call stage,$(level),5_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(level)/4_spares.odb,$(VIEWS_$(level)))) \
@@ -195,9 +207,9 @@ gds-cms_tile: $(BUILD)/cms_tile/cms_tile.gds
 gds-cms_top: $(BUILD)/cms_top/cms_top.gds
 $(BUILD)/cms_tile/cms_tile.gds: $(BUILD)/cms_tile/9_final.odb scripts/merge_gds.py
 	$(call merge_gds,$(BUILD)/cms_tile/9_final.def,$@)
-$(BUILD)/cms_top/cms_top.gds: $(BUILD)/cms_top/9_final.odb $(BUILD)/cms_tile/cms_tile.gds scripts/merge_gds.py
-	$(call merge_gds,$(BUILD)/cms_top/9_final.def,$@,$(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef,\
-	  $(BUILD)/cms_tile/cms_tile.gds,--empty 'fakeram_*')
+$(BUILD)/cms_top/cms_top.gds: $(BUILD)/cms_top/9_final.odb $(TILE_BUILD)/cms_tile/cms_tile.gds scripts/merge_gds.py
+	$(call merge_gds,$(BUILD)/cms_top/9_final.def,$@,$(PLATFORM)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef,\
+	  $(TILE_BUILD)/cms_tile/cms_tile.gds,--empty 'fakeram_*')
 
 # Hand-off views of each level
 # The platform has one set of extraction rules, so the SPEF is the same at every corner.
@@ -228,15 +240,17 @@ $(foreach corner,$(CORNERS),\
 endef
 # The top's hand-off is release 1.2.1's: the routed base with the metal-only ECO
 HANDOFF_TOP ?= cms_top_eco
-$(foreach folder,cms_tile $(HANDOFF_TOP),$(eval $(call handoff_level,$(folder))))
+$(foreach folder,$(filter cms_tile,$(LEVELS)) $(HANDOFF_TOP),$(eval $(call handoff_level,$(folder))))
 
-# The 1.0 GHz product's views go to build/handoff, the 1.1 GHz grade's to build/handoff/1g1.
-# The grade's top takes its pins from release 1.2's top, so the product is built first.
-ifeq ($(GRADE),)
+# The 1.0 GHz product's views go to build/handoff, the 1.1 GHz grade's to build/handoff/1g1 and the
+# portrait derivative's top to build/handoff/portrait. The grade's top takes its pins from release
+# 1.2's top and the derivative reads the product's tile, so the product is built first.
+ifeq ($(VARIANT),)
 .PHONY: handoff-grades
 handoff: handoff-grades
 handoff-grades: handoff-cms_tile handoff-cms_top
 	$(MAKE) GRADE=1g1 handoff
+	$(MAKE) DERIVATIVE=portrait handoff
 endif
 
 # Worst slack of every accumulator loop in each tile instance and at the top, from flat
@@ -244,6 +258,7 @@ endif
 handoff: $(HANDOFF)/flat_accumulators.csv
 HANDOFF_FLAT_INPUTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v \
 	$(foreach corner,SS FF,$(HANDOFF)/$(level)/$(level)_$(corner).spef))
+TILE_HANDOFF ?= $(HANDOFF)
 $(HANDOFF)/flat_accumulators.csv: $(HANDOFF_FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_report.tcl tools/flat.mk
 	$(MAKE) -f tools/flat.mk flat-timing $(FLAT_ROUTED)
 	{ printf '# Flat timing (make -f tools/flat.mk flat-timing) of the hand-off views of commit %s%s; slack in ps\n' \
@@ -251,18 +266,25 @@ $(HANDOFF)/flat_accumulators.csv: $(HANDOFF_FLAT_INPUTS) scripts/flat_timing.tcl
 	  cat $(FLAT_BUILD)/report/accumulators.csv ; } > $@.new
 	mv $@.new $@
 
-# Worst slack by path class of each routed level in both modes, at the grade's period or at
-# PERIOD (make path-classes PERIOD=908 times release 1.2's layouts at the 1.1 GHz grade's period).
-# It reads the routed levels as they stand and builds nothing.
+# Worst slack by path class of each level in both modes, at the grade's period or at PERIOD (make
+# path-classes PERIOD=908 times release 1.2's layouts at the 1.1 GHz grade's period). It reads the
+# routed levels as they stand and builds nothing. STAGE=6_placed times the placed levels on the
+# placer's estimate, and STAGE=7_clock those with a clock tree on global routes, for judging a
+# floorplan before routing.
 CLASS_PERIOD = $(or $(PERIOD),$(CORE_PERIOD),1000)
+STAGE ?= 9_final
+CLASS_PARASITICS_6_placed := placement
+CLASS_PARASITICS_7_clock := global_routing
+CLASS_SUFFIX := $(if $(filter-out 9_final,$(STAGE)),_$(STAGE))
 .PHONY: path-classes
 path-classes:
 	$(foreach level,$(LEVELS),$(foreach mode,$(MODES), \
-	  test -f $(BUILD)/$(level)/9_final.odb && \
+	  test -f $(BUILD)/$(level)/$(STAGE).odb && \
 	  CORE_PERIOD=$(CLASS_PERIOD) SIGNOFF_MODE=$(mode) FLOW_LEVEL=$(level) FLOW_BUILD=$(BUILD)/$(level) \
-	  FLOW_INPUT=$(BUILD)/$(level)/9_final.odb FLOW_SPEF=$(BUILD)/$(level)/9_final.spef \
-	  FLOW_OUTPUT=$(BUILD)/$(level)/reports/path_classes_$(mode)_$(CLASS_PERIOD).rpt \
-	  $(call lay_out,scripts/path_classes.tcl,$(BUILD)/$(level)/reports/path_classes_$(mode).log) &&)) true
+	  FLOW_INPUT=$(BUILD)/$(level)/$(STAGE).odb \
+	  $(if $(CLASS_PARASITICS_$(STAGE)),FLOW_PARASITICS=$(CLASS_PARASITICS_$(STAGE)),FLOW_SPEF=$(BUILD)/$(level)/$(STAGE).spef) \
+	  FLOW_OUTPUT=$(BUILD)/$(level)/reports/path_classes_$(mode)_$(CLASS_PERIOD)$(CLASS_SUFFIX).rpt \
+	  $(call lay_out,scripts/path_classes.tcl,$(BUILD)/$(level)/reports/path_classes_$(mode)$(CLASS_SUFFIX).log) &&)) true
 
 # Setup and hold repair cells of each routed level by the class of the worst setup path through
 # each, for comparing a grade's repair with the product's (make repair-paths, GRADE=1g1 for the grade)
@@ -280,15 +302,31 @@ repair-paths:
 check_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/6_placed.odb $(if $(3),CHECK_EDIT=$(3)) \
 	$(call lay_out,scripts/check_floorplan.tcl,$(2))
 
-check: check-cms_tile check-cms_top test-check
+check: $(addprefix check-,$(LEVELS)) test-check
 $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/6_placed.odb ; \
 	$$(call check_run,$(level),$(BUILD)/$(level)/check_floorplan.log) || { grep -E '^(FAIL|Error)' $(BUILD)/$(level)/check_floorplan.log ; false ; }))
 
-# The check must fail on a pin off its edge
-.PHONY: test-check
-test-check: $(BUILD)/cms_tile/6_placed.odb
+# The check must fail on a pin off its edge: a tile input moved north, and on the portrait top a
+# load input moved west
+.PHONY: test-check test-check-cms_tile test-check-portrait
+test-check: $(if $(filter cms_tile,$(LEVELS)),test-check-cms_tile) $(if $(filter portrait,$(DERIVATIVE)),test-check-portrait)
+test-check-cms_tile: $(BUILD)/cms_tile/6_placed.odb
 	! $(call check_run,cms_tile,$(BUILD)/cms_tile/check_case.log,tests/cases/floorplan_pin_north.tcl)
 	grep -q '^FAIL signal pins' $(BUILD)/cms_tile/check_case.log
+test-check-portrait: $(BUILD)/cms_top/6_placed.odb
+	! $(call check_run,cms_top,$(BUILD)/cms_top/check_case.log,tests/cases/floorplan_load_west.tcl)
+	grep -q '^FAIL signal pins' $(BUILD)/cms_top/check_case.log
+
+# The top's floorplan before placement (CI), and the same check failing on a load pin moved west
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/cms_top/1_floorplan.odb
+	CHECK_SCOPE=floorplan FLOW_LEVEL=cms_top FLOW_BUILD=$(BUILD)/cms_top FLOW_INPUT=$< \
+	  $(call lay_out,scripts/check_floorplan.tcl,$(BUILD)/cms_top/check_floorplan_stage.log) || \
+	  { grep -E '^(FAIL|Error)' $(BUILD)/cms_top/check_floorplan_stage.log ; false ; }
+	! CHECK_SCOPE=floorplan FLOW_LEVEL=cms_top FLOW_BUILD=$(BUILD)/cms_top FLOW_INPUT=$< \
+	  CHECK_EDIT=tests/cases/floorplan_load_west.tcl \
+	  $(call lay_out,scripts/check_floorplan.tcl,$(BUILD)/cms_top/check_floorplan_case.log)
+	grep -q '^FAIL signal pins' $(BUILD)/cms_top/check_floorplan_case.log
 
 # Pictures
 PICTURE_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -300,7 +338,7 @@ $(BUILD)/cms_tile/cms_tile_placed.png: $(BUILD)/cms_tile/6_placed.odb scripts/pi
 	python3 scripts/picture.py $(BUILD)/cms_tile/6_placed.def $@ 500 $(PICTURE_LEFS)
 $(BUILD)/cms_top/cms_top_placed.png: $(BUILD)/cms_top/6_placed.odb scripts/picture.py
 	python3 scripts/picture.py $(BUILD)/cms_top/6_placed.def $@ 1000 $(PICTURE_LEFS) \
-	  $(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef
+	  $(PLATFORM)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef
 
 clean:
 	rm -rf $(BUILD)
@@ -312,9 +350,9 @@ FORCE:
 REPAIR_LIMIT_cms_tile := $(if $(GRADE),450,301)
 REPAIR_LIMIT_cms_top := 5217
 REPAIR_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef
+	$(PLATFORM)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef
 .PHONY: repair-buffers repair-buffers-negative
-repair-buffers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb) $(BUILD)/cms_tile/views/cms_tile.lef
+repair-buffers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb) $(TILE_BUILD)/cms_tile/views/cms_tile.lef
 	$(foreach level,$(LEVELS),python3 scripts/repair_buffers.py $(level) $(BUILD)/$(level) $(REPAIR_LEFS) \
 	  --limit $(REPAIR_LIMIT_$(level)) --csv $(BUILD)/$(level)/reports/repair_buffers.csv \
 	  > $(BUILD)/$(level)/reports/repair_buffers.rpt; status=$$?; \
@@ -332,7 +370,7 @@ include tools/equiv.mk
 
 # Continuous integration: the test command
 CI_LOGS := build/ci
-.PHONY: ci signoff own-checks own-checks-eco own-checks-grade
+.PHONY: ci signoff own-checks own-checks-eco own-checks-grade own-checks-portrait
 ci:
 	scripts/run_steps.sh $(CI_LOGS) \
 	  model-tests "python3 -m unittest discover -s model" \
@@ -348,10 +386,14 @@ ci:
 	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative" \
 	  grade-function "$(MAKE) grade-designs && \
 	    signoff run signoff/cms_tile_1g1.toml --only lock,design,bench --out $(CI_LOGS)/grade_tile_function && \
-	    signoff run signoff/cms_top_1g1.toml --only lock,design,bench --out $(CI_LOGS)/grade_top_function"
+	    signoff run signoff/cms_top_1g1.toml --only lock,design,bench --out $(CI_LOGS)/grade_top_function" \
+	  portrait-function "$(MAKE) eco-rtl && \
+	    signoff run signoff/cms_top_portrait.toml --only lock,design,bench --out $(CI_LOGS)/portrait_function" \
+	  portrait-floorplan "$(MAKE) DERIVATIVE=portrait floorplan-cms_top check-floorplan && \
+	    signoff run signoff/cms_top_portrait.toml --early build/flow_portrait/cms_top/synth.v --out $(CI_LOGS)/portrait_early"
 
-# Whole sign-off from a clean checkout: the 1.0 GHz product (release 1.2's base and the 1.2.1 ECO)
-# and the 1.1 GHz grade, then the project's own checks of each
+# Whole sign-off from a clean checkout: the 1.0 GHz product (release 1.2's base and the 1.2.1 ECO),
+# the 1.1 GHz grade and the portrait derivative, each with the project's own checks
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_LOGS) \
@@ -365,7 +407,10 @@ signoff:
 	  grade-handoff "$(MAKE) GRADE=1g1 handoff gds check && $(MAKE) grade-designs" \
 	  grade-tile-signoff "signoff run signoff/cms_tile_1g1.toml" \
 	  grade-top-signoff "signoff run signoff/cms_top_1g1.toml" \
-	  own-checks-grade "$(MAKE) GRADE=1g1 own-checks-grade"
+	  own-checks-grade "$(MAKE) GRADE=1g1 own-checks-grade" \
+	  portrait-handoff "$(MAKE) DERIVATIVE=portrait handoff gds check" \
+	  portrait-signoff "signoff run signoff/cms_top_portrait.toml" \
+	  own-checks-portrait "$(MAKE) DERIVATIVE=portrait own-checks-portrait"
 
 # Design descriptions of the 1.1 GHz grade for its sign-off: its clock periods, and at the top
 # the patched RTL of release 1.2.1
@@ -379,18 +424,20 @@ build/flow_1g1/design.json: design.json scripts/grade_design.py flow/grade_1g1.m
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $< $@ --period-ns $(call GRADE_PERIOD_NS,1g1) --rtl build/eco/rtl
 
-# Release 1.2's layouts and the 1.2.1 ECO's, held to a clean build of their release commit, so that
-# no grade moves them: the tile's and the top's final DEFs byte for byte
-# (runs/release_1_2_layouts.sha256), and all three with each net's pins sorted
-# (runs/release_1_2_layouts.digest), since the ECO's derivation orders a rewired net's loads anew
-# in each run
+# Release 1.2's layouts and the 1.2.1 ECO's, and the 1.1 GHz grade's of release 1.3, held to clean
+# builds of their release commits, so that no grade or derivative moves them: the tile's and the top's
+# final DEFs byte for byte (runs/release_1_2_layouts.sha256, runs/release_1_3_layouts.sha256), and
+# release 1.2's three with each net's pins sorted (runs/release_1_2_layouts.digest), since the ECO's
+# derivation orders a rewired net's loads anew in each run
 .PHONY: reference-check reference-check-negative
 reference-check:
 	sha256sum --strict --check runs/release_1_2_layouts.sha256
 	python3 scripts/def_digest.py --check runs/release_1_2_layouts.digest
-# Both comparisons must fail on a copy of the tile's DEF with one coordinate changed
+	sha256sum --strict --check runs/release_1_3_layouts.sha256
+# Both comparisons must fail on a copy of the tile's DEF with one coordinate changed, and the grade's on
+# a copy of the grade's top DEF changed the same way
 REFERENCE_CASE := build/reference_case
-reference-check-negative: build/flow/cms_tile/9_final.def
+reference-check-negative: build/flow/cms_tile/9_final.def build/flow_1g1/cms_top/9_final.def
 	rm -rf $(REFERENCE_CASE) && mkdir -p $(REFERENCE_CASE)/build/flow/cms_tile
 	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $< > $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
 	! cmp -s $< $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
@@ -400,13 +447,21 @@ reference-check-negative: build/flow/cms_tile/9_final.def
 	grep -x 'build/flow/cms_tile/9_final.def: FAILED' $(REFERENCE_CASE)/sha256.log
 	cd $(REFERENCE_CASE) && ! python3 $(CURDIR)/scripts/def_digest.py --check tile.digest > digest.log 2>&1
 	grep -x 'build/flow/cms_tile/9_final.def: FAILED' $(REFERENCE_CASE)/digest.log
+	mkdir -p $(REFERENCE_CASE)/build/flow_1g1/cms_top
+	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' build/flow_1g1/cms_top/9_final.def \
+	  > $(REFERENCE_CASE)/build/flow_1g1/cms_top/9_final.def
+	! cmp -s build/flow_1g1/cms_top/9_final.def $(REFERENCE_CASE)/build/flow_1g1/cms_top/9_final.def
+	grep ' build/flow_1g1/cms_top/9_final.def$$' runs/release_1_3_layouts.sha256 > $(REFERENCE_CASE)/grade_top.sha256
+	cd $(REFERENCE_CASE) && ! sha256sum --strict --check grade_top.sha256 > grade_sha256.log 2>&1
+	grep -x 'build/flow_1g1/cms_top/9_final.def: FAILED' $(REFERENCE_CASE)/grade_sha256.log
 
 # Flat timing reads the routed netlists and the hand-off parasitics of both levels
-FLAT_BUILD := build/flat$(if $(GRADE),_$(GRADE))
-FLAT_ROUTED := BUILD=$(BUILD) FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP_NETLIST=$(HANDOFF)/cms_top/cms_top.v FLAT_TILE_NETLIST=$(HANDOFF)/cms_tile/cms_tile.v \
+FLAT_BUILD := build/flat$(if $(VARIANT),_$(VARIANT))
+FLAT_ROUTED := BUILD=$(BUILD) FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP_NETLIST=$(HANDOFF)/cms_top/cms_top.v FLAT_TILE_NETLIST=$(TILE_HANDOFF)/cms_tile/cms_tile.v \
 	FLAT_TOP_SPEF_SS=$(HANDOFF)/cms_top/cms_top_SS.spef FLAT_TOP_SPEF_FF=$(HANDOFF)/cms_top/cms_top_FF.spef \
-	FLAT_TILE_SPEF_SS=$(HANDOFF)/cms_tile/cms_tile_SS.spef FLAT_TILE_SPEF_FF=$(HANDOFF)/cms_tile/cms_tile_FF.spef \
-	FLAT_TOP_DB=$(BUILD)/$(HANDOFF_TOP)/$(FINAL_$(HANDOFF_TOP)).odb FLAT_TILE_DB=$(BUILD)/cms_tile/9_final.odb
+	FLAT_TILE_SPEF_SS=$(TILE_HANDOFF)/cms_tile/cms_tile_SS.spef FLAT_TILE_SPEF_FF=$(TILE_HANDOFF)/cms_tile/cms_tile_FF.spef \
+	FLAT_TOP_DB=$(BUILD)/$(HANDOFF_TOP)/$(FINAL_$(HANDOFF_TOP)).odb FLAT_TILE_DB=$(TILE_BUILD)/cms_tile/9_final.odb \
+	FLAT_TILE_LIB_SS=$(TILE_BUILD)/cms_tile/views/cms_tile_SS.lib FLAT_TILE_LIB_FF=$(TILE_BUILD)/cms_tile/views/cms_tile_FF.lib
 
 own-checks:
 	scripts/run_steps.sh $(SIGNOFF_LOGS)/own \
@@ -444,6 +499,24 @@ own-checks-grade:
 	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
 	  spares "$(MAKE) spare-check" \
 	  illegal-size-cost "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk b3-cost-eco"
+
+# The project's own checks of the portrait derivative (make DERIVATIVE=portrait own-checks-portrait): its
+# layout around the product's tile, its spares against the plan stored at its spare stage, and flat
+# timing of its hand-off views with the product's tile
+PORTRAIT_CHECKS := CHECKS=build/checks_portrait
+own-checks-portrait:
+	test "$(DERIVATIVE)" = portrait
+	scripts/run_steps.sh $(SIGNOFF_LOGS)/own_portrait \
+	  reset-xcheck-top "$(MAKE) -f tools/checks.mk $(PORTRAIT_CHECKS) xcheck-top-netlist NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(TILE_BUILD)/cms_tile/9_final.v" \
+	  scan-shift-top "$(MAKE) -f tools/checks.mk $(PORTRAIT_CHECKS) scan-top NETLIST=$(BUILD)/cms_top/9_final.v TILE_NETLIST=$(TILE_BUILD)/cms_tile/9_final.v" \
+	  vt-share-top "$(MAKE) -f tools/checks.mk $(PORTRAIT_CHECKS) vt-top INPUT=$(BUILD)/cms_top/9_final.def" \
+	  floorplan "$(MAKE) check" \
+	  keepout-wires "python3 scripts/check_keepout_wires.py $(BUILD)/cms_top/9_final.def" \
+	  keepout-negative "python3 tests/cases/keepout/inject_wire.py $(BUILD)/cms_top/9_final.def $(BUILD)/cms_top/keepout_case.def && ! python3 scripts/check_keepout_wires.py $(BUILD)/cms_top/keepout_case.def" \
+	  repair-buffers "$(MAKE) repair-buffers" \
+	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
+	  spares "$(MAKE) spare-check-portrait spare-check-portrait-negative" \
+	  illegal-size-cost "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk $(PORTRAIT_CHECKS) b3-cost-eco"
 
 # The project's own checks of the ECO: its patched RTL, its netlist and its layout
 own-checks-eco:
@@ -546,3 +619,33 @@ eco-paths: $(ECO_LAYOUT)/11_final.odb
 	  FLOW_OUTPUT=$(ECO_LAYOUT)/reports/eco_paths.rpt \
 	  $(call lay_out,scripts/eco_paths.tcl,$(ECO_LAYOUT)/reports/eco_paths.log)
 	cat $(ECO_LAYOUT)/reports/eco_paths.rpt
+
+# The derivative's tile: the product's, held to release 1.2's checksum before the derivative is laid
+# out against it
+ifneq ($(DERIVATIVE),)
+$(TILE_VIEWS) $(TILE_BUILD)/cms_tile/9_final.def $(TILE_BUILD)/cms_tile/9_final.odb $(TILE_BUILD)/cms_tile/cms_tile.gds: product-tile ;
+.PHONY: product-tile
+product-tile:
+	$(MAKE) DERIVATIVE= views gds-cms_tile
+$(BUILD)/cms_top/tile_reference.txt: $(TILE_BUILD)/cms_tile/9_final.def runs/release_1_2_layouts.sha256
+	@mkdir -p $(@D)
+	grep ' $(TILE_BUILD)/cms_tile/9_final.def$$' runs/release_1_2_layouts.sha256 | sha256sum --strict --check > $@.new
+	mv $@.new $@
+endif
+
+# The portrait top against the plan that its spare stage stored (make DERIVATIVE=portrait)
+.PHONY: spare-check-portrait spare-check-portrait-negative
+spare-check-portrait: $(BUILD)/cms_top/9_final.odb
+	python3 scripts/check_spares.py --plan-file $(BUILD)/cms_top/reports/spares.csv cms_top $(BUILD)/cms_top/9_final.def \
+	  $(REPAIR_LEFS) > $(BUILD)/cms_top/reports/spares_check.rpt; \
+	  status=$$?; tail -n 1 $(BUILD)/cms_top/reports/spares_check.rpt; exit $$status
+# The check must fail on a copy with every cell of one spare group a row off its place, and name each
+SPARE_MOVE_CASE := $(BUILD)/cms_top/spares_move_case
+spare-check-portrait-negative: $(BUILD)/cms_top/9_final.odb
+	mkdir -p $(SPARE_MOVE_CASE)
+	python3 tests/cases/spares/move_group.py $(BUILD)/cms_top/9_final.def $(SPARE_MOVE_CASE)/9_final.def > $(SPARE_MOVE_CASE)/moved.txt
+	! python3 scripts/check_spares.py --plan-file $(BUILD)/cms_top/reports/spares.csv cms_top $(SPARE_MOVE_CASE)/9_final.def \
+	  $(REPAIR_LEFS) > $(SPARE_MOVE_CASE)/spares_check.rpt
+	tail -n 1 $(SPARE_MOVE_CASE)/spares_check.rpt | grep '^FAIL spares cms_top'
+	for cell in $$(cut -d: -f2 $(SPARE_MOVE_CASE)/moved.txt); do \
+	  grep "^FAULT place: $$cell " $(SPARE_MOVE_CASE)/spares_check.rpt || exit 1; done

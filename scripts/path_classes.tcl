@@ -1,16 +1,40 @@
-# Worst slack by path class of a routed level, setup at SS and hold at FF, in one mode
-# The core period comes from CORE_PERIOD, as in the constraints.
+# Worst slack by path class of a level, setup at SS and hold at FF, in one mode
+# The core period comes from CORE_PERIOD, as in the constraints. A routed level is timed on its
+# extracted parasitics (FLOW_SPEF); a placed one on the placer's estimate, and one with its clock
+# tree on global routes (FLOW_PARASITICS placement or global_routing).
 set level $::env(FLOW_LEVEL)
 set output $::env(FLOW_OUTPUT)
 set corners {SS FF}
-set ::clock_tree_built 1
+set parasitics [expr {[info exists ::env(FLOW_PARASITICS)] ? $::env(FLOW_PARASITICS) : "extracted"}]
+if {$parasitics ne "placement"} {
+  set ::clock_tree_built 1
+}
 
 source [file join [file dirname [info script]] path_class_rules.tcl]
 
 set mode $::env(SIGNOFF_MODE)
 source flow/$level/setup.tcl
-foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_SPEF)
+switch $parasitics {
+  extracted {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(FLOW_SPEF)
+    }
+  }
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $routing_layers -clock $clock_layers
+    foreach {layers adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route
+    estimate_parasitics -global_routing
+  }
+  default {
+    error "Unknown parasitics $parasitics"
+  }
 }
 
 set results {}
@@ -50,8 +74,8 @@ foreach {check corner} {max SS min FF} {
 }
 
 set out [open $output w]
-puts $out [format "# %s, %s mode, core period %s ps: class, worst slack within 200 ps, ends below 0, worst path" \
-  $level $mode [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1000}]]
+puts $out [format "# %s, %s mode, core period %s ps, %s parasitics: class, worst slack within 200 ps, ends below 0, worst path" \
+  $level $mode [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1000}] $parasitics]
 foreach key [lsort [dict keys $results]] {
   lassign [dict get $results $key] slack start end
   puts $out [format "%-6s %-4s %-17s %8.1f %6d  %s -> %s" {*}$key $slack [dict get $counts $key] $start $end]

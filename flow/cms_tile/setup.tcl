@@ -67,7 +67,7 @@ set layer_adjustments {M2-M5 0.25}
 # Interfaces whose registers share one clock arrival, for the reports
 set port_groups {replay rp_* sums acc_*}
 
-# Settings of a speed grade
-if {[info exists ::env(FLOW_GRADE)]} {
-  source flow/cms_tile/grade_$::env(FLOW_GRADE).tcl
+# Settings of a speed grade or a derivative
+if {[info exists ::env(FLOW_SETTINGS)] && [file exists flow/cms_tile/$::env(FLOW_SETTINGS).tcl]} {
+  source flow/cms_tile/$::env(FLOW_SETTINGS).tcl
 }

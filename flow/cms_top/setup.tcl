@@ -1,6 +1,10 @@
 # Top design, views and settings for every stage
 set build $::env(FLOW_BUILD)
+# A derivative reads the product's tile
 set tile_views [file dirname $build]/cms_tile/views
+if {[info exists ::env(FLOW_TILE_VIEWS)]} {
+  set tile_views $::env(FLOW_TILE_VIEWS)
+}
 source flow/common/views.tcl
 foreach corner $corners {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
@@ -96,7 +100,7 @@ set layer_adjustments {M2-M5 0.25 M6-M7 0.0}
 # Interfaces whose registers share one clock arrival, for the reports
 set port_groups {load ld_* result res_* register cfg_*}
 
-# Settings of a speed grade
-if {[info exists ::env(FLOW_GRADE)]} {
-  source flow/cms_top/grade_$::env(FLOW_GRADE).tcl
+# Settings of a speed grade or a derivative
+if {[info exists ::env(FLOW_SETTINGS)] && [file exists flow/cms_top/$::env(FLOW_SETTINGS).tcl]} {
+  source flow/cms_top/$::env(FLOW_SETTINGS).tcl
 }

@@ -5,7 +5,9 @@ proc read_signoff_extraction {def spef} {
   set ::env(EXTRACT_LEVEL) $::env(FLOW_LEVEL)
   set ::env(EXTRACT_DEF) $def
   set ::env(EXTRACT_SPEF) $spef
-  set ::env(EXTRACT_TILE_LEF) [file dirname $::env(FLOW_BUILD)]/cms_tile/views/cms_tile.lef
+  if {[info exists ::tile_views]} {
+    set ::env(EXTRACT_TILE_LEF) $::tile_views/cms_tile.lef
+  }
   exec {*}$::env(FLOW_EXTRACT) flow/common/extract.tcl >& [file rootname $spef].extract.log
   foreach corner $::corners {
     read_spef -corner $corner $spef

@@ -1,0 +1,36 @@
+# Portrait derivative of the top: settings that differ from the product's
+
+# Floorplan
+# Height over width, and the spares of the amended plan (scripts/spare_plan.py --plan portrait)
+set outline_ratio 1.3
+set spare_area 170.0
+
+# Tiles stand in two columns of four facing the replay spine: the west column mirrored (pins
+# east), the east column as built (pins west). Tile 2k is in row k of the west column and tile
+# 2k + 1 in row k of the east column, so each stub feeds the two tiles of one row.
+set tile_rows 4
+set tile_orientations {MY R0}
+set tile_channel_max 10.0
+# The one spine parts the two columns, and every channel between tile rows is plain.
+set tile_spines {1}
+set tile_bands {}
+
+# Least corridor between the keep-out halo and the east column, and the SRAM stacks east of it
+set corridor 6.0
+set sram_gap 1.08
+set sram_side east
+# The spine holds the whole halo, with a corridor on each side
+set halo_corridors {west east}
+
+# Interfaces by edge, and where along it their pins may go
+set interface_edges {ld_* bottom res_* top cfg_* left}
+set control_edge bottom
+
+# Spare plan
+# Stage regions in um, fixed here because only registers keep their stage's names once the logic
+# moves: the residual stage fills the SRAM channel, and the replay runs from the residual stack's
+# pin edge across the east column's middle channel to the gather root south of the keep-out.
+set spare_plan_options {--plan portrait --stage residual 165.0 51.8 190.0 220.9 --stage replay 85.0 120.0 190.0 200.0}
+
+# Reports
+set port_groups {load ld_* result res_* register cfg_*}
