@@ -495,7 +495,8 @@ if {$level eq "cms_top"} {
 
   # Clearances
   # Every tile must clear the halo along one axis at least, and the nearest one is named. The halo
-  # centre lies in a spine, which keeps a corridor on each side listed between the halo and the tiles.
+  # centre lies in a spine, which keeps a corridor of at least the floorplan's least corridor on each
+  # side listed between the halo and the tiles.
   default_target halo_corridors west
   lassign $halo halo_west halo_south halo_east halo_north
   set least ""
@@ -533,11 +534,12 @@ if {$level eq "cms_top"} {
     verdict 0 [format "halo centre %.3f um from the west edge lies in no spine" $center_x]
   } elseif {[llength $halo_corridors] == 1} {
     set width [dict get $corridors $halo_corridors]
-    verdict [expr {$width > 0}] [format "%s corridor beside the halo %.3f um" $holder $width]
+    verdict [expr {$width >= $corridor - 1e-6}] [format "%s corridor beside the halo %.3f um (at least %.1f)" $holder $width $corridor]
   } else {
     set widths [lmap side $halo_corridors {dict get $corridors $side}]
     set text [join [lmap side $halo_corridors width $widths {format "%.3f um %s" $width $side}] " and "]
-    verdict [expr {[tcl::mathfunc::min {*}$widths] > 0}] "$holder corridors beside the halo $text"
+    verdict [expr {[tcl::mathfunc::min {*}$widths] >= $corridor - 1e-6}] \
+      [format "%s corridors beside the halo %s (at least %.1f)" $holder $text $corridor]
   }
 }
 

@@ -458,13 +458,13 @@ def plan(level, def_path, lef_paths, narrow=False, stages=None):
 
 
 def own_cell_area(def_path, sizes):
-    """Count and area in um2 of the placed standard cells that are not spares, taps or macros."""
+    """Count and area in um2 of the placed standard cells that are not spares, taps, fill or macros."""
     text = open(def_path).read()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     count, area = 0, 0.0
     for m in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:FIXED|PLACED|FIRM)", section.group(1), re.M):
         name, master = m.groups()
-        if name.startswith("spare_") or master.startswith("TAPCELL") or master not in sizes:
+        if name.startswith("spare_") or master.startswith(("TAPCELL", "FILLER", "DECAP")) or master not in sizes:
             continue
         width, height = sizes[master]
         if height > 0.3:

@@ -28,9 +28,10 @@ set control_edge bottom
 
 # Spare plan
 # Stage regions in um, fixed here because only registers keep their stage's names once the logic
-# moves: the residual stage fills the SRAM channel, and the replay runs from the residual stack's
-# pin edge across the east column's middle channel to the gather root south of the keep-out.
-set spare_plan_options {--plan portrait --stage residual 165.0 51.8 190.0 220.9 --stage replay 85.0 120.0 190.0 200.0}
+# moves: the residual stage fills the SRAM channel between the stacks' pin edges, and the replay's
+# registers lay, in the first placement, from the gather root south of the keep-out across the east
+# column to the residual stack's pin edge. Only free rows in a region take spares.
+set spare_plan_options {--plan portrait --stage residual 165.814 50.784 191.666 219.840 --stage replay 85.0 120.0 191.666 200.0}
 
 # Reports
 set port_groups {load ld_* result res_* register cfg_*}

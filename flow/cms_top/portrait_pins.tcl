@@ -1,6 +1,6 @@
 # Pins of the portrait top, by edge
-# Load pins lie on the south edge under the SRAM channel's band, result pins on the north edge east
-# of the west tile column, register pins on the west edge, and the clock, reset and test pins on the
+# Load pins lie on the south edge under the SRAM band, result pins on the north edge over the spine
+# that holds the select, register pins on the west edge, and the clock, reset and test pins on the
 # south edge under the spine. The pin placer orders them along each edge by the cells that they
 # reach.
 proc place_portrait_pins {} {
@@ -28,7 +28,7 @@ proc place_portrait_pins {} {
   set band_to [expr {[$die xMax] / double($dbu) - 2}]
 
   set_io_pin_constraint -pin_names [get_ports ld_*] -region bottom:$band_from-$band_to
-  set_io_pin_constraint -pin_names [get_ports res_*] -region top:$spine_from-$band_to
+  set_io_pin_constraint -pin_names [get_ports res_*] -region top:$spine_from-$spine_to
   set_io_pin_constraint -pin_names [get_ports cfg_*] -region left:*
   set_io_pin_constraint -pin_names [get_ports {clk rst_n reg_clk reg_rst_n scan_*}] -region bottom:$spine_from-$spine_to
   place_pins -hor_layers $::horizontal_pin_layer -ver_layers $::vertical_pin_layer -corner_avoidance 2
