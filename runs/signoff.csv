@@ -78,3 +78,20 @@ cms_top_eco,setup_slack_ns,0.040959
 cms_top_eco,synth_cells,18974
 cms_top_eco,timed_endpoints,23440
 cms_top_eco,wire_length_um,286047
+cms_top_portrait,bench_mixed_lost_cycles,0
+cms_top_portrait,bench_pass_cycles,512
+cms_top_portrait,bench_pass_cycles_8x8,32
+cms_top_portrait,cell_area_um2,3776.22
+cms_top_portrait,core_area_um2,44831.1
+cms_top_portrait,die_area_um2,56522.8
+cms_top_portrait,excepted_endpoints,184
+cms_top_portrait,exceptions,10
+cms_top_portrait,hold_slack_ns,0.004012
+cms_top_portrait,max_delays_ns,15
+cms_top_portrait,own_power_mw,11.2347
+cms_top_portrait,period_ns,1
+cms_top_portrait,power_mw,79.8479
+cms_top_portrait,setup_slack_ns,0.036787
+cms_top_portrait,synth_cells,18974
+cms_top_portrait,timed_endpoints,23526
+cms_top_portrait,wire_length_um,290965
