@@ -11,7 +11,8 @@ closed D5 had a review of its own, with cases B1 to B4 and the points of
 the specification that it settled. The fixes are part of the
 specification, and the last column names the bench run or check that covers
 each one. The 1.1 GHz grade settled a flow item of a later review (H3) and
-found four faults of its own (G1 to G4).
+found four faults of its own (G1 to G4). The portrait derivative had the
+same review as the plan (PA1 to PA15 and PB1 to PB19).
 
 Top bench runs are given by their ``+test`` name. The tile bench runs once
 per ``+tile_id=N`` and in its reset runs (``+test=reset``, also with
@@ -348,6 +349,307 @@ G4).
      - A group that does not fit takes a fourth row, so the grade holds
        all of release 1.2's spares.
      - the spare check of the grade's layouts
+
+Items of the portrait derivative
+================================
+
+The portrait derivative (release 1.4, specification section Portrait
+derivative) changed the floorplan of the top, so its section had the same
+review as the plan. Two reviewers who had no part in the section each got
+the requirements and the section alone and worked concrete cases through
+it: the area and pin counts against the outline, the keep-out against the
+tile places and channels, the track supply across the spine and the SRAM
+channel, and the timing budgets across the tile boundary at SS and FF. They
+recomputed the section's figures, and the outline and die, the row and site
+counts, the keep-out and its corridors, the tile rows and channels, the
+SRAM x places, the spine's cut counts and the wire estimate held. Their
+findings carry the ids PA and PB, and a row names both where they found the
+same fault. Attempt A and attempt B are the derivative's first and second
+routed layouts (``runs/portrait_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PA1, PB13
+     - The requirements put the top's load port on the west edge, the
+       results on the east and the register port on the north of a 1.3:1
+       outline. The section put the 140 load pins on the south edge, the
+       261 result pins on the north and the 71 register pins on the west,
+       in an outline 1.2949 high to wide, with no changed requirement
+       behind it. Turned back by 90° the layout would swap its pins' layer
+       directions, and the floorplan check of pin sides would fail.
+     - serious as written
+     - The requirements' line describes the product, which the 1.0 GHz
+       product and the 1.1 GHz grade keep under their own floorplan checks.
+       The derivative is a second product of the same design, for a chip
+       whose encoder cores run from south to north. Its outline (1:1.3) and
+       pin edges are its definition, and its floorplan check holds them.
+       The locked limits name no ratio or edge, and their die ceiling of
+       58,200 um² holds. The section's opening says so.
+     - ``make DERIVATIVE=portrait check`` (floorplan check) and its failing
+       case ``tests/cases/floorplan_load_west.tcl``, also at the floorplan
+       stage in CI (``check-floorplan``)
+   * - PB19
+     - The repository holds one design, and a second top with its own
+       floorplan, pin and placement scripts (``make DERIVATIVE=portrait``)
+       read as a second design.
+     - minor
+     - The derivative is the same design (RTL, tile and function) in a
+       second outline, as the 1.1 GHz grade is at a second speed. Stated in
+       the section's opening.
+     - sign-off of ``cms_top_portrait`` (bench and equivalence on the
+       patched RTL and its netlist)
+   * - PA2, PA3, PB14
+     - The replay region (85.0, 120.0, 190.0, 200.0) stopped 1.666 um short
+       of the residual pin edge at x 191.666 that it was said to start
+       from, and covered 529 um² of the halo, 2,558 um² of tile 5, 499 um²
+       of tile 3 and about 1,320 um² of the source SRAMs, so only 2,924 of
+       its 8,400 um² could hold cells. The residual region (165.0, 51.8,
+       190.0, 220.9) reached 0.814 um into the source stack, left 1.666 um
+       of the channel on the east and ran 1.06 um above the stacks.
+     - minor
+     - The residual region is the SRAM channel between the stacks' pin
+       edges (165.814, 50.784, 191.666, 219.840). The replay region is the
+       box of the replay's registers in the first placement, from the
+       gather root south of the keep-out across the east column to the
+       residual pin edge (85.0, 120.0, 191.666, 200.0). Only free rows
+       inside a region take spares.
+     - ``make spare-check-portrait`` and ``spare-check-portrait-negative``
+       (a group moved off its planned sites)
+   * - PA4, PB14
+     - The plan's group count read "TBD". The 5% cap gave 185.0 um² on the
+       3,700.1 um² of own cells that the outline counts but 147.1 um² on
+       the synthesized 2,941.3 um², which the outline's 170 um² breaks. The
+       stated densities gave about 86 groups by a lattice count and about
+       96 groups (190 um²) by area.
+     - moderate
+     - The cap is taken on the own cell area of the routed layout, the base
+       of the product's 2.3%. Each grid counts whole steps over its free
+       area, as the product's band grid does, so the density's ideal of
+       about 96 groups is not the count. The plan holds 86 groups
+       (1,827 cells, 169.77 um²).
+     - ``make spare-check-portrait`` (the final layout against the plan
+       stored at the spare stage), ``runs/portrait_1_4.rst``
+   * - PA5, PB15
+     - Row 0 was said to stand on the south core edge (y 0.540) but stands
+       at y 0.576, the 12th M4 track, which leaves 0.036 um under tiles 0
+       and 1.
+     - minor
+     - Row 0 stands on the first M4 track above the core edge, so that the
+       tile pins land on tracks, and the 0.036 um below it holds no row.
+     - floorplan check (tile rows), ``make DERIVATIVE=portrait check``
+   * - PA6, PB5
+     - The SRAM table put the lower SRAMs at y 50.760, 1,057.5 M4 pitches,
+       and the upper at 135.840, 2,830 pitches, so both SRAMs of a stack
+       could not have their M4 pins on the top's track grid.
+     - minor as written
+     - The macro placer puts every macro on the M4 track grid. The lower
+       SRAMs stand at y 50.784 and the gap within a stack is 1.056 um, so
+       the pins of both are on track, as in the product (y 20.544 and
+       105.600). The SRAM table is corrected.
+     - the macro origins of the floorplan DEF (``runs/portrait_1_4.rst``),
+       and sign-off's routing and DRC checks of the top
+   * - PA7
+     - The requirement bars cells and routing below M6 inside the keep-out,
+       but the section laid M1 and M2 rails, M5 strap pairs and M4 to M7
+       clock wires without saying that they stop at the halo (x 66.570 to
+       100.570, y 145.324 to 179.324), or that a check covers routing
+       below M6 inside it.
+     - minor as written
+     - The rows are cut beside the halo, so no rail reaches it, the M5
+       straps stop outside it with a strap pair along each side, and M1 to
+       M5 obstructions over the halo keep signal and clock wires below M6
+       out. Stated.
+     - floorplan check (no cell and no supply shape below M6 inside the
+       halo, blockage and obstructions present), and
+       ``scripts/check_keepout_wires.py`` on the final DEF with its failing
+       case (``tests/cases/keepout/inject_wire.py``)
+   * - PA8, PB17
+     - The floorplan check failed only on a corridor that was not positive,
+       so a corridor of 0.5 um beside the halo would pass, while the east
+       corridor (6.026 um) carries about 203 of tile 5's pins.
+     - moderate
+     - The check fails when a corridor beside the halo is under the
+       floorplan's least corridor of 6 um. The product's 6.044 um and the
+       derivative's 24.612 and 6.026 um pass.
+     - ``make check`` floorplan check of the product and of the derivative
+   * - PA9, PB1, PB9, PB16
+     - Stub 2 had no place. Row 2 spans the whole halo (y 138.240 to
+       200.880 against 145.324 to 179.324), and the spine's middle at
+       x 74.3 lies inside the keep-out, so the case of a stub in the middle
+       could not apply. Row 2's own pins beside the halo, about 2 x 203,
+       cross the cut beside the halo and were not among its 910 bits, which
+       makes 1,316 of 2,250 tracks (58%) rather than 40%, and tile 5's
+       203 pins take 73% of the east corridor's 280 tracks. A stub register
+       pulled toward its junction, as the section allowed with no bound,
+       had up to 144.6 um to its farthest tile pin, 186 ps against the
+       table's worst 157 ps. The reason given for that pull (232 bits
+       toward the junction) ignored the 748 tile pins on the other side.
+     - serious
+     - The stubs stay unbound, because binding the product's stubs cost
+       about 4,000 repair cells (``runs/recovery.rst``). The section gives
+       the places of every unit in attempt A's routed layout (stub 2 at
+       x 79 to 103, y 144 to 191, in the east corridor and just south and
+       north of the halo), drops the reason, and counts row 2's wiring in
+       the cut, with tile 4's pins crossing the keep-out on M6: about 1,316
+       of about 2,350 tracks (56%) with the strap share of PA12. The wire
+       estimate adds the farthest corner of stub 0's range, 153.5 um and
+       201 ps.
+     - sign-off slack and electrical checks of ``cms_top_portrait`` at SS
+       and FF, flat timing of the hand-off views, and the routed overflow
+       in ``runs/portrait_1_4.rst``
+   * - PA10
+     - The select stood "north of" the gather root, the slot and the sums
+       in one paragraph and north of the halo in another, and the 398 bits
+       (266 + 132) counted across the cut beside the halo depend on which
+       holds.
+     - minor
+     - The select lies west and north of the halo (x 56 to 87, y 120 to
+       265 in attempt A), up to the result pins. The cut counts those bits
+       as crossing.
+     - the unit places of attempt A in ``runs/portrait_1_4.rst``
+   * - PA11, PB7
+     - The rule "2 um clear of the columns' edges and the die corners" gave
+       neither the result span (44.0 to 206.9, over tile 7) nor the
+       register span. From the select north of the halo (106.6, 179.3) to a
+       result pin at (206.9, 270.5) is 191.5 um, 271 ps of unbuffered wire,
+       against the 420 ps left inside the budget less at least 182 ps of
+       clock latency if the budget counted from the clock pin.
+     - serious
+     - Each span is the edge over its region less 2 um at each end: load
+       x 150.014 to 206.926 under the band, results x 43.958 to 104.596
+       over the spine only (attempt A had put them at x 57.4 to 99.9),
+       clock, reset and test pins in the same span of the south edge, and
+       register pins anywhere on the west edge. Budgets count from the mean
+       clock arrival at the interface's registers (specification, section
+       Port budgets). The result port keeps +132.2 ps of setup at SS in
+       attempt B.
+     - sign-off port budgets and port-register skew of
+       ``cms_top_portrait`` at SS and FF, floorplan check (pin sides)
+   * - PA12, PB2
+     - The straps were counted as 11% of M6 but 21% of M7, though both are
+       strap pairs at 10.8 um, of 0.576 and 0.544 um on a 0.064 um pitch,
+       which take 10.7% and 10.1%. The M7 supply across the spine was
+       understated by about 100 tracks.
+     - minor
+     - Both shares come from the grid, about 11% for M6 and M7, and the
+       supply is restated: about 4,000 vertical tracks across the spine and
+       about 2,350 beside the halo.
+     - the routed overflow in ``runs/portrait_1_4.rst``
+   * - PA13, PB3
+     - 2,941.3 · 1.258 = 3,700.16, not 3,700.1. For 1,006 rows the ratio is
+       1.3154 with 3,819 sites, or 1.3158 with 3,818, whose core is under
+       the 56,006 um² needed, not 1.3157. The spine holds 64.638 / 0.064 =
+       1,009.97, so 1,009 whole M7 tracks, and a tile row 62.64 / 0.064 =
+       978.75, so 978 M6 tracks, not 1,010 and 979. The outline table's
+       ratio was the die's without saying so (the core's is 1.2964).
+     - minor
+     - Corrected to 3,700.2, 1.3154, 1,009 and 978, and the table gives the
+       die's and the core's ratio. The floorplan's own count of the
+       unrounded areas stays 30,073.4 um², as its log prints it.
+     - review of the text against the floorplan log
+   * - PA14, PB3
+     - In alternative (a) the 4 um in (207.846 - 4 · 41.418 - 4) / 2 =
+       19.1 um was not derived, and the middle band of alternative (b) is
+       207.846 - 2 · 41.418 = 125.0 um, not about 124.
+     - minor
+     - The 4 um is the product's plain channel between tile columns 2 and
+       3, and the band is 125.0 um.
+     - review of the text
+   * - PA15
+     - The 1.08 um between the east column (x 148.014) and the source stack
+       (x 149.094), 20 sites by 269.46 um, was not stated as free of rows,
+       and a cell placed there would be hard to reach.
+     - minor
+     - The tap step cuts the rows within 2 um of every macro, so that gap
+       holds no row and needs no blockage of its own. Stated.
+     - sign-off's placement check of ``cms_top_portrait``
+   * - PB4
+     - The SRAM channel's count held the reads alone. With about 131 write
+       bits to the source SRAMs and about 98 to the residual SRAMs, the
+       worst cut carries about 440 bits against about 1,550 tracks (28%),
+       and the write bus to the upper source SRAM runs about 170 um, 231 ps
+       of unbuffered wire.
+     - minor
+     - The write bits are counted, 28% at the worst cut. Repair buffers the
+       long write bus, and its slack is in the run record.
+     - sign-off slack of ``cms_top_portrait`` at SS (SRAM write paths),
+       ``runs/portrait_1_4.rst``
+   * - PB6
+     - The wires that cross a tile column left out the result wires, about
+       161 of the 261 pins east of x 106.6 whose wires crossed tile 7 on M6,
+       and the register wires.
+     - minor
+     - The result pins stay over the spine, so no result wire crosses a
+       tile. The 71 register wires cross the west column on M6, against
+       about 870 tracks a tile row.
+     - the routed overflow in ``runs/portrait_1_4.rst``
+   * - PB8
+     - At the worst 127.2 um with an x1 driver the wire adds 157 ps, and its
+       slew at the tile pin is about 2.2 · 157 = 345 ps, more than the
+       input transition that the tile was closed with. A wire across the
+       halo has at least 34 um where no buffer can stand.
+     - moderate as written
+     - The table is an estimate for an unbuffered wire. The flow's repair
+       buffers long wires for slew and capacitance, and sign-off's
+       electrical check holds the transition at every pin, tile inputs
+       included. Stated.
+     - sign-off's electrical check of ``cms_top_portrait`` (attempt A:
+       PASS, 13 of 13)
+   * - PB10
+     - The estimate left about 490 ps of the top's 650 ps but left out OCV
+       on the unshared clock path (5% of 182 + 182 ps, about 18 ps), the 5%
+       data derate on the wire (about 8 ps) and the 25 ps skew limit,
+       about 51 ps in all.
+     - minor
+     - The estimate adds them. About 442 ps is left for the stub register,
+       the 4:1 multiplexer and setup, and about 396 ps from the farthest
+       corner of stub 0's range.
+     - sign-off setup slack of ``cms_top_portrait`` at SS, flat timing of
+       the hand-off views
+   * - PB11
+     - Hold was argued from stub to tile alone. From a registered tile
+       output to its stub with no wire between, the slack at FF is
+       cq + t_mux - t_hold - 8 - 25 - 10.3 ps, so cq + t_mux must reach
+       t_hold + 43 ps. A top branch that scales from SS to FF at 0.50
+       instead of the tile's 0.566 adds 12 ps of skew that SS does not
+       show.
+     - serious
+     - Hold is checked at FF in both directions. The tree is built against
+       the tile's SS view, reaching the tile clock pins early by its SS
+       insertion delay, and the flow repairs hold at FF on that tree.
+       Sign-off times hold at FF with the tile's FF view, and flat timing
+       of the hand-off views times the boundary with the tile's own
+       netlist. Attempt B: paths across the tile pins keep +6.4 ps of hold
+       at FF at the top (+9.8 ps flat), the whole macro +4.6 ps flat.
+     - sign-off hold slack of ``cms_top_portrait`` at FF, flat timing of
+       the hand-off views (``make DERIVATIVE=portrait
+       own-checks-portrait``, step ``flat-timing``),
+       ``runs/portrait_1_4.rst``
+   * - PB12
+     - The register pins cover the whole west edge and the register block
+       had no place. With the block centred the worst wire is about 177 um
+       (243 ps), and corner to corner about 312 um (547 ps), both within
+       the 2.0 ns budget.
+     - minor
+     - The block's place is given from attempt A (``u_regs`` and
+       ``u_cfg_core`` at x 44 to 53, y 125 to 140), so a register wire is
+       at most about 190 um.
+     - sign-off port budget of the register port of ``cms_top_portrait``
+   * - PB18
+     - The section called its figures an estimate and then quoted +51.9 ps
+       of setup slack at placement without the spares and the stitch and
+       +72.0 ps with the stitch, 20.1 ps better with no reason given, on
+       paths that it did not name.
+     - minor
+     - The placed figures move to the run record, which the section cites.
+     - ``runs/portrait_1_4.rst``
 
 Review of shared banks
 ======================

@@ -11,8 +11,9 @@ LEF gives the same figure. Release 1.1 (commit ``8490093``) had 268.110 x
 ports are the same in all three, but the spare cells of release 1.2 changed
 the outline, so a chip that planned for an earlier release must take the new
 outline, pin positions and clock arrivals from this note. Release 1.2.1
-changes the function in one case only, a block of an illegal size, whose
-error record now costs the passes around it no replay cycles.
+changes the function in one case only, a block of an illegal size. A single
+such block now costs the passes around it no replay cycles, where release
+1.2 lost 36 (``runs/eco.rst``).
 The eight tiles inside are hardened once and placed in the top, so the chip sees
 a single macro.
 
@@ -37,12 +38,20 @@ cores on a 0.909 ns clock. It carries release
 ============================  ========================  ==========================
 core clock, timed at          1.000 ns                  0.908 ns
 register clock, timed at      4.000 ns                  3.632 ns (275 MHz)
-power, workload at TT         80.0 mW                   87.5 mW
-own cells' power              11.36 mW                  12.84 mW
-SLVT share, tile and top      12.5%, 7.2%               17.4%, 13.9%
+power, workload at TT         79.97 mW                  86.40 mW
+own cells' power              11.36 mW                  12.60 mW
+SLVT share, tile and top      12.52%, 7.18%             18.27%, 11.02%
 tile outline                  41.418 x 62.640 um        41.904 x 62.640 um
 views                         ``build/handoff``         ``build/handoff/1g1``
 ============================  ========================  ==========================
+
+The 1.1 GHz figures come from the clean build of release 1.3, commit
+``c59cb95`` (``runs/release_1_3.rst``). Its power is the figure that sign-off
+recorded (rows ``cms_tile_1g1`` and ``cms_top_1g1`` of ``runs/signoff.csv``),
+and its SLVT shares come from the project's Vt count in the same build. The
+1.0 GHz power figures are those of release 1.2.1, commit ``8d3b15e`` (rows
+``cms_top_eco`` and ``runs/release_1_2.rst``), and its SLVT shares those of
+release 1.2's base layouts (``runs/grade_1_3.rst``).
 
 The grade is timed 1 ps faster than 0.909 ns, because the locked top
 testbench can run its clock without drift only at a whole number of
@@ -51,7 +60,7 @@ register clock is timed at four core periods, as the testbench runs it:
 3.632 ns is stricter than the product's 4.0 ns and covers the specified
 250 MHz. The register port's 2.0 ns budget each way is unchanged, and the
 rule of section Clocks becomes ``reg_clk`` faster than a fifth of ``clk``,
-182 MHz at 0.909 ns. Each grade has its own Liberty, SPEF, netlist and
+220 MHz at 0.909 ns. Each grade has its own Liberty, SPEF, netlist and
 SDC; the grade's SDC names a 0.908 ns core clock. The clock arrivals of the
 1.1 GHz grade at its port registers are in its Liberty, and in section
 Clocks beside the product's. Take the views of one grade, never a mix.
@@ -63,8 +72,9 @@ Views
 ``make handoff`` builds every view from a checkout of the repository and the
 installed tools, into ``build/handoff``, and the 1.1 GHz grade's views, the
 same files, into ``build/handoff/1g1``. From an empty build folder it takes
-about ten minutes on eight cores, the ECO included, and it rebuilds only what
-its inputs' content changed. The views are those of release 1.2.1 (commit
+about 15 minutes on eight cores for both grades, the ECO included (880 s in
+the clean build of ``runs/release_1_3.rst``), and it rebuilds only what its
+inputs' content changed. The views are those of release 1.2.1 (commit
 ``8d3b15e``): the tile of release 1.2 and the top with its ECO
 (``runs/eco.rst``). ``runs/release_1_2.rst`` records the clean build that made
 them.
@@ -207,10 +217,10 @@ connection that the monitor needs from above must be agreed before the
 macro's routing is final. The chip places the monitor and owns what lies
 inside the keep-out. The macro owns keeping it clear, which the project's
 floorplan and keep-out checks hold on every layout (0 cells and 0 signal
-wires below M6 inside the halo, ``runs/eco.rst``). Since release 1.1 an
-M5 strap pair of the macro's grid runs along each side of the halo, outside
-it. In the
-macro's coordinates:
+wires below M6 inside the halo). Both checks passed in the clean builds of
+releases 1.2.1 and 1.3 (``runs/release_1_2.rst``, ``runs/release_1_3.rst``).
+Since release 1.1 an M5 strap pair of the macro's grid runs along each side
+of the halo, outside it. In the macro's coordinates:
 
 ==============  ==============================================
 Shape           Corners (um)
@@ -236,12 +246,13 @@ grid comes on top of this. Power is measured on the sustained 32x32
 workload of the top bench. In release 1.2.1 a tile takes 4.64 mW with a
 static drop of 0.19%, and the whole macro takes 80.0 mW, with the eight tiles
 at their own 4.64 mW each and the SRAMs as estimates; the top's static drop is
-1.59%, so the two levels together drop 1.78% of the 3% (``runs/eco.rst``;
-release 1.1: 79.4 mW, 1.58% and 0.21%). The SRAM model of the platform has a typical
-view only, so every SRAM figure (its power, the drop and the SRAM paths at
-SS and FF) is an estimate. The 1.1 GHz grade takes 86.40 mW in all,
-with its tiles at 5.15 mW each, and drops 1.76% at the top and 0.19% in
-the tile (``runs/grade_1_3.rst``).
+1.59%, so the two levels together drop 1.78% of the 3% (``runs/eco.rst``).
+Release 1.1 took 79.4 mW and dropped 1.58% and 0.21% (``runs/recovery.rst``).
+The SRAM model of the platform has a typical view only, so every SRAM
+figure (its power, the drop and the SRAM paths at SS and FF) is an
+estimate. The 1.1 GHz grade takes 86.40 mW in all, with its tiles at
+5.15 mW each, and drops 1.76% at the top and 0.19% in the tile
+(``runs/grade_1_3.rst``).
 
 
 Test
@@ -342,10 +353,11 @@ so ``res_tag`` is only a check. Blocks sent back to back, of one size or of
 mixed sizes, give one record every pass time of the later block (512 cycles
 for 32x32, 32 for 8x8), with the load port offered a beat every cycle and
 ``res_ready`` high. The bench measured no lost cycle over 88 passes with
-every step between sizes (``runs/shared_banks.rst``). A block of an illegal
-size between two passes can cost the replay a few cycles (specification,
-section Sharing a bank). An SSE is the sum over the block of the
-squared error between the source and the unrounded blend, in 10-bit sample
+every step between sizes (``runs/shared_banks.rst``). A single block of an
+illegal size between two passes costs the replay no cycle, but two or three
+in a row still cost it about 40 cycles (42 and 46 measured, ``runs/eco.rst``,
+and specification, section Sharing a bank). An SSE is the sum over the block
+of the squared error between the source and the unrounded blend, in 10-bit sample
 units, rounded to an integer. It can differ slightly from the error of the
 rounded prediction that the decoder forms, which does not matter for
 ranking. Rate is not included.
@@ -372,3 +384,83 @@ it was scored as a compound pass. ``res_wedge_valid`` = 0 means that WEDGE_EN
 enabled no wedge when the port accepted the block's ``ld_sop`` beat. To change the candidate wedges for
 a known block, write WEDGE_EN and wait until STATUS.CFG_PENDING reads 0
 before sending that block.
+
+
+Portrait derivative
+===================
+
+Release 1.4 is a portrait derivative of the macro, 1.3 times as high as it
+is wide, with the load port on the south edge and the result port on the
+north edge (specification, section Portrait derivative). It has release
+1.2.1's function and the same eight tiles. What differs from release 1.2.1:
+
+==========================  ==========================  ==========================
+                            release 1.2.1               portrait, release 1.4
+==========================  ==========================  ==========================
+outline                     268.056 x 210.060 um        208.926 x 270.540 um
+die area                    56,308 um²                  56,522 um²
+load pins, ``ld_*``         west edge, M6               south edge, M7
+result pins, ``res_*``      east edge, M6               north edge, M7
+register pins, ``cfg_*``    north edge, M7              west edge, M6
+clocks, resets, test        south edge, M7              south edge, M7
+power, workload at TT       79.97 mW                    79.85 mW
+own cells' power            11.36 mW                    11.23 mW
+static drop, top and tile   1.59%, 0.19%                1.55%, 0.19%
+views                       ``build/handoff``           ``build/handoff/portrait``
+==========================  ==========================  ==========================
+
+The derivative's power and drop are sign-off's on the layout of release 1.4
+(``runs/portrait_1_4.rst``), with each SRAM at its 5 mW estimate and each
+tile at the 4.638 mW of its own run, as for release 1.2.1.
+
+Along their edges the load pins may lie from x 150.0 to 206.9 um, under the
+SRAM band at the east end, and the clock, reset and test pins and the result
+pins from x 44.0 to 104.6 um, under and over the replay spine. The register
+pins may lie anywhere on the west edge. In release 1.4 the load pins are at
+x 157.7 to 179.2 um, the result pins at x 56.6 to 99.9 um, the clock, reset
+and test pins at x 44.0 to 104.6 um and the register pins at y 2.1 to
+268.4 um. The LEF gives each pin's place. Motion compensation must abut the south edge
+under the load pins, because 400 ps leaves little wire.
+
+The keep-out follows the same rule, 40% across and 60% up from the lower-left
+corner of the derivative's own outline, which puts it in the replay spine
+between the two tile columns. In the derivative's coordinates:
+
+==============  ==============================================
+Shape           Corners (um)
+==============  ==============================================
+keep-out        (68.570, 147.324) to (98.570, 177.324)
+halo            (66.570, 145.324) to (100.570, 179.324)
+==============  ==============================================
+
+The macro places no cells in the halo and routes nothing on M1 to M5 inside
+it, and its M6 and M7 signals and its M8 and M9 mesh may cross it, as in
+section Keep-out.
+
+The rest is the same as in release 1.2.1:
+
+* the function, release 1.2.1's,
+* the tile, release 1.2's (41.418 x 62.640 um), whose views are the
+  product's in ``build/handoff/cms_tile``,
+* the timing, with the same clocks, port budgets and clock rules (sections
+  Clocks and Port budgets),
+* the pin names, and the rule that the pin layer follows the edge (M6 on the
+  west and east edges, M7 on the north and south edges),
+* one supply with its pins on the M8 and M9 mesh, and the same 23 scan
+  chains.
+
+The derivative's own figures (clock arrivals at the port registers, chain
+lengths, flat timing and power) are given in its Liberty models and in its
+run record (``runs/portrait_1_4.rst``). Take the top's views from
+``build/handoff/portrait`` with the tile's from ``build/handoff/cms_tile``,
+never a mix with the 1.1 GHz grade's.
+
+``make handoff`` builds the derivative's views after the product's and the
+grade's, the same files as the product's top, and its
+``flat_accumulators.csv``, into ``build/handoff/portrait``. The derivative
+builds the top alone. It reads release 1.2's tile from the product's build
+and holds the tile's layout to release 1.2's checksum before it lays out the
+top, so the product is built first. ``make DERIVATIVE=portrait TARGET`` runs
+any layout target for the derivative in ``build/flow_portrait``, for example
+``make DERIVATIVE=portrait handoff`` once the product's views are in
+``build/handoff``. ``signoff run signoff/cms_top_portrait.toml`` signs it off.

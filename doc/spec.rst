@@ -863,7 +863,9 @@ cells a tile and 18,760 of the top's own, so the outlines were derived again
 from the measured area, never padded. The macro held about 107,000
 placed cells in release 1.0 (8 x 9,581 in the tile and 30,680 of the top's
 own) and holds about 96,000 in release 1.1 (8 x 9,163 and 22,493), rather
-than the 219,000 of the estimates.
+than the 219,000 of the estimates. The portrait derivative sizes its top the
+same way, in an outline 1.3 times as high as it is wide (section Portrait
+derivative).
 
 Tile
 ----
@@ -996,9 +998,12 @@ and the west part of column 2's span. The halo's top edge lies
 flush with the north edge and tile heights are whole rows. The upper row's
 S1 tiles are reached through the corridor west of the halo and over the
 keep-out on M6 and M7, and the trunk passes under it. The floorplan check
-reports both margins on every layout, and fails if either is not positive.
+reports both margins on every layout, and fails if the clearance is negative
+or the corridor is narrower than the least corridor of 6 um.
 On the layout of release 1.1 (``runs/recovery.rst``) it reports a halo
-clearance of 2.980 um and an S1 corridor of 6.044 um.
+clearance of 2.980 um and an S1 corridor of 6.044 um. The portrait
+derivative's keep-out falls inside its one spine, beside tiles 4 and 5
+(section Portrait derivative).
 
 Pins
 ----
@@ -1010,7 +1015,9 @@ edges. In release 1.1 the pin placer puts the result pins within 49.3 um
 next to the select unit (y 81.30 to 130.58) and the load pins within
 77.3 um (y 65.30 to 142.61). The register pins sit on the north edge and the
 clock, reset and test pins on the south edge, both on M7. The integration
-notes list them.
+notes list them. The portrait derivative puts the load pins on the south
+edge, the result pins on the north edge and the register pins on the west
+edge (section Portrait derivative).
 
 Routing and power
 -----------------
@@ -1145,7 +1152,9 @@ logic that it changes and routes the touched nets again, and no cell moves.
 The plan is drawn from the placed layout by ``scripts/spare_plan.py``. The
 flow places the spares right after global placement, lets an incremental
 placement spread the cells that they overlap, and the spare check holds each
-final layout to the plan drawn again from it.
+final layout to the plan drawn again from it. The portrait derivative places
+its groups by stage regions and holds its final layout to the plan stored at
+the spare stage (section Portrait derivative).
 
 Mix
 ---
@@ -1408,6 +1417,527 @@ accumulator register may end a chain: the accumulators load on a block's
 first beat, so after reset their value stays unknown until traffic comes,
 and a chain ending on one left its ``scan_out`` unknown in the four-state
 reset check.
+
+
+Portrait derivative
+===================
+
+Release 1.4 is a portrait derivative of the top, a new base of ``cms_top``
+at 1.0 GHz for a chip whose encoder cores run from south to north. It is the
+same design as the product, with the same RTL, tile and function, in a
+second outline, so the repository holds one design in two outlines as it
+holds it at two speed grades. It carries release 1.2.1's function, the
+frozen RTL with ``eco/b3_illegal_size.patch`` synthesized from the patched
+copy as a base of its own, and eight copies of release 1.2's tile
+(41.418 x 62.640 um, pins on M4 along the west long edge in R0). The tile is
+not laid out again. The flow reads its layout and views from the product's
+build once the tile's final DEF has matched release 1.2's checksum. The
+clocks, corners, derates, port budgets, the tile boundary, the keep-out, the
+shares of the static drop and the routing layers stand as for the 1.0 GHz
+product.
+
+The outline, the places of the macros and the pin edges change. The target
+for the top in the requirements (Targets), a 1.3:1 outline with the load
+port on the west edge, the results on the east and the register port on the
+north, describes the product. The 1.0 GHz product and the 1.1 GHz grade keep
+it, and their floorplan checks hold it. The derivative's outline is 1.3 times
+as high as it is wide, with the load pins and the clock, reset and test pins
+on the south edge, the result pins on the north edge and the register pins
+on the west edge. These are its definition, and its floorplan check holds
+them in place of the product's. The check fails on a load pin moved to the
+west edge (``tests/cases/floorplan_load_west.tcl``). The locked limits name
+no ratio and no edge, and their die ceiling of 58,200 um² holds for both
+outlines.
+
+``make DERIVATIVE=portrait`` builds the top in ``build/flow_portrait``, with
+its settings in ``flow/portrait.mk`` and ``flow/cms_top/portrait.tcl`` and
+its own floorplan, pin and placement scripts
+(``flow/cms_top/portrait_floorplan.tcl``, ``flow/cms_top/portrait_pins.tcl``
+and ``flow/cms_top/portrait_place.tcl``). The derivative's runs are recorded
+in ``runs/portrait_1_4.rst``, where attempt A is the first routed layout and
+attempt B the second.
+
+Outline
+-------
+
+The outline is sized as the product's is (section Floorplan, Top), from the
+tiles and SRAMs at their full outline and the top's own cells with the
+product's growth of 25.8%. The own cells are those of the patched RTL
+synthesized at 1.0 GHz, 2,941.3 um². The spares of the derivative's plan
+(below) are added at the area that the outline reserves for them.
+
+=====================================  =============
+Item                                   Area (um²)
+=====================================  =============
+own cells, 2,941.3 · 1.258             3,700.2
+eight tiles, 41.418 x 62.640 each      20,755.4
+four SRAMs, 16.72 x 84 each            5,617.9
+counted by the floorplan               30,073.4
+spares of the plan                     170.0
+total                                  30,243.4
+core at 54% utilization                56,006
+=====================================  =============
+
+The floorplan script counts the unrounded areas and prints the count before
+the spares ("area counted 30073.4"), 0.1 um² under the sum of the rounded
+rows. A core of 56,006 um² that is 1.3 times as high as it is wide
+would be sqrt(56,006 · 1.3) = 269.8 um high, about 999 rows of 0.27 um. As in
+the product, the north core edge must lie on the 0.048 um M4 track pitch so
+that the north tiles sit flush with it. With the 0.54 um margin that holds at
+every eighth row count, here at 998 and 1,006 rows. Of the two, the one whose
+outline comes nearer the ratio stands, 998 rows (269.46 um), which gives
+1.2949 against 1.3154 for 1,006. The width then follows the area, 3,849 sites
+(207.846 um).
+
+=================  ==========================  ==========================
+Outline            portrait, release 1.4       product, release 1.2
+=================  ==========================  ==========================
+core               207.846 x 269.460 um        266.976 x 208.980 um
+die                208.926 x 270.540 um        268.056 x 210.060 um
+die area           56,522 um²                  56,308 um²
+die ratio          1.2949, high to wide        1.2761, wide to high
+core ratio         1.2964, high to wide        1.2775, wide to high
+=================  ==========================  ==========================
+
+Both dies stay under the ceiling of 58,200 um², and the derivative's die
+ratio lies 0.4% under 1.3, inside the 2% that the floorplan check allows.
+
+Arrangement
+-----------
+
+The data still flows from the load pins through the SRAMs and the replay to
+the tiles, and back through the gather to the select, but in the derivative
+it runs from south to north like the pins. One vertical replay spine runs
+the height of the core between two columns of four tiles. The west column
+stands on the west core edge mirrored (MY), with its pins facing east into
+the spine, and the east column stands as built (R0), pins west. East of the
+tiles a band holds the two SRAM stacks and the load and residual stages,
+above the load pins. From west to east:
+
+=================  =====================  ==================================
+Region             x (um)                 Contents
+=================  =====================  ==================================
+west column        0.540 to 41.958        tiles 0, 2, 4 and 6, MY, pins east
+spine              41.958 to 106.596      replay tree, gather, top slot,
+                                          unmasked sums, select, register
+                                          block, keep-out, 64.638 um
+east column        106.596 to 148.014     tiles 1, 3, 5 and 7, R0, pins west
+band               148.014 to 208.386     SRAM stacks, load and residual
+                                          stages, 60.372 um
+=================  =====================  ==================================
+
+The halo sets the spine. The east column stands the least corridor of 6 um
+east of the halo, cut to whole sites, and the west column on the west core
+edge leaves the rest of the spine west of the halo. The spine is therefore
+made of the west corridor (24.612 um), the halo (34.000 um) and the east
+corridor (6.026 um). The band takes what the core width leaves east of the
+tiles.
+
+Two other arrangements were considered and set aside.
+
+* The product's two rows of four tiles in the portrait outline. The band
+  between the rows would be 144 um high, and with the product's plain
+  channel of 4 um between tile columns 2 and 3 each spine would be only
+  (207.846 - 4 · 41.418 - 4) / 2 = 19.1 um wide. The load and result pins
+  would sit behind the south and north tile rows, so every load and result
+  wire would cross 62.6 um of tile, and the data would run west to east in
+  the band, across the chip's flow from south to north.
+* Tiles on the west and east core edges, with all the logic and the SRAMs
+  in a middle band 207.846 - 2 · 41.418 = 125.0 um wide. A stack of two
+  SRAMs is 169 um high, more than the room above or below the halo, and
+  both stacks must therefore stay clear of the halo's x 66.6 to 100.6. They
+  then stand east of it facing one tile column, and the stubs of that column
+  must cross them.
+
+The chosen arrangement needs one spine for all eight tiles, keeps the SRAMs
+out of the tiles' way, and puts the keep-out inside the spine, where M6 and
+M7 may cross it.
+
+Keep-out and tile places
+------------------------
+
+The keep-out follows the rule of section Keep-out, 40% across and 60% up the
+derivative's own outline.
+
+===================================  ==========================
+Edge                                 Position (um)
+===================================  ==========================
+keep-out centre                      (83.570, 162.324)
+keep-out                             x 68.570 to 98.570,
+                                     y 147.324 to 177.324
+halo                                 x 66.570 to 100.570,
+                                     y 145.324 to 179.324
+west corridor                        x 41.958 to 66.570, 24.612
+east corridor                        x 100.570 to 106.596, 6.026
+===================================  ==========================
+
+Placement is blocked on the halo outline, and M1 to M5 obstructions over it
+keep signal and clock wires below M6 out. The rows are cut beside the halo,
+so no rail reaches it, and the grid's M5 straps stop outside it with a strap
+pair along each side.
+
+Tile 2k stands in row k of the west column and tile 2k + 1 in row k of the
+east column. The two tiles of a row face each other across the spine and
+share one stub. The south row stands on the first M4 track above the south
+core edge (y 0.576), so that the tiles' pins land on tracks, and the
+0.036 um below it holds no row. The north row is flush with the north core
+edge at y 270.000.
+
+=====  ===================  ================  ================  ===========
+Row    y (um)               West column, MY   East column, R0   Stub
+=====  ===================  ================  ================  ===========
+3      207.360 to 270.000   ``u_tile6``       ``u_tile7``       ``u_stub3``
+2      138.240 to 200.880   ``u_tile4``       ``u_tile5``       ``u_stub2``
+1      69.408 to 132.048    ``u_tile2``       ``u_tile3``       ``u_stub1``
+0      0.576 to 63.216      ``u_tile0``       ``u_tile1``       ``u_stub0``
+=====  ===================  ================  ================  ===========
+
+The plain channels between the tiles of a column are under the 10 um that
+the requirement allows. They carry wires only. Their cell rows are cut, and
+no cell stands there.
+
+==============  =====================  ============
+Between rows    y (um)                 Height (um)
+==============  =====================  ============
+2 and 3         200.880 to 207.360     6.480
+1 and 2         132.048 to 138.240     6.192
+0 and 1         63.216 to 69.408       6.192
+==============  =====================  ============
+
+The keep-out falls in the spine beside row 2, whose tiles span the halo's
+whole height. The halo faces tile 4's pin edge across the west corridor and
+tile 5's across the east corridor. No tile row lies above or below it.
+Unlike the product, there is then no clearance to a tile row to hold, and
+neither the tile heights nor the row places depend on the keep-out. Tile 5's
+pins beside the halo are reached through the east corridor and over the
+keep-out on M6 and M7.
+
+The floorplan check reports both corridors and the halo's clearance to the
+nearest tile on every layout. It fails if the clearance is negative or if
+either corridor is narrower than the floorplan's least corridor of 6 um,
+and it fails on any cell or any supply shape below M6 inside the halo and on
+a missing placement blockage or M1 to M5 obstruction over it. On the final
+DEF the keep-out wire check (``scripts/check_keepout_wires.py``) fails on
+any signal wire or via below M6 inside the halo.
+
+SRAMs
+-----
+
+==============  =====================  =====================  ===========  ====
+Instance        x (um)                 y (um)                 Orientation  Pins
+==============  =====================  =====================  ===========  ====
+``u_sp_buf1``   149.094 to 165.814     135.840 to 219.840     MY           east
+``u_sp_buf0``   149.094 to 165.814     50.784 to 134.784      MY           east
+``u_res_buf1``  191.666 to 208.386     135.840 to 219.840     R0           west
+``u_res_buf0``  191.666 to 208.386     50.784 to 134.784      R0           west
+==============  =====================  =====================  ===========  ====
+
+The source stack stands 1.08 um east of the east column and the residual
+stack on the east core edge. Both pin edges face the SRAM channel between
+them, as in the product. The channel takes what the band leaves, 25.852 um,
+against release 1.2's 7.722 um. It holds the residual stage and the part of
+the load stage and the replay that reads and writes the SRAMs.
+
+The stacks are centred in height on whole rows, and the macro placer then
+puts every macro on the M4 track grid. The lower SRAMs therefore stand at
+y 50.784, so that the two SRAMs of a stack are 1.056 um apart and the M4
+pins of both are on track (release 1.2's stacks stand at y 20.544 and
+105.600 for the same reason). The gap parts them for the reason given in
+section Floorplan, Top. The tap step cuts the rows within 2 um of every
+macro, so the 1.08 um between the east column and the source stack holds no
+row and needs no blockage of its own.
+
+Replay spine and stubs
+----------------------
+
+The replay tree is the product's (section Replay tree and gather), with
+TREE_DEPTH = 2, so every tile sees the same depth and the gather schedule
+is unchanged. Only its places differ. Stub s feeds tiles 2s and 2s + 1,
+whose pin edges face each other 64.638 um apart, against 27.486 um across a
+spine of release 1.2. ``u_junction0`` feeds the stubs of rows 0 and 1 and
+``u_junction1`` those of rows 2 and 3.
+
+The stubs are not bound to regions, because binding the product's stubs to
+their spines cost about 4,000 repair cells (``runs/recovery.rst``). The
+placer puts them on the spine's east side, near the east column. The
+table gives the 10th to 90th percentile of each unit's register places in
+x and in y, in the routed layout of attempt B (``runs/portrait_1_4.rst``).
+
+==================  ===========  ===========  ================================
+Unit                x (um)       y (um)       Note
+==================  ===========  ===========  ================================
+``u_stub0``         83 to 103    15 to 98
+``u_stub1``         83 to 103    75 to 114
+``u_stub2``         82 to 103    143 to 192   east corridor beside the halo,
+                                              and just south and north of it
+``u_stub3``         82 to 103    180 to 247
+``u_junction0``     82 to 103    80 to 115
+``u_junction1``     82 to 103    122 to 182
+``u_gather_root``   64 to 101    115 to 162
+``u_select``        57 to 90     120 to 266   west and north of the halo, up
+                                              to the result pins
+``u_slot``          55 to 87     90 to 125
+``u_unmasked``      52 to 92     113 to 161
+``u_regs``          44 to 48     127 to 142   register block
+``u_cfg_core``      49 to 54     128 to 137
+``u_replay``        86 to 187    67 to 138
+``u_resid``         169 to 183   116 to 141
+``u_load``          95 to 175    83 to 141
+==================  ===========  ===========  ================================
+
+Routing supply
+--------------
+
+The top routes signals on M2 to M7. Vertical tracks are on M3 (0.036 um
+pitch), M5 (0.048 um) and M7 (0.064 um), horizontal ones on M4 (0.048 um)
+and M6 (0.064 um). The grid's straps take about 4% of the M5 tracks, and a
+strap pair at 10.8 um takes about 11% of M6 and 10% of M7, counted here as
+11% for both. The spine's traffic runs north and south, and what matters is
+the supply of vertical tracks across a horizontal cut. Beside the halo only
+the corridors keep M3 and M5, while M7 may cross the keep-out.
+
+=============================  =====  =====  =====  ==========================
+Cut across the spine           M3     M5     M7     After the straps
+=============================  =====  =====  =====  ==========================
+full width, 64.638 um          1,795  1,346  1,009  1,795 + 1,292 + 898,
+                                                    about 4,000
+beside the halo, 30.638 um     851    638    1,009  851 + 612 + 898, less the
+                                                    strap pairs beside the
+                                                    halo, about 2,350
+=============================  =====  =====  =====  ==========================
+
+The cut beside the halo has the least supply, so we count there everything
+that could cross it, as if the root, the gather root, the slot and the
+unmasked sums lay wholly south of the halo and the select wholly north of
+it. The widths come from the RTL. Row 2's tiles span the halo's height, so
+their pins beside the halo reach stub 2 along the cut. Tile 5's pins run in
+the east corridor and over the keep-out on M6, and tile 4's cross the west
+corridor and the keep-out on M6.
+
+==================================================  ==========
+Signals across the cut beside the halo              Bits
+==================================================  ==========
+replay bus to the two north stubs, 2 x 100          200
+sums gathered from the two north stubs, 2 x 132     264
+slot and unmasked sums to the select, 2 x 133       266
+gathered sums from the gather root to the select    132
+pass context, gather index and release              about 50
+row 2's tile pins beside the halo, 2 x 203          about 406
+total                                               about 1,316
+==================================================  ==========
+
+That is about 56% of the 2,350 tracks beside the halo and a third of the
+full spine's.
+
+The tiles' pins enter the spine on M4, each row's two tiles beside their own
+stub. A tile edge of 62.64 um has 1,305 M4 tracks for its 374 pins, 3.5 a
+pin. Tile 5's edge beside the halo (34 of its 62.64 um) holds about 203
+pins. The east corridor keeps about 280 vertical tracks on M3 and M5
+(167 + 125, less a strap pair), and the M6 over the halo's 34 um about 470
+tracks (531 less the straps).
+
+The SRAM traffic stays in the band. Each source SRAM gives 120 read bits a
+word from its east pin edge and takes about 131 write bits (120 data bits,
+the address and the controls), and each residual SRAM gives 88 read bits
+from its west pin edge (bits 127 to 88 are unused) and takes about 98 write
+bits. All of them run in the channel between the stacks. The worst cut
+across the channel carries about 440 bits against about 1,550 vertical
+tracks on M3, M5 and M7 (28%). The write bus to the upper source SRAM is the
+band's longest, about 170 um, and repair buffers it. Its slack is given in
+the run record. An SRAM pin edge of 84 um has 1,750 M4 tracks.
+
+What leaves the band for the spine is the replay's output to the root: the
+tile bus (100 bits), the rest of the root feed (r1², \|d\|, the pass kind
+and the inter-intra mode, 63 bits) and the pass context to the select
+(44 bits), about 210 in all. It crosses the source stack on M6 above the
+SRAM and the east column on M6 over the tiles or in the plain channels. One
+tile row has 62.64 / 0.064 = 978 M6 tracks, about 870 after the straps, and
+each plain channel about 96 more. The replay's output needs under a quarter
+of one row's tracks. The west column is crossed only by the 71 register
+wires, on M6. No result wire crosses a tile, because the result pins stay
+over the spine.
+
+The load loops are the add-and-load loops of the accumulators. The 48 in
+the tiles route inside the tiles on M2 to M5 and take none of the top's
+tracks. The top's six (three in ``cms_slot``, three in ``cms_unmasked``) are
+self-loops of a 44-bit adder and its load multiplexer, placed with their
+unit beside the gather root. Their wires stay inside the unit. What they
+take from the spine is their input, the root feed from the root nearby, and
+their sums to the select, which the cut above counts.
+
+These are counts of tracks against signals, not a routed result. The routed
+overflow and the worst paths of the spine are given in the run record.
+
+Pins
+----
+
+=====================  =====  ====  =====  ================================
+Interface              Edge   Pins  Layer  Span along the edge (um)
+=====================  =====  ====  =====  ================================
+load, ``ld_*``         south  140   M7     150.014 to 206.926, under the
+                                           band
+result, ``res_*``      north  261   M7     43.958 to 104.596, over the
+                                           spine
+register, ``cfg_*``    west   71    M6     the whole edge
+clocks, resets, test   south  51    M7     43.958 to 104.596, under the
+                                           spine
+=====================  =====  ====  =====  ================================
+
+The pin names are the product's, and the layer follows the edge as in the
+product, M6 on the west and east edges and M7 on the north and south edges.
+The load and result pins therefore move from M6 to M7 and the register pins
+from M7 to M6. Each span is the edge over its region less 2 um at each end,
+and ``flow/cms_top/portrait_pins.tcl`` finds the regions by query. The
+result pins stay over the spine, next to the select, so that the result
+paths cross no tile. In attempt B the pin placer put them at x 56.6 to
+99.9, the load pins at x 157.7 to 179.2, the clock, reset and test pins at
+x 44.0 to 104.6 and the register pins at y 2.1 to 268.4. The register pins lie along
+the west column, and their wires cross it on M6 to the register block
+(x 44 to 54, y 127 to 142), at most about 190 um, which the 2.0 ns budget
+easily covers.
+
+The budgets count from the mean clock arrival at each interface's registers
+(section Port budgets). In attempt B the result port keeps +132.2 ps of
+setup at SS and the load port +145.8 ps (``make DERIVATIVE=portrait
+path-classes``), and sign-off finds the port registers of each interface
+within 8 ps of each other.
+
+The order along each edge follows the data flow. The placement
+(``flow/cms_top/portrait_place.tcl``) first places the cells without the
+pins, then puts each pin next to the cells that it reaches, and then runs
+timing-driven placement with the pins in place. The resulting places are in
+the LEF of the hand-off.
+
+Power grid
+----------
+
+The product's grid script (``flow/cms_top/pdn.tcl``, section Floorplan,
+Routing and power) serves unchanged. It finds every object by query and
+counts its pitches from the core origin, so it takes the portrait outline as
+it is. It lays rails on M1 and M2 along the rows, M5 strap pairs of 0.12 um
+at 10.8 um in the standard-cell areas, M6 (0.576 um) and M7 (0.544 um)
+straps at 10.8 um over the whole die, tiles and SRAMs included, and the M8
+and M9 mesh of 1.6 um straps at 21.6 um that forms the supply pins. No row
+reaches the halo, and the M5 straps stop outside it with a strap pair along
+each side. M5 straps over the SRAMs reach their M4 pins, and the tiles' M5
+straps meet the M6 straps that cross them. The top keeps 2% of the 3%
+static drop per rail, with 5 mW for each SRAM as an estimate. The routed
+drop is given in the run record.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge under the spine. The tree builder keeps the
+product's settings: BUFx4, BUFx8 and BUFx12 clock buffers, a skew limit of
+25 ps, and clock wires on M4 to M7 with the wire RC of M5. Its sinks are:
+
+* the eight tile clock pins, reached early by the tile's SS insertion
+  delay from its Liberty model (182 ps for release 1.2's tile, 103 ps at
+  FF, integration notes, section Clocks),
+* the four SRAM clock pins, clocked with the registers as in the product,
+* about 5,000 of the top's own flops, in the spine and the SRAM band.
+
+The registers of each interface must still lie within 30 ps of each other at
+each corner (section Port budgets). The routed arrivals at the port
+registers and the tile clock pins are given in the run record.
+
+Tile boundary
+-------------
+
+The tile and its constraints are release 1.2's, and the split of the period
+stands (section Tile boundary). The top keeps 650 ps each way between a stub
+register and a tile pin, and the tile keeps 320 ps inside. What changes is
+the wire. With the stubs on the spine's east side, a stub register has
+about 29 um to the east tile's edge and up to the whole 64.6 um across the
+spine to the west tile's, plus up to 62.6 um along the edge to the farthest
+pin. Stubs 0 and 3 also reach outside their rows toward their junctions,
+and the farthest corner of stub 0's range (x 103, y 93) lies 61.0 + 92.4 um
+from tile 0's pin at y 0.6.
+We estimate the wire as in section Spare cells, Places, with an x1 driver
+(a ``NAND2x1`` adds 5.1 ps for each fF at the slow corner) and the
+platform's 0.173 fF and 32 ohm per um, so a wire of L um adds
+0.88·L + 0.0028·L² ps.
+
+=================================================  ===========  ============
+Stub to the farthest tile pin                      L (um)       Wire, SS
+=================================================  ===========  ============
+release 1.2, across a 27.486 um spine              27.5 + 62.6  102 ps
+derivative, to the east tile of the row            28.6 + 62.6  104 ps
+derivative, to the west tile across the spine      64.6 + 62.6  157 ps
+derivative, corner of stub 0's range to tile 0     61.0 + 92.4  201 ps
+=================================================  ===========  ============
+
+The estimate is for an unbuffered wire. The flow's repair buffers long
+wires for slew and capacitance, and sign-off's electrical check holds the
+transition at every pin, tile inputs included (attempt B: PASS, 13 of 13).
+The setup budget of the top's side at SS then reads:
+
+======================================================  ==========  ==========
+Top's side of the boundary at SS (ps)                   Across the  Stub 0's
+                                                        spine       corner
+======================================================  ==========  ==========
+the top's share                                         650         650
+wire                                                    157         201
+OCV on the unshared clock path, 5% of 182 + 182         about 18    about 18
+data derate, 5% of the wire                             about 8     about 10
+skew limit                                              25          25
+left for stub register, 4:1 multiplexer and setup       about 442   about 396
+======================================================  ==========  ==========
+
+This is an estimate, not a timed path.
+
+Hold is checked at FF in both directions, stub to tile and tile to stub.
+The tree is built against the tile's SS view, so that it reaches the tile
+clock pins early by the SS insertion delay, and the flow repairs hold at FF
+on that tree. Sign-off times hold at FF with the tile's FF view, and flat
+timing of the hand-off views times the boundary with the tile's own
+netlist. In attempt B every path across the tile pins keeps at least
++197 ps of setup at SS, and +6.4 ps of hold at FF at the top with the tile's
+view (+9.8 ps flat). The whole derivative's flat timing is +29.1 ps setup
+at SS and +4.6 ps hold at FF, in both modes (``runs/portrait_1_4.rst``).
+
+Spare cells
+-----------
+
+The derivative's spares have the product's mix (section Spare cells, Mix)
+and names, and are held the same way, but the plan places them by stage
+(``scripts/spare_plan.py --plan portrait``). The product's plan follows the
+band between its tile rows, which the derivative does not have. The stage
+regions are fixed in the settings (``flow/cms_top/portrait.tcl``), because
+once the logic moves only the registers keep their stage's names. Only the
+free rows inside a region take spares, so a region that crosses a tile or
+the halo takes none there.
+
+==========  ==================================  ==============================
+Stage       x0, y0, x1, y1 (um)                 Covers
+==========  ==================================  ==============================
+residual    165.814, 50.784, 191.666, 219.840   the SRAM channel between the
+                                                stacks' pin edges
+replay      85.0, 120.0, 191.666, 200.0         the replay's registers in the
+                                                first placement, from the
+                                                gather root south of the
+                                                keep-out across the east
+                                                column to the residual
+                                                stack's pin edge
+==========  ==================================  ==============================
+
+Within 40 um of either region the groups stand at a pitch of
+25 / sqrt(3) = 14.4 um, three times release 1.2's density. Elsewhere in the
+spine, the channel and the band south and north of the stacks they stand on
+the product's 25 um grid, and they keep 3 um from the halo. Each grid is
+counted in whole steps over its free area, as the product's band grid is,
+so the plan holds fewer groups than the density alone would give (about
+96). The plan holds 86 groups (1,827 cells, 169.77 um²).
+
+The spares may take at most 5% of the top's own cell area in the routed
+layout, the base of the product's 2.3% (section Spare cells, Count and
+area). The outline counts 170 um² for them, room for about 86 groups at the
+product's 1.97 um² a group.
+
+The plan is drawn once, at the spare stage, and stored in the build
+(``reports/spares.csv``). The spare check holds the final DEF to that stored
+plan (``scripts/check_spares.py --plan-file``) rather than to a plan drawn
+again, and a group moved off its planned sites fails it.
 
 
 Status
