@@ -73,8 +73,8 @@ tile: setup, hold (ps)              +35.9, +8.3     +39.0, +9.6     >= 0
 tile: power at TT (mW)              4.605           4.638           <= 4.65
 tile: repair cells                  232             297             <= 301
 tile: own cell area (um²)           1,426.7         1,451.4
-tile: outline (um)                  40.986 x 62.64  41.472 x 62.64  1.5:1 at 58%
-tile: ratio, placed utilization     1.528, 58.1%    1.510, 59.0%    within 2%, 1 pt
+tile: outline (um)                  40.986 x 62.64  41.418 x 62.64  1.5:1 at 58%
+tile: ratio, placed utilization     1.528, 58.1%    1.512, 58.5%    within 2%, 1 pt
 top: sign-off                       PASS, 29        PASS, 29        PASS
 top: setup, hold (ps)               +38.3, +4.3     +41.0, +1.6     >= 0
 top: power at TT (mW)               79.36           79.96           < 81.05
