@@ -4,9 +4,9 @@ Melfort-CMS releases
 
 The compound mask search unit is released as a hard macro in ASAP7, a top level
 ``cms_top`` with four SRAMs and eight copies of the scoring tile ``cms_tile``, in two
-speed grades with the same outline, pins and function. Each release is built from one
-clean clone of its commit with ``make signoff`` and an empty build folder, and its
-record in ``runs/`` names that build. A later change keeps to these rules:
+speed grades with the same outline, pins and function, and as a portrait derivative of the
+top. Each release is built from one clean clone of its commit with ``make signoff`` and an
+empty build folder, and its record in ``runs/`` names that build. A later change keeps to these rules:
 
 * The RTL stays frozen at ``4b97e1f``. An RTL or test change is a patch in ``eco/``,
   which make applies to a copy, with an ECO script on the routed database and a
@@ -30,8 +30,8 @@ record in ``runs/`` names that build. A later change keeps to these rules:
 Release 1.4, portrait derivative
 ================================
 
-Release 1.4 is a portrait derivative of the top at 1.0 GHz for a chip whose encoder cores
-run from south to north: an outline 1.3 times as high as it is wide (208.926 x 270.540 um,
+Release 1.4 is commit ``973c961``, a portrait derivative of the top at 1.0 GHz for a chip
+whose encoder cores run from south to north: an outline 1.3 times as high as it is wide (208.926 x 270.540 um,
 1:1.295), load pins on the south edge, result pins on the north edge and register pins on
 the west edge, with release 1.2.1's function and eight copies of release 1.2's tile as
 built (``runs/portrait_1_4.rst``, specification section Portrait derivative). It is a new
@@ -55,8 +55,13 @@ It is built with ``make signoff`` at the release commit, which also rebuilds rel
 1.2's base, the 1.2.1 ECO and the 1.3 grade and holds their final DEFs to the clean
 builds of ``8d3b15e`` and ``c59cb95``. ``make handoff`` writes the derivative's top views
 under ``build/handoff/portrait``; its tiles are release 1.2's, in
-``build/handoff/cms_tile``. The clean-clone build and the release bars are recorded in
-``runs/release_1_4.rst``.
+``build/handoff/cms_tile``. A clean clone of the commit, built from an empty folder, ended
+in SIGNOFF PASS for all six sign-off runs with every own check passing and the released
+layouts reproduced, and reproduced the derivative's layout byte for byte
+(``runs/release_1_4.rst``). It is built with::
+
+    git checkout 973c961
+    make signoff
 
 Open for release 1.4: the review's notes that no check was added for (PB5, the M4 phase
 of macro origins; PB6, the count of register, clock, reset and scan wires to the band;

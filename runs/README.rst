@@ -60,6 +60,12 @@ grade C, 0.908 ns     top       sign-off    +64.1     0         +3.0     0      
 grade D, 0.908 ns     tile      sign-off    +37.5     0         +8.7     0         0      1,481       grade_1_3.rst
 grade D, 0.908 ns     top       sign-off    +52.8     0         +3.7     0         0      3,757       grade_1_3.rst
 grade D, flat         macro     routed      +39.4     0         +3.4     n/a       n/a    n/a         grade_1_3.rst
+portrait T1           top       placed      +51.9     0         n/a      n/a       n/a    n/a         portrait_1_4.rst
+portrait T2           top       routed      +32.9     0         +4.4     0         0      n/a         portrait_1_4.rst
+portrait A            top       routed      +49.7     0         +4.2     0         0      n/a         portrait_1_4.rst
+portrait B            top       sign-off    +36.8     0         +4.0     1 edge    0      3,776       portrait_1_4.rst
+portrait B, flat      macro     routed      +29.1     0         +4.6     n/a       n/a    n/a         portrait_1_4.rst
+release 1.4           top       sign-off    +36.8     0         +4.0     1 edge    0      3,776       release_1_4.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with

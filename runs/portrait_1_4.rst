@@ -8,8 +8,10 @@ encoder cores run from south to north: release 1.2.1's function (the frozen RTL 
 DERIVATIVE=portrait`` builds it in ``build/flow_portrait`` and ``signoff/cms_top_portrait.toml``
 signs it off. The floorplan, its derivation and its review are in the specification's section
 Portrait derivative and in the design review's section Items of the portrait derivative.
-The figures below come from the working tree of commit ``f6ae8b4`` with the settings of
-attempt B, which the release commit holds, unless a line names another run.
+The figures below come from the working tree with the settings of attempt B, which commit
+``f7fd7e7`` holds and release commit ``973c961`` keeps, unless a line names another run. The
+clean build of ``973c961`` reproduced attempt B's final DEF byte for byte
+(``release_1_4.rst``).
 
 The floorplan in brief
 ----------------------
