@@ -1,5 +1,6 @@
 # Melfort-CMS build: synthesis and layout of the tile and the top
 include tools/tools.mk
+include flow/platform.mk
 
 # Speed grades and derivatives
 # The 1.0 GHz product builds by default. GRADE=1g1 builds the 1.1 GHz grade in folders of its own:
@@ -26,7 +27,6 @@ unexport CORE_PERIOD FLOW_SETTINGS FLOW_TILE_VIEWS
 endif
 
 BUILD ?= build/flow
-PLATFORM := /opt/orfs/flow/platforms/asap7
 
 # RTL of each level, as its design description lists it; a grade takes the patched copy of the top's
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -198,17 +198,17 @@ $(foreach folder,$(LEVELS) cms_top_eco,$(eval $(call level_views,$(folder))) \
 
 # GDS, from the final DEF with the platform's cell layouts and, at the top, the tile's own.
 # The SRAMs have no layout in the platform and stay empty cells.
-CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-merge_gds = python3 scripts/merge_gds.py $(1) $(2) --technology $(PLATFORM)/KLayout/asap7.lyt \
-	--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(3) --cells $(CELL_GDS) $(4) $(5) > $(2:.gds=.log)
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+merge_gds = python3 scripts/merge_gds.py $(1) $(2) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(3) --cells $(CELL_GDS) $(4) $(5) > $(2:.gds=.log)
 
 gds-cms_tile: $(BUILD)/cms_tile/cms_tile.gds
 gds-cms_top: $(BUILD)/cms_top/cms_top.gds
 $(BUILD)/cms_tile/cms_tile.gds: $(BUILD)/cms_tile/9_final.odb scripts/merge_gds.py
 	$(call merge_gds,$(BUILD)/cms_tile/9_final.def,$@)
 $(BUILD)/cms_top/cms_top.gds: $(BUILD)/cms_top/9_final.odb $(TILE_BUILD)/cms_tile/cms_tile.gds scripts/merge_gds.py
-	$(call merge_gds,$(BUILD)/cms_top/9_final.def,$@,$(PLATFORM)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef,\
+	$(call merge_gds,$(BUILD)/cms_top/9_final.def,$@,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef,\
 	  $(TILE_BUILD)/cms_tile/cms_tile.gds,--empty 'fakeram_*')
 
 # Hand-off views of each level
@@ -329,8 +329,8 @@ check-floorplan: $(BUILD)/cms_top/1_floorplan.odb
 	grep -q '^FAIL signal pins' $(BUILD)/cms_top/check_floorplan_case.log
 
 # Pictures
-PICTURE_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 pictures: picture-cms_tile picture-cms_top
 picture-cms_tile: $(BUILD)/cms_tile/cms_tile_placed.png
 picture-cms_top: $(BUILD)/cms_top/cms_top_placed.png
@@ -338,7 +338,7 @@ $(BUILD)/cms_tile/cms_tile_placed.png: $(BUILD)/cms_tile/6_placed.odb scripts/pi
 	python3 scripts/picture.py $(BUILD)/cms_tile/6_placed.def $@ 500 $(PICTURE_LEFS)
 $(BUILD)/cms_top/cms_top_placed.png: $(BUILD)/cms_top/6_placed.odb scripts/picture.py
 	python3 scripts/picture.py $(BUILD)/cms_top/6_placed.def $@ 1000 $(PICTURE_LEFS) \
-	  $(PLATFORM)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef
 
 clean:
 	rm -rf $(BUILD)
@@ -349,8 +349,8 @@ FORCE:
 # release 1.0's count of setup and hold repair cells (603 in the tile, 10,434 at the top)
 REPAIR_LIMIT_cms_tile := $(if $(GRADE),450,301)
 REPAIR_LIMIT_cms_top := 5217
-REPAIR_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef
+REPAIR_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_BUILD)/cms_tile/views/cms_tile.lef
 .PHONY: repair-buffers repair-buffers-negative
 repair-buffers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb) $(TILE_BUILD)/cms_tile/views/cms_tile.lef
 	$(foreach level,$(LEVELS),python3 scripts/repair_buffers.py $(level) $(BUILD)/$(level) $(REPAIR_LEFS) \
@@ -368,12 +368,23 @@ repair-buffers-negative: $(BUILD)/cms_tile/9_final.odb
 # Equivalence in CI
 include tools/equiv.mk
 
+# A build whose platform can't be found must stop before its first step and name the folder it missed
+NO_PLATFORM := build/no_platform
+.PHONY: platform-missing
+platform-missing:
+	rm -rf $(NO_PLATFORM) && mkdir -p $(NO_PLATFORM)/flow
+	! FLOW_HOME=$(CURDIR)/$(NO_PLATFORM)/flow BUILD=$(NO_PLATFORM)/build $(MAKE) --no-print-directory ci-place \
+	  > $(NO_PLATFORM)/make.log 2>&1
+	grep -F 'the ASAP7 platform is missing: no folder $(CURDIR)/$(NO_PLATFORM)/flow/platforms/asap7' $(NO_PLATFORM)/make.log
+	! test -e $(NO_PLATFORM)/build
+
 # Continuous integration: the test command
 CI_LOGS := build/ci
 .PHONY: ci signoff own-checks own-checks-eco own-checks-grade own-checks-portrait
 ci:
 	scripts/run_steps.sh $(CI_LOGS) \
 	  model-tests "python3 -m unittest discover -s model" \
+	  platform-missing "$(MAKE) platform-missing" \
 	  tile-function "signoff run signoff/cms_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/tile_function" \
 	  top-function "signoff run signoff/cms_top.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/top_function" \
 	  tile-placement "$(MAKE) ci-place" \
@@ -403,14 +414,14 @@ signoff:
 	  eco-signoff "signoff run signoff/cms_top_eco.toml" \
 	  own-checks "$(MAKE) own-checks" \
 	  own-checks-eco "$(MAKE) own-checks-eco" \
-	  reference-layouts "$(MAKE) reference-check reference-check-negative" \
 	  grade-handoff "$(MAKE) GRADE=1g1 handoff gds check && $(MAKE) grade-designs" \
 	  grade-tile-signoff "signoff run signoff/cms_tile_1g1.toml" \
 	  grade-top-signoff "signoff run signoff/cms_top_1g1.toml" \
 	  own-checks-grade "$(MAKE) GRADE=1g1 own-checks-grade" \
 	  portrait-handoff "$(MAKE) DERIVATIVE=portrait handoff gds check" \
 	  portrait-signoff "signoff run signoff/cms_top_portrait.toml" \
-	  own-checks-portrait "$(MAKE) DERIVATIVE=portrait own-checks-portrait"
+	  own-checks-portrait "$(MAKE) DERIVATIVE=portrait own-checks-portrait" \
+	  reference-layouts "$(MAKE) reference-check reference-check-negative"
 
 # Design descriptions of the 1.1 GHz grade for its sign-off: its clock periods, and at the top
 # the patched RTL of release 1.2.1
@@ -424,9 +435,10 @@ build/flow_1g1/design.json: design.json scripts/grade_design.py flow/grade_1g1.m
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $< $@ --period-ns $(call GRADE_PERIOD_NS,1g1) --rtl build/eco/rtl
 
-# Release 1.2's layouts and the 1.2.1 ECO's, and the 1.1 GHz grade's of release 1.3, held to clean
-# builds of their release commits, so that no grade or derivative moves them: the tile's and the top's
-# final DEFs byte for byte (runs/release_1_2_layouts.sha256, runs/release_1_3_layouts.sha256), and
+# Release 1.2's layouts and the 1.2.1 ECO's, the 1.1 GHz grade's of release 1.3 and the portrait
+# derivative's of release 1.4, held to clean builds of their release commits, so that no later change
+# moves them: the final DEFs byte for byte (runs/release_1_2_layouts.sha256,
+# runs/release_1_3_layouts.sha256, runs/release_1_4_layouts.sha256), and
 # release 1.2's three with each net's pins sorted (runs/release_1_2_layouts.digest), since the ECO's
 # derivation orders a rewired net's loads anew in each run
 .PHONY: reference-check reference-check-negative
@@ -434,10 +446,12 @@ reference-check:
 	sha256sum --strict --check runs/release_1_2_layouts.sha256
 	python3 scripts/def_digest.py --check runs/release_1_2_layouts.digest
 	sha256sum --strict --check runs/release_1_3_layouts.sha256
+	sha256sum --strict --check runs/release_1_4_layouts.sha256
 # Both comparisons must fail on a copy of the tile's DEF with one coordinate changed, and the grade's on
-# a copy of the grade's top DEF changed the same way
+# a copy of the grade's top DEF changed the same way, and the derivative's on a copy of its top DEF
 REFERENCE_CASE := build/reference_case
-reference-check-negative: build/flow/cms_tile/9_final.def build/flow_1g1/cms_top/9_final.def
+reference-check-negative: build/flow/cms_tile/9_final.def build/flow_1g1/cms_top/9_final.def \
+	build/flow_portrait/cms_top/9_final.def
 	rm -rf $(REFERENCE_CASE) && mkdir -p $(REFERENCE_CASE)/build/flow/cms_tile
 	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $< > $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
 	! cmp -s $< $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
@@ -454,6 +468,13 @@ reference-check-negative: build/flow/cms_tile/9_final.def build/flow_1g1/cms_top
 	grep ' build/flow_1g1/cms_top/9_final.def$$' runs/release_1_3_layouts.sha256 > $(REFERENCE_CASE)/grade_top.sha256
 	cd $(REFERENCE_CASE) && ! sha256sum --strict --check grade_top.sha256 > grade_sha256.log 2>&1
 	grep -x 'build/flow_1g1/cms_top/9_final.def: FAILED' $(REFERENCE_CASE)/grade_sha256.log
+	mkdir -p $(REFERENCE_CASE)/build/flow_portrait/cms_top
+	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' build/flow_portrait/cms_top/9_final.def \
+	  > $(REFERENCE_CASE)/build/flow_portrait/cms_top/9_final.def
+	! cmp -s build/flow_portrait/cms_top/9_final.def $(REFERENCE_CASE)/build/flow_portrait/cms_top/9_final.def
+	grep ' build/flow_portrait/cms_top/9_final.def$$' runs/release_1_4_layouts.sha256 > $(REFERENCE_CASE)/portrait_top.sha256
+	cd $(REFERENCE_CASE) && ! sha256sum --strict --check portrait_top.sha256 > portrait_sha256.log 2>&1
+	grep -x 'build/flow_portrait/cms_top/9_final.def: FAILED' $(REFERENCE_CASE)/portrait_sha256.log
 
 # Flat timing reads the routed netlists and the hand-off parasitics of both levels
 FLAT_BUILD := build/flat$(if $(VARIANT),_$(VARIANT))
@@ -556,7 +577,7 @@ ECO_LAYOUT := $(BUILD)/cms_top_eco$(if $(filter metal,$(ECO_MODE)),_metal)
 ECO_PATCH := $(ECO_LAYOUT)/patch
 ECO_SYNTH := build/eco/synth/synth.v
 ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
-	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
 TILE_OUTPUTS := $(shell sed -n 's/^ *output logic *\(\[[^]]*\]\)\? *\([a-z_0-9]*\).*/\2/p' rtl/cms_tile.sv | paste -sd,)
 .PHONY: eco eco-patch
 eco: $(ECO_LAYOUT)/cms_top.gds
@@ -599,7 +620,7 @@ $(ECO_LAYOUT)/11_final.odb: $(ECO_LAYOUT)/11_final.sha
 	$(call log_clean,$(ECO_LAYOUT)/11_final.log)
 	touch $@
 $(ECO_LAYOUT)/cms_top.gds: $(ECO_LAYOUT)/11_final.odb $(BUILD)/cms_tile/cms_tile.gds scripts/merge_gds.py
-	$(call merge_gds,$(ECO_LAYOUT)/11_final.def,$@,$(PLATFORM)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef,\
+	$(call merge_gds,$(ECO_LAYOUT)/11_final.def,$@,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef,\
 	  $(BUILD)/cms_tile/cms_tile.gds,--empty 'fakeram_*')
 
 # The ECO's layout against the spare plan: the spares that it took are held to their places only

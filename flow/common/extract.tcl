@@ -1,6 +1,6 @@
 # Extraction of a routed DEF as sign-off extracts it: OpenRCX with the platform's rules and the
 # platform's via resistances (EXTRACT_LEVEL, EXTRACT_DEF, EXTRACT_SPEF, EXTRACT_TILE_LEF)
-set platform /opt/orfs/flow/platforms/asap7
+set platform $::env(PLATFORM_DIR)
 source flow/common/lef.tcl
 if {$::env(EXTRACT_LEVEL) eq "cms_top"} {
   read_lef $platform/lef/fakeram_256x128.lef

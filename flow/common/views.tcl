@@ -1,5 +1,5 @@
 # Standard-cell Liberty, all three thresholds, for each corner of the session
-set platform /opt/orfs/flow/platforms/asap7
+set platform $::env(PLATFORM_DIR)
 if {![info exists corners]} {
   set corners SS
 }
