@@ -1,5 +1,6 @@
 # The project's own checks beside sign-off (make -f tools/checks.mk checks)
 include tools/tools.mk
+include flow/platform.mk
 
 BUILD ?= build/flow
 CHECKS ?= build/checks
@@ -12,7 +13,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 
 # Cell models
 # The platform models RVT cells only, so LVT and SLVT cells get generated wrappers of them.
-CELL_DIR := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 RVT_MODELS := $(addprefix $(CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 VT_WRAPPERS := $(CHECKS)/cells/vt_wrappers.v

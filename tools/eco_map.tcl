@@ -1,6 +1,6 @@
 # Mapping of an ECO's new logic onto the spare cells' masters: gatesyn tools/eco_map.tcl LOGIC NETLIST MASTERS
 lassign $argv logic netlist masters
-set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
+set platform $::env(PLATFORM_DIR)/lib/NLDM
 
 # Spares are LVT, at the slow corner
 read_liberty [list \

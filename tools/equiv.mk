@@ -6,7 +6,7 @@ EQUIV_STAGES := $(BUILD)/cms_tile/stages
 EQUIV_WALL_S ?= 600
 
 # Slow-corner libraries of every threshold, as synthesis reads them
-EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
 	SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz))
 comma := ,

@@ -1,9 +1,9 @@
 # Flat timing of the macro across its tile instances (make -f tools/flat.mk flat-timing)
 include tools/tools.mk
+include flow/platform.mk
 
 BUILD ?= build/flow
 FLAT_BUILD ?= build/flat
-PLATFORM := /opt/orfs/flow/platforms/asap7
 
 # Inputs
 # The placed levels until the routed ones exist. For those, name the routed netlists
@@ -18,7 +18,7 @@ FLAT_TILE_SPEF_SS ?= $(FLAT_BUILD)/spef/cms_tile_SS.spef
 FLAT_TILE_SPEF_FF ?= $(FLAT_BUILD)/spef/cms_tile_FF.spef
 FLAT_TILE_LIB_SS ?= $(BUILD)/cms_tile/views/cms_tile_SS.lib
 FLAT_TILE_LIB_FF ?= $(BUILD)/cms_tile/views/cms_tile_FF.lib
-FLAT_LIBERTY ?= $(PLATFORM)/lib/NLDM
+FLAT_LIBERTY ?= $(PLATFORM_DIR)/lib/NLDM
 FLAT_SRAM_LIB ?= $(FLAT_LIBERTY)/fakeram_256x128.lib
 FLAT_TOP_SDC ?= constraints/cms_top.sdc
 FLAT_TILE_SDC ?= constraints/cms_tile.sdc
@@ -99,7 +99,7 @@ flat-spef: $(PLACED_SPEF)
 define placed_spef
 $(FLAT_BUILD)/spef/$(1)_$(3).spef: $(2) scripts/estimate_spef.tcl
 	@mkdir -p $$(@D)
-	FLAT_LIBERTY=$(FLAT_LIBERTY) FLAT_PLATFORM=$(PLATFORM) FLAT_CORNER=$(3) FLAT_INPUT=$(2) FLAT_OUTPUT=$$@ \
+	FLAT_LIBERTY=$(FLAT_LIBERTY) FLAT_PLATFORM=$(PLATFORM_DIR) FLAT_CORNER=$(3) FLAT_INPUT=$(2) FLAT_OUTPUT=$$@ \
 	$$(call lay_out,scripts/estimate_spef.tcl,$$@.log)
 endef
 $(foreach corner,SS FF,$(eval $(call placed_spef,cms_top,$(FLAT_TOP_DB),$(corner))))

@@ -1,6 +1,6 @@
 # Synthesis of one level: gatesyn tools/synth.tcl TOP NETLIST REPORTS THREADS BLACKBOX [modules]
 lassign $argv top netlist reports threads blackbox hierarchy
-set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
+set platform $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $reports
 
 # Libraries, slow corner
