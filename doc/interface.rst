@@ -335,7 +335,8 @@ Register map
      - ID
      - R
      - 0x434D0102
-     - [31:16] 0x434D ("CM"), [15:8] version 0x01, [3:0] LANES
+     - [31:16] 0x434D ("CM"), [15:8] version 0x01 in every release
+       so far (see Version), [3:0] LANES
    * - 1
      - CTRL
      - R
@@ -384,6 +385,51 @@ are ignored.
   counts a block's record, every error raised at the load port before that
   record was delivered is already in ERRORS, unless software has cleared it
   since.
+
+Version
+-------
+
+The version field of ID reads 0x01 in every release so far, 1.0 to 1.4, so
+it does not tell the two ways of handling a block of an illegal size apart.
+Releases 1.0, 1.1 and 1.2 build the frozen RTL, in which such a block takes
+a bank turn like a scored pass. Releases 1.2.1, 1.3 (the 1.1 GHz grade) and
+1.4 (the portrait derivative) carry the fix of ``eco/b3_illegal_size.patch``,
+in which it takes no bank and its record with no scores follows the record
+of the block before it (specification, section Sharing a bank).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - What a driver sees
+     - Releases 1.0, 1.1, 1.2
+     - Releases 1.2.1, 1.3, 1.4
+   * - records
+     - one record with no scores, ``res_err`` = 1, in stream order
+     - the same records, in the same order
+   * - ERRORS
+     - SIZE for the block, as section Malformed blocks gives
+     - the same bits
+   * - ID
+     - 0x434D0102 (LANES = 2)
+     - 0x434D0102 (LANES = 2)
+   * - cost of one illegal block between scored passes
+     - the replay loses 36 cycles in the bench's three plain cases and 36
+       to 180 in its other timed cases, so the records after it come later
+     - no replay cycle is lost
+   * - two or three illegal blocks in a row
+     - not timed
+     - about 40 cycles for the run (42 and 46 measured)
+
+The figures are those of the illegal-size bench, which checks every record
+and ERRORS against the model on both RTLs (``tb/README.rst``, section
+Illegal-size bench). Nothing in a record or a register differs, only the
+time that the unit takes; a driver that has to know which handling it has,
+to budget throughput on streams with illegal blocks, cannot learn it from
+the macro. The chip's own identification must tell the macro's releases
+apart, for example a chip version register that the integration sets from
+the release it builds. A next base of the macro will carry a version that a
+metal-only ECO can change (specification, section Next base).
 
 
 Where requests meet

@@ -24,7 +24,33 @@ empty build folder, and its record in ``runs/`` names that build. A later change
   ``flow/cms_top/portrait*.tcl``). With none set every setting keeps the product's value,
   so the 1.0 GHz layouts stay as released. From release 1.4's commit on,
   ``make reference-check`` also holds the 1.1 GHz grade's final DEFs to the clean build
-  of ``c59cb95`` (``runs/release_1_3_layouts.sha256``).
+  of ``c59cb95`` (``runs/release_1_3_layouts.sha256``), and from release 1.4.1's commit
+  on the portrait derivative's to the clean build of ``973c961``
+  (``runs/release_1_4_layouts.sha256``).
+
+
+Release 1.4.1, platform setting and version notes
+=================================================
+
+Release 1.4.1 is a maintenance release of the repository and its documents for the
+hand-off; no layout moves, and releases 1.2.1, 1.3 and 1.4 stay as released.
+
+* The ASAP7 platform is found from one setting: ``flow/platform.mk`` takes it from
+  ``$FLOW_HOME/platforms/asap7`` (``/opt/orfs/flow`` where ``FLOW_HOME`` is unset), and
+  every script and include that reads the kit takes it from there, the layout and
+  synthesis scripts through the environment variable ``PLATFORM_DIR``. A build whose
+  platform is missing stops before its first step with a message that names the folder
+  (CI step ``platform-missing``).
+* The interface specification (section Version) and the integration notes (section
+  Identification) state which releases handle a block of an illegal size which way, what
+  a driver sees in each, and that the chip's own identification must tell them apart; the
+  specification's section Next base says how a next base carries a version that a
+  metal-only ECO can change and how its benches take the expected version from the build.
+* ``make reference-check`` also holds the portrait derivative's final DEF to the clean
+  build of ``973c961`` (``runs/release_1_4_layouts.sha256``), and its negative fails on an
+  edited copy of that DEF.
+
+Its record is ``runs/release_1_4_1.rst``.
 
 
 Release 1.4, portrait derivative
@@ -348,7 +374,15 @@ patched lines). These are open:
   hold about 420 logic cells and 66 OAI22. The three attempts in metal alone missed
   setup by 1.5 to 2.1 ns on paths through up to 13 spares 50 to 140 um apart. Release
   1.2.1 places new cells instead. A plan with about three times the spares near those
-  stages is the amendment for a next base, and it was not built.
+  stages is the amendment for a next base. Release 1.4, the portrait derivative, carries
+  it (86 groups, 72 within 40 um of the two stages), but no ECO has been laid on it, so
+  its reach for a metal-only fix is untested, and the product's base does not have it.
+* The ID register reads version 0x01 in every release, so software can't tell releases
+  1.0 to 1.2 from 1.2.1, 1.3 and 1.4, which handle a block of an illegal size otherwise
+  and differ only in time (interface specification, section Version). The chip's own
+  identification must tell them apart. A version that a metal-only ECO can change, from
+  one tie cell a bit, and benches that take the expected version from the build are
+  specified for a next base (specification, section Next base) and not built.
 * The derivation copies the patched synthesis's logic, about 215 gates, where a hand
   patch over the same nets is 50 to 60. A smaller derivation would also help the
   metal-only target.

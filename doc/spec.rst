@@ -1940,6 +1940,71 @@ plan (``scripts/check_spares.py --plan-file``) rather than to a plan drawn
 again, and a group moved off its planned sites fails it.
 
 
+Next base
+=========
+
+A next base is a new synthesis of the top from the frozen RTL with the
+released patches folded in, laid out from the floorplan on, as releases 1.3
+and 1.4 were; metal-only ECOs then patch that base. Two things in it serve
+later ECOs: the amended spare plan and a version that an ECO can change.
+Neither is built in the product yet.
+
+Spares
+------
+
+The next base takes the amended spare plan, with about three times the spares
+of release 1.2 within reach of the replay and residual stages, since the fix
+of release 1.2.1 mapped onto about 350 spare cells and did not close in the
+product's plan (section Spare cells, Count and area). Release 1.4, the portrait
+derivative, carries such a plan: 86 groups, 72 of them within 40 um of the
+two stages, with 1,386 logic cells and 216 OAI22 there (section Portrait
+derivative, Spare cells). No ECO has been laid on it, so its reach for a
+metal-only fix is untested.
+
+Version
+-------
+
+Every release so far reads version 0x01 in ID[15:8] (interface
+specification, section Version), although releases 1.2.1, 1.3 and 1.4 handle
+a block of an illegal size otherwise than releases 1.0 to 1.2, and a driver
+sees the difference only as time. The value is a constant of the RTL
+(``ID_VALUE`` in ``rtl/cms_pkg.sv``), which synthesis folds into the read
+multiplexer of the register block, so no metal-only ECO can change it. The
+next base carries the version as follows.
+
+* Each of the eight version bits comes from a tie cell of its own,
+  ``TIEHIx1`` for a 1 and ``TIELOx1`` for a 0, instantiated in a small
+  module beside the register block (``u_regs``) with the base's version as
+  a parameter. Its RTL model gives the parameter's bits, so the function is
+  the same; the cells and their output nets are ``dont_touch`` in synthesis
+  and layout, like the spares, so that the read multiplexer takes each bit
+  as a net and no optimization folds the constant through it. The eight
+  cells stand in one row within 10 um of the multiplexer's bit, and each
+  drives that bit's input alone. They cost eight cells, under 1 um².
+* A metal-only ECO changes a bit by moving its net from its own tie cell to
+  one of the other polarity. The spare groups at the register port (section
+  Spare cells, Places) each hold one ``TIEHIx1`` and one ``TIELOx1``, and a
+  tie cell drives any number of inputs, so the two serve every bit. The
+  ECO's patch changes the version parameter, its script makes that edit by
+  name on the routed database, and the sign-off's equivalence check proves
+  the patched netlist against the patched RTL, as for any other ECO.
+* The first next base reads version 0x02: the handling of release 1.2.1
+  for a block of an illegal size, now told apart from releases 1.0 to 1.2.
+  Each later change that software can see raises the version by one.
+* The benches of the next base take the expected version from the build,
+  not from a constant. The base's design description gives the version
+  beside the RTL files, make writes it into the bench's plusargs, and an ECO
+  patch that changes the version changes that field too, so the bench of a
+  patched copy expects the patched value. A run without the plusarg fails,
+  and the bench is seen to fail once with a wrong value given. The own
+  checks count the eight version cells at their sites, each driving only
+  its bit, and are seen to fail on a layout in which one of them was
+  removed.
+
+The released layouts of 1.2.1, 1.3 and 1.4 keep version 0x01, and their
+locked benches keep the constant that expects it.
+
+
 Status
 ======
 
