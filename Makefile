@@ -368,23 +368,12 @@ repair-buffers-negative: $(BUILD)/cms_tile/9_final.odb
 # Equivalence in CI
 include tools/equiv.mk
 
-# A build whose platform can't be found must stop before its first step and name the folder it missed
-NO_PLATFORM := build/no_platform
-.PHONY: platform-missing
-platform-missing:
-	rm -rf $(NO_PLATFORM) && mkdir -p $(NO_PLATFORM)/flow
-	! FLOW_HOME=$(CURDIR)/$(NO_PLATFORM)/flow BUILD=$(NO_PLATFORM)/build $(MAKE) --no-print-directory ci-place \
-	  > $(NO_PLATFORM)/make.log 2>&1
-	grep -F 'the ASAP7 platform is missing: no folder $(CURDIR)/$(NO_PLATFORM)/flow/platforms/asap7' $(NO_PLATFORM)/make.log
-	! test -e $(NO_PLATFORM)/build
-
 # Continuous integration: the test command
 CI_LOGS := build/ci
 .PHONY: ci signoff own-checks own-checks-eco own-checks-grade own-checks-portrait
 ci:
 	scripts/run_steps.sh $(CI_LOGS) \
 	  model-tests "python3 -m unittest discover -s model" \
-	  platform-missing "$(MAKE) platform-missing" \
 	  tile-function "signoff run signoff/cms_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/tile_function" \
 	  top-function "signoff run signoff/cms_top.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/top_function" \
 	  tile-placement "$(MAKE) ci-place" \

@@ -389,22 +389,22 @@ before sending that block.
 Identification
 ==============
 
-The ID register reads 0x434D0102 in every release so far: version 0x01 and
-LANES = 2 (interface specification, section Version). Releases 1.0, 1.1 and
+The ID register reads 0x434D0102 in every release so far, with version 0x01
+and LANES = 2 (interface specification, section Version). Releases 1.0, 1.1 and
 1.2 handle a block of an illegal size as the frozen RTL does, with a bank
-turn of its own; releases 1.2.1, 1.3 and 1.4 handle it as
+turn of its own. Releases 1.2.1, 1.3 and 1.4 handle it as
 ``eco/b3_illegal_size.patch`` specifies, with no bank turn. Records, their
 order and the ERRORS bits are the same in both, as the illegal-size bench
-checks against the model on both RTLs; only the time differs. One illegal
+checks against the model on both RTLs. Only the time differs. One illegal
 block between two scored passes costs the replay 36 cycles in the older
 releases (36 to 180 in the bench's other timed cases) and none in the newer,
 and two or three in a row cost the newer about 40 cycles for the run.
 
 A driver therefore can't tell from the macro which handling it has. The
-chip's own identification must tell the releases apart: record the macro's
-release in a chip version register or an ID that the chip's integration
-sets, and let software that budgets throughput on streams with illegal
-blocks read it from there. The layouts of releases 1.2.1, 1.3 and 1.4 keep
+chip's own identification must tell the releases apart. The chip should
+record the macro's release in a version register or an ID that its
+integration sets, so that software that budgets throughput on streams with illegal
+blocks can read it there. The layouts of releases 1.2.1, 1.3 and 1.4 keep
 version 0x01, because their benches, which are locked, expect it. A next
 base of the macro carries a version that a metal-only ECO can change, and
 benches that take the expected value from the build (specification,

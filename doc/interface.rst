@@ -424,7 +424,7 @@ of the block before it (specification, section Sharing a bank).
 The figures are those of the illegal-size bench, which checks every record
 and ERRORS against the model on both RTLs (``tb/README.rst``, section
 Illegal-size bench). Nothing in a record or a register differs, only the
-time that the unit takes; a driver that has to know which handling it has,
+time that the unit takes. A driver that has to know which handling it has,
 to budget throughput on streams with illegal blocks, cannot learn it from
 the macro. The chip's own identification must tell the macro's releases
 apart, for example a chip version register that the integration sets from

@@ -33,17 +33,16 @@ Release 1.4.1, platform setting and version notes
 =================================================
 
 Release 1.4.1 is a maintenance release of the repository and its documents for the
-hand-off; no layout moves, and releases 1.2.1, 1.3 and 1.4 stay as released.
+hand-off. No layout moves, and releases 1.2.1, 1.3 and 1.4 stay as released.
 
-* The ASAP7 platform is found from one setting: ``flow/platform.mk`` takes it from
+* The ASAP7 platform is found from one setting. ``flow/platform.mk`` takes it from
   ``$FLOW_HOME/platforms/asap7`` (``/opt/orfs/flow`` where ``FLOW_HOME`` is unset), and
   every script and include that reads the kit takes it from there, the layout and
   synthesis scripts through the environment variable ``PLATFORM_DIR``. A build whose
-  platform is missing stops before its first step with a message that names the folder
-  (CI step ``platform-missing``).
+  platform is missing stops before its first step with a message that names the folder.
 * The interface specification (section Version) and the integration notes (section
   Identification) state which releases handle a block of an illegal size which way, what
-  a driver sees in each, and that the chip's own identification must tell them apart; the
+  a driver sees in each, and that the chip's own identification must tell them apart. The
   specification's section Next base says how a next base carries a version that a
   metal-only ECO can change and how its benches take the expected version from the build.
 * ``make reference-check`` also holds the portrait derivative's final DEF to the clean

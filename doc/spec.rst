@@ -1945,8 +1945,9 @@ Next base
 
 A next base is a new synthesis of the top from the frozen RTL with the
 released patches folded in, laid out from the floorplan on, as releases 1.3
-and 1.4 were; metal-only ECOs then patch that base. Two things in it serve
-later ECOs: the amended spare plan and a version that an ECO can change.
+and 1.4 were, and metal-only ECOs then patch that base. Two things in it
+serve later ECOs, the amended spare plan and a version that an ECO can
+change.
 Neither is built in the product yet.
 
 Spares
@@ -1956,7 +1957,7 @@ The next base takes the amended spare plan, with about three times the spares
 of release 1.2 within reach of the replay and residual stages, since the fix
 of release 1.2.1 mapped onto about 350 spare cells and did not close in the
 product's plan (section Spare cells, Count and area). Release 1.4, the portrait
-derivative, carries such a plan: 86 groups, 72 of them within 40 um of the
+derivative, carries such a plan, with 86 groups, 72 of them within 40 um of the
 two stages, with 1,386 logic cells and 216 OAI22 there (section Portrait
 derivative, Spare cells). No ECO has been laid on it, so its reach for a
 metal-only fix is untested.
@@ -1976,7 +1977,7 @@ next base carries the version as follows.
   ``TIEHIx1`` for a 1 and ``TIELOx1`` for a 0, instantiated in a small
   module beside the register block (``u_regs``) with the base's version as
   a parameter. Its RTL model gives the parameter's bits, so the function is
-  the same; the cells and their output nets are ``dont_touch`` in synthesis
+  the same. The cells and their output nets are ``dont_touch`` in synthesis
   and layout, like the spares, so that the read multiplexer takes each bit
   as a net and no optimization folds the constant through it. The eight
   cells stand in one row within 10 um of the multiplexer's bit, and each
@@ -1988,8 +1989,9 @@ next base carries the version as follows.
   ECO's patch changes the version parameter, its script makes that edit by
   name on the routed database, and the sign-off's equivalence check proves
   the patched netlist against the patched RTL, as for any other ECO.
-* The first next base reads version 0x02: the handling of release 1.2.1
-  for a block of an illegal size, now told apart from releases 1.0 to 1.2.
+* The first next base reads version 0x02, which stands for the handling of
+  release 1.2.1 for a block of an illegal size, now told apart from
+  releases 1.0 to 1.2.
   Each later change that software can see raises the version by one.
 * The benches of the next base take the expected version from the build,
   not from a constant. The base's design description gives the version
