@@ -32,7 +32,7 @@ empty build folder, and its record in ``runs/`` names that build. A later change
 Release 1.4.1, platform setting and version notes
 =================================================
 
-Release 1.4.1 is a maintenance release of the repository and its documents for the
+Release 1.4.1 is commit ``3cabd1a``, a maintenance release of the repository and its documents for the
 hand-off. No layout moves, and releases 1.2.1, 1.3 and 1.4 stay as released.
 
 * The ASAP7 platform is found from one setting. ``flow/platform.mk`` takes it from
@@ -49,7 +49,16 @@ hand-off. No layout moves, and releases 1.2.1, 1.3 and 1.4 stay as released.
   build of ``973c961`` (``runs/release_1_4_layouts.sha256``), and its negative fails on an
   edited copy of that DEF.
 
-Its record is ``runs/release_1_4_1.rst``.
+A clean clone of commit ``3cabd1a``, built with ``make signoff`` from an empty folder, ended
+in SIGNOFF PASS for all six sign-off runs (record passed in each, so no recorded figure moved),
+with every own check passing, and the reference check held releases 1.2, 1.2.1, 1.3 and 1.4 to
+the clean builds of their commits. With ``FLOW_HOME`` at an empty folder the build stopped
+before its first step and named the folder, and with ``FLOW_HOME`` at a folder that reaches
+the platform through a symbolic link the CI flow's placed tile equalled the default build's
+byte for byte (``runs/release_1_4_1.rst``). It is built with::
+
+    git checkout 3cabd1a
+    make signoff
 
 
 Release 1.4, portrait derivative

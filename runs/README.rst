@@ -66,6 +66,8 @@ portrait A            top       routed      +49.7     0         +4.2     0      
 portrait B            top       sign-off    +36.8     0         +4.0     1 edge    0      3,776       portrait_1_4.rst
 portrait B, flat      macro     routed      +29.1     0         +4.6     n/a       n/a    n/a         portrait_1_4.rst
 release 1.4           top       sign-off    +36.8     0         +4.0     1 edge    0      3,776       release_1_4.rst
+platform via link     tile      placed      see       0         see      n/a       n/a    see record  release_1_4_1.rst
+release 1.4.1         all       sign-off    see       0         see      see       0      see record  release_1_4_1.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with
