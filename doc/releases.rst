@@ -375,6 +375,9 @@ patched lines). These are open:
   and placement moved it by 24 um2 between near-identical runs.
 * The grade's hold cells on replay-spine paths rose from 39 to 120. The cause given in
   the run record is a reading, not traced path by path.
+* The platform's files are not part of the stages' content stamps, so pointing
+  ``FLOW_HOME`` at another copy of the kit does not rerun stages already built in a build
+  folder. Each release is built from an empty folder.
 * The 1.2.1 ECO's derivation orders a rewired net's loads differently in each run, so
   its DEF is reproduced with each net's pins sorted, not byte for byte (G2).
 * The fix is not metal-only. Mapped onto the spares' cells it is about 350 cells, a
