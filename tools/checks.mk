@@ -49,7 +49,8 @@ refuse = mkdir -p $(LOGS); \
 .PHONY: checks check-negative xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist \
 	scan-tile scan-top vt-tile vt-top negative-xcheck negative-xcheck-missing negative-scan-trace \
 	negative-scan-shift negative-scan-unparsed negative-vt negative-vt-truncated \
-	b3-cost b3-cost-eco b3-cost-negative patch-mutants patch-mutants-negative patch-build patch-bench
+	b3-cost b3-cost-eco b3-cost-negative patch-mutants patch-mutants-negative patch-build patch-bench \
+	core-reset-eco core-reset-negative core-reset-mutants
 
 checks: xcheck-tile-rtl xcheck-top-rtl xcheck-tile-netlist xcheck-top-netlist scan-tile scan-top vt-tile vt-top \
 	check-negative
@@ -237,3 +238,33 @@ patch-mutants-negative: $(VT_WRAPPERS)
 	@$(call refuse,$@,$(LOGS)/$@-comment.log,FAIL patch mutants: no mutable line,\
 	  $(call patch_mutants,$(NEGATIVE)/comment.patch,$(NEGATIVE)/comment/rtl,$(NEGATIVE)/comment_mutants,\
 	    $(patch_bench)))
+
+# STATUS after short core resets
+# The frozen RTL's register side samples the core's internal reset itself, which a reset of two or
+# three core cycles can slip past, so the bench must fail there.
+CORE_RESET_SEED ?= 1
+CORE_RESET_GRADE_NS := 0.908
+
+# $(call core_reset_bench,RTL FILES,CORE PERIOD)
+core_reset_bench = $(simulate) --top cms_core_reset_tb $(1) $(SRAM_MODEL) tests/core_reset/cms_core_reset_tb.sv \
+	+period_ns=$(2) +seed=$(CORE_RESET_SEED)
+
+core-reset-eco: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,CORE RESET PASS,\
+	  { test -f $(ECO_RTL_DIR)/cms_pkg.sv && test -f $(ECO_RTL_DIR)/cms_top.sv || \
+	    { echo "no patched RTL in $(ECO_RTL_DIR)"; exit 1; }; } && \
+	  $(call core_reset_bench,$(ECO_RTL_FILES),1.0))
+	@$(call judge,$@-grade,$(LOGS)/$@-grade.log,CORE RESET PASS,\
+	  $(call core_reset_bench,$(ECO_RTL_FILES),$(CORE_RESET_GRADE_NS)))
+
+# The frozen RTL has no reset level to the register side, so the bench runs on its ports alone there.
+core-reset-negative: $(VT_WRAPPERS)
+	@$(call refuse,$@,$(LOGS)/$@.log,CORE RESET FAIL,\
+	  $(call core_reset_bench,$(RTL_FILES),1.0) +define+CORE_RESET_PORTS_ONLY)
+
+# Mutants on the lines that the core-reset patch adds, each of which must fail this bench or the top bench
+core_reset_patch_bench = $(MAKE) --no-print-directory -f tools/checks.mk core-reset-eco ECO_RTL_DIR={rtl} LOGS={logs} && \
+	$(MAKE) --no-print-directory -f tools/checks.mk patch-bench ECO_RTL_DIR={rtl} LOGS={logs}
+core-reset-mutants: $(VT_WRAPPERS)
+	@$(call judge,$@,$(LOGS)/$@.log,PASS patch mutants,\
+	  $(call patch_mutants,eco/core_reset.patch,$(ECO_RTL_DIR),$(CHECKS)/core_reset_mutants,$(core_reset_patch_bench)))

@@ -43,7 +43,7 @@ RUNS := SS_func SS_shift FF_func FF_shift
 
 .PHONY: flat-timing flat-compare flat-spef flat-negative flat-negative-renamed flat-negative-missing \
 	flat-negative-unlinked flat-negative-unannotated flat-negative-stale flat-negative-derated \
-	flat-negative-joint FORCE
+	flat-negative-joint flat-negative-slack FORCE
 .DELETE_ON_ERROR:
 
 # Each session takes THREADS threads, so sessions run one at a time.
@@ -118,7 +118,7 @@ refuse = mkdir -p $(NEGATIVE); \
 	fi
 
 flat-negative: flat-negative-renamed flat-negative-missing flat-negative-unlinked flat-negative-unannotated \
-	flat-negative-stale flat-negative-derated flat-negative-joint
+	flat-negative-stale flat-negative-derated flat-negative-joint flat-negative-slack
 
 TILE_NETLIST := $(FLAT_TILE_NETLIST)
 TILE_SPEF := $(FLAT_TILE_SPEF_SS)
@@ -180,5 +180,18 @@ flat-negative-joint: FLAT_TILE_SPEF_SS = $(FLAT_HANDOFF)/cms_tile/cms_tile_SS.sp
 flat-negative-joint:
 	@$(call refuse,$@,$(NEGATIVE)/joint,FLAT FAIL: tile instances differ inside,\
 	  $(call flat_checked,flat,SS,func,$(NEGATIVE)/joint))
+
+# A top SDC with the core period cut by 100 ps: every session runs and is sound, and the report
+# must fail on the setup slack
+SLACK_CASE := $(NEGATIVE)/slack
+slack_case_run = { $(call flat_run,flat,$(word 1,$(1)),$(word 2,$(1)),$(SLACK_CASE)/sessions/flat_$(word 1,$(1))_$(word 2,$(1))) ; } > /dev/null
+flat-negative-slack: FLAT_TOP_SDC = $(SLACK_CASE)/cut_period.sdc
+flat-negative-slack: $(PLACED_SPEF)
+	@mkdir -p $(SLACK_CASE)/sessions
+	@sed -f tests/cases/flat/cut_period.sed constraints/cms_top.sdc > $(FLAT_TOP_SDC)
+	@! cmp -s constraints/cms_top.sdc $(FLAT_TOP_SDC) || { echo "FAIL $@: the period was not cut"; exit 1; }
+	@$(foreach run,$(RUNS),$(call slack_case_run,$(subst _, ,$(run))) &&) true
+	@$(call refuse,$@,$(SLACK_CASE)/report,FLAT FAIL: setup WNS SS func,\
+	  tclsh scripts/flat_report.tcl $(SLACK_CASE)/sessions $(SLACK_CASE)/report > $(SLACK_CASE)/report.log 2>&1)
 
 FORCE:
