@@ -3,11 +3,11 @@ include tools/tools.mk
 include flow/platform.mk
 
 # Speed grades and derivatives
-# The 1.0 GHz product builds by default. GRADE=1g1 builds the 1.1 GHz grade in folders of its own:
-# release 1.2.1's function (the frozen RTL with the ECO's patches, synthesized as a new base) at a
-# core period of 908 ps (flow/grade_1g1.mk), with the grade's settings of each level in
+# The 1.0 GHz product builds by default. GRADE=1g1 builds the 1.1 GHz grade in folders of its own, at
+# a core period of 908 ps (flow/grade_1g1.mk), with the grade's settings of each level in
 # flow/LEVEL/grade_1g1.tcl. DERIVATIVE=portrait builds the portrait derivative of the top at
-# 1.0 GHz around the product's tile (flow/portrait.mk, flow/cms_top/portrait*.tcl).
+# 1.0 GHz around the product's tile (flow/portrait.mk, flow/cms_top/portrait*.tcl). Every top is
+# built from synthesis of the patched copy of the RTL (eco/eco.mk).
 GRADE ?=
 DERIVATIVE ?=
 VARIANT := $(or $(GRADE),$(DERIVATIVE))
@@ -19,8 +19,6 @@ HANDOFF ?= build/handoff/$(VARIANT)
 export FLOW_SETTINGS := $(VARIANT_SETTINGS)
 export CORE_PERIOD
 GRADE_SETTINGS = $(wildcard flow/$(VARIANT_SETTINGS).mk flow/$(1)/$(VARIANT_SETTINGS).tcl)
-# A grade or derivative is built from synthesis as a base of its own, with no ECO on it
-HANDOFF_TOP := cms_top
 else
 # The 1.0 GHz product never takes a period or settings from the environment
 unexport CORE_PERIOD FLOW_SETTINGS FLOW_TILE_VIEWS
@@ -28,10 +26,10 @@ endif
 
 BUILD ?= build/flow
 
-# RTL of each level, as its design description lists it; a grade takes the patched copy of the top's
+# RTL of each level, as its design description lists it, and the patched copy of the top's
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_cms_tile := $(call design_files,designs/cms_tile.json)
-RTL_cms_top := $(if $(VARIANT),$(patsubst rtl/%,build/eco/rtl/%,$(call design_files,design.json)),$(call design_files,design.json))
+RTL_cms_top := $(patsubst rtl/%,build/eco/rtl/%,$(call design_files,design.json))
 
 # A derivative builds the top alone, around the product's tile (TILE_BUILD)
 LEVELS ?= cms_tile cms_top
@@ -115,15 +113,20 @@ $(if $(filter cms_tile,$(LEVELS)),\
   $(eval $(call stage,cms_tile,1_floorplan,flow/cms_tile/floorplan.tcl,$(BUILD)/cms_tile/synth.v)))
 # A grade's top takes its outline and pins from release 1.2's top (flow/cms_top/grade_*.tcl), and a
 # derivative's floorplan starts only once the tile that it reads has passed the reference check
+# Signal pins of the release that a top replaces (scripts/pin_table.py)
+PIN_TABLES := $(wildcard flow/cms_top/pins_release_*.txt)
 $(eval $(call stage,cms_top,1_floorplan,$(SCRIPT_floorplan_cms_top),$(BUILD)/cms_top/synth.v,$(TILE_VIEWS) \
-  flow/common/copy_pins.tcl $(if $(GRADE),build/flow/cms_top/9_final.def) $(DERIVATIVE_FLOORPLAN_INPUTS)))
+  flow/common/copy_pins.tcl $(PIN_TABLES) $(if $(GRADE),build/flow/cms_top/9_final.def) $(DERIVATIVE_FLOORPLAN_INPUTS)))
 VIEWS_cms_tile :=
 VIEWS_cms_top := $(TILE_VIEWS)
+PLACE_INPUTS_cms_tile :=
+PLACE_INPUTS_cms_top := flow/common/copy_pins.tcl $(PIN_TABLES)
 EXTRACTION_SCRIPTS := flow/common/extract.tcl flow/common/signoff_extraction.tcl
 $(foreach level,$(LEVELS),\
   $(eval $(call stage,$(level),2_pdn,$(SCRIPT_pdn_$(level)),$(BUILD)/$(level)/1_floorplan.odb,$(VIEWS_$(level)))) \
   $(eval $(call stage,$(level),3_scan,flow/common/scan_swap.tcl,$(BUILD)/$(level)/2_pdn.odb,$(VIEWS_$(level)))) \
-  $(eval $(call stage,$(level),4_place,$(SCRIPT_place_$(level)),$(BUILD)/$(level)/3_scan.odb,$(VIEWS_$(level)))) \
+  $(eval $(call stage,$(level),4_place,$(SCRIPT_place_$(level)),$(BUILD)/$(level)/3_scan.odb,$(VIEWS_$(level)) \
+    $(PLACE_INPUTS_$(level)))) \
   $(eval $(call stage,$(level),4_spares,flow/common/spares.tcl,$(BUILD)/$(level)/4_place.odb,$(VIEWS_$(level)) \
     scripts/spare_plan.py)) \
   $(eval $(call stage,$(level),5_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(level)/4_spares.odb,$(VIEWS_$(level)))) \
@@ -152,13 +155,11 @@ $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
 views: $(TILE_VIEWS)
 
 # $(call level_views,FOLDER): a layout folder holds a level's routed database (LEVEL_ and FINAL_ name
-# them), so that the ECO's folder gets the views of its level too
+# them)
 LEVEL_cms_tile := cms_tile
 LEVEL_cms_top := cms_top
-LEVEL_cms_top_eco := cms_top
 FINAL_cms_tile := 9_final
 FINAL_cms_top := 9_final
-FINAL_cms_top_eco := 11_final
 define level_views
 $(eval $(call stamp,$(BUILD)/$(1)/views/abstract.sha,$(BUILD)/$(1)/$(FINAL_$(1)).odb flow/common/write_abstract.tcl \
   flow/common/views.tcl))
@@ -192,7 +193,7 @@ $(BUILD)/$(1)/views/$(LEVEL_$(1))_$(2).lib: $(BUILD)/$(1)/views/model_$(2).sha
 	$$(call lay_out,flow/common/write_model.tcl,$(BUILD)/$(1)/views/model_$(2).log)
 	touch $$@
 endef
-$(foreach folder,$(LEVELS) cms_top_eco,$(eval $(call level_views,$(folder))) \
+$(foreach folder,$(LEVELS),$(eval $(call level_views,$(folder))) \
   $(foreach corner,$(CORNERS),$(eval $(call corner_view,$(folder),$(corner)))) \
   $(foreach mode,$(MODES),$(eval $(call mode_view,$(folder),$(mode)))))
 
@@ -238,9 +239,8 @@ $(foreach corner,$(CORNERS),\
   $(eval $(call handoff_file,$(LEVEL_$(1)),$(LEVEL_$(1))_$(corner).spef,$(BUILD)/$(1)/$(FINAL_$(1)).odb,\
     $(BUILD)/$(1)/$(FINAL_$(1)).spef)))
 endef
-# The top's hand-off is release 1.2.1's: the routed base with the metal-only ECO
-HANDOFF_TOP ?= cms_top_eco
-$(foreach folder,$(filter cms_tile,$(LEVELS)) $(HANDOFF_TOP),$(eval $(call handoff_level,$(folder))))
+HANDOFF_TOP := cms_top
+$(foreach folder,$(LEVELS),$(eval $(call handoff_level,$(folder))))
 
 # The 1.0 GHz product's views go to build/handoff, the 1.1 GHz grade's to build/handoff/1g1 and the
 # portrait derivative's top to build/handoff/portrait. The grade's top takes its pins from release
@@ -370,12 +370,13 @@ include tools/equiv.mk
 
 # Continuous integration: the test command
 CI_LOGS := build/ci
-.PHONY: ci signoff own-checks own-checks-eco own-checks-grade own-checks-portrait
+.PHONY: ci signoff own-checks own-checks-grade own-checks-portrait
 ci:
 	scripts/run_steps.sh $(CI_LOGS) \
 	  model-tests "python3 -m unittest discover -s model" \
 	  tile-function "signoff run signoff/cms_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/tile_function" \
-	  top-function "signoff run signoff/cms_top.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/top_function" \
+	  top-function "$(MAKE) eco-rtl && \
+	    signoff run signoff/cms_top.toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/top_function" \
 	  tile-placement "$(MAKE) ci-place" \
 	  tile-equivalence "$(MAKE) ci-equiv ci-equiv-negative" \
 	  tile-early "signoff run signoff/cms_tile.toml --early $(BUILD)/cms_tile/6_placed.def" \
@@ -384,6 +385,7 @@ ci:
 	  illegal-size-cost "$(MAKE) -f tools/checks.mk b3-cost b3-cost-negative && $(MAKE) eco-rtl && \
 	    $(MAKE) -f tools/checks.mk b3-cost-eco" \
 	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative" \
+	  core-reset "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk core-reset-eco core-reset-negative core-reset-mutants" \
 	  grade-function "$(MAKE) grade-designs && \
 	    signoff run signoff/cms_tile_1g1.toml --only lock,design,bench --out $(CI_LOGS)/grade_tile_function && \
 	    signoff run signoff/cms_top_1g1.toml --only lock,design,bench --out $(CI_LOGS)/grade_top_function" \
@@ -392,17 +394,15 @@ ci:
 	  portrait-floorplan "$(MAKE) DERIVATIVE=portrait floorplan-cms_top check-floorplan && \
 	    signoff run signoff/cms_top_portrait.toml --early build/flow_portrait/cms_top/synth.v --out $(CI_LOGS)/portrait_early"
 
-# Whole sign-off from a clean checkout: the 1.0 GHz product (release 1.2's base and the 1.2.1 ECO),
-# the 1.1 GHz grade and the portrait derivative, each with the project's own checks
+# Whole sign-off from a clean checkout: the 1.0 GHz product, the 1.1 GHz grade and the portrait
+# derivative, each with the project's own checks
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_LOGS) \
-	  handoff "$(MAKE) handoff gds eco check" \
+	  handoff "$(MAKE) handoff gds check" \
 	  tile-signoff "signoff run signoff/cms_tile.toml" \
 	  top-signoff "signoff run signoff/cms_top.toml" \
-	  eco-signoff "signoff run signoff/cms_top_eco.toml" \
 	  own-checks "$(MAKE) own-checks" \
-	  own-checks-eco "$(MAKE) own-checks-eco" \
 	  grade-handoff "$(MAKE) GRADE=1g1 handoff gds check && $(MAKE) grade-designs" \
 	  grade-tile-signoff "signoff run signoff/cms_tile_1g1.toml" \
 	  grade-top-signoff "signoff run signoff/cms_top_1g1.toml" \
@@ -424,46 +424,34 @@ build/flow_1g1/design.json: design.json scripts/grade_design.py flow/grade_1g1.m
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $< $@ --period-ns $(call GRADE_PERIOD_NS,1g1) --rtl build/eco/rtl
 
-# Release 1.2's layouts and the 1.2.1 ECO's, the 1.1 GHz grade's of release 1.3 and the portrait
-# derivative's of release 1.4, held to clean builds of their release commits, so that no later change
-# moves them: the final DEFs byte for byte (runs/release_1_2_layouts.sha256,
-# runs/release_1_3_layouts.sha256, runs/release_1_4_layouts.sha256), and
-# release 1.2's three with each net's pins sorted (runs/release_1_2_layouts.digest), since the ECO's
-# derivation orders a rewired net's loads anew in each run
+# The released layouts, held byte for byte to clean builds of their release commits so that no
+# later change moves them: the tiles of release 1.2 and of the 1.1 GHz grade's release 1.3
+# (runs/release_1_2_layouts.sha256, runs/release_1_3_layouts.sha256) and the three tops of release
+# 1.5 (runs/release_1_5_layouts.sha256)
 .PHONY: reference-check reference-check-negative
 reference-check:
-	sha256sum --strict --check runs/release_1_2_layouts.sha256
-	python3 scripts/def_digest.py --check runs/release_1_2_layouts.digest
-	sha256sum --strict --check runs/release_1_3_layouts.sha256
-	sha256sum --strict --check runs/release_1_4_layouts.sha256
-# Both comparisons must fail on a copy of the tile's DEF with one coordinate changed, and the grade's on
-# a copy of the grade's top DEF changed the same way, and the derivative's on a copy of its top DEF
+	mkdir -p build
+	grep ' build/flow/cms_tile/9_final.def$$' runs/release_1_2_layouts.sha256 > build/reference_tiles.sha256
+	grep ' build/flow_1g1/cms_tile/9_final.def$$' runs/release_1_3_layouts.sha256 >> build/reference_tiles.sha256
+	sha256sum --strict --check build/reference_tiles.sha256
+	sha256sum --strict --check runs/release_1_5_layouts.sha256
+# Each comparison must fail on a copy of its DEF with one coordinate changed: the tile's, the
+# product's, the grade's and the derivative's top
 REFERENCE_CASE := build/reference_case
-reference-check-negative: build/flow/cms_tile/9_final.def build/flow_1g1/cms_top/9_final.def \
-	build/flow_portrait/cms_top/9_final.def
-	rm -rf $(REFERENCE_CASE) && mkdir -p $(REFERENCE_CASE)/build/flow/cms_tile
-	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $< > $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
-	! cmp -s $< $(REFERENCE_CASE)/build/flow/cms_tile/9_final.def
-	grep ' build/flow/cms_tile/9_final.def$$' runs/release_1_2_layouts.sha256 > $(REFERENCE_CASE)/tile.sha256
-	grep ' build/flow/cms_tile/9_final.def$$' runs/release_1_2_layouts.digest > $(REFERENCE_CASE)/tile.digest
-	cd $(REFERENCE_CASE) && ! sha256sum --strict --check tile.sha256 > sha256.log 2>&1
-	grep -x 'build/flow/cms_tile/9_final.def: FAILED' $(REFERENCE_CASE)/sha256.log
-	cd $(REFERENCE_CASE) && ! python3 $(CURDIR)/scripts/def_digest.py --check tile.digest > digest.log 2>&1
-	grep -x 'build/flow/cms_tile/9_final.def: FAILED' $(REFERENCE_CASE)/digest.log
-	mkdir -p $(REFERENCE_CASE)/build/flow_1g1/cms_top
-	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' build/flow_1g1/cms_top/9_final.def \
-	  > $(REFERENCE_CASE)/build/flow_1g1/cms_top/9_final.def
-	! cmp -s build/flow_1g1/cms_top/9_final.def $(REFERENCE_CASE)/build/flow_1g1/cms_top/9_final.def
-	grep ' build/flow_1g1/cms_top/9_final.def$$' runs/release_1_3_layouts.sha256 > $(REFERENCE_CASE)/grade_top.sha256
-	cd $(REFERENCE_CASE) && ! sha256sum --strict --check grade_top.sha256 > grade_sha256.log 2>&1
-	grep -x 'build/flow_1g1/cms_top/9_final.def: FAILED' $(REFERENCE_CASE)/grade_sha256.log
-	mkdir -p $(REFERENCE_CASE)/build/flow_portrait/cms_top
-	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' build/flow_portrait/cms_top/9_final.def \
-	  > $(REFERENCE_CASE)/build/flow_portrait/cms_top/9_final.def
-	! cmp -s build/flow_portrait/cms_top/9_final.def $(REFERENCE_CASE)/build/flow_portrait/cms_top/9_final.def
-	grep ' build/flow_portrait/cms_top/9_final.def$$' runs/release_1_4_layouts.sha256 > $(REFERENCE_CASE)/portrait_top.sha256
-	cd $(REFERENCE_CASE) && ! sha256sum --strict --check portrait_top.sha256 > portrait_sha256.log 2>&1
-	grep -x 'build/flow_portrait/cms_top/9_final.def: FAILED' $(REFERENCE_CASE)/portrait_sha256.log
+REFERENCE_EDITED := release_1_2:build/flow/cms_tile/9_final.def release_1_5:build/flow/cms_top/9_final.def \
+	release_1_5:build/flow_1g1/cms_top/9_final.def release_1_5:build/flow_portrait/cms_top/9_final.def
+reference-check-negative: $(foreach case,$(REFERENCE_EDITED),$(lastword $(subst :, ,$(case))))
+	rm -rf $(REFERENCE_CASE) && mkdir -p $(REFERENCE_CASE)
+	set -e; for case in $(REFERENCE_EDITED); do \
+	  sums=runs/$${case%%:*}_layouts.sha256; def=$${case#*:}; \
+	  mkdir -p $(REFERENCE_CASE)/$$(dirname $$def); \
+	  sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $$def > $(REFERENCE_CASE)/$$def; \
+	  ! cmp -s $$def $(REFERENCE_CASE)/$$def; \
+	  grep " $$def\$$" $$sums > $(REFERENCE_CASE)/case.sha256; \
+	  test $$(wc -l < $(REFERENCE_CASE)/case.sha256) -eq 1; \
+	  ! ( cd $(REFERENCE_CASE) && sha256sum --strict --check case.sha256 ) > $(REFERENCE_CASE)/case.log 2>&1; \
+	  grep -x "$$def: FAILED" $(REFERENCE_CASE)/case.log; \
+	done
 
 # Flat timing reads the routed netlists and the hand-off parasitics of both levels
 FLAT_BUILD := build/flat$(if $(VARIANT),_$(VARIANT))
@@ -490,7 +478,10 @@ own-checks:
 	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
 	  negatives "$(MAKE) -f tools/checks.mk check-negative && $(MAKE) -f tools/flat.mk flat-negative" \
 	  spares "$(MAKE) spare-check spare-check-negative" \
-	  illegal-size-cost "$(MAKE) -f tools/checks.mk b3-cost b3-cost-negative"
+	  pins "$(MAKE) pin-check pin-check-negative" \
+	  illegal-size-cost "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk b3-cost-eco b3-cost-negative" \
+	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative" \
+	  core-reset "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk core-reset-eco core-reset-negative core-reset-mutants"
 
 # The project's own checks of a grade (make GRADE=1g1 own-checks-grade): its layouts, its patched
 # RTL's illegal-size cost, and flat timing at its period
@@ -508,7 +499,9 @@ own-checks-grade:
 	  repair-buffers "$(MAKE) repair-buffers" \
 	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
 	  spares "$(MAKE) spare-check" \
-	  illegal-size-cost "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk b3-cost-eco"
+	  pins "$(MAKE) pin-check" \
+	  illegal-size-cost "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk b3-cost-eco" \
+	  core-reset "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk core-reset-eco"
 
 # The project's own checks of the portrait derivative (make DERIVATIVE=portrait own-checks-portrait): its
 # layout around the product's tile, its spares against the plan stored at its spare stage, and flat
@@ -526,18 +519,9 @@ own-checks-portrait:
 	  repair-buffers "$(MAKE) repair-buffers" \
 	  flat-timing "$(MAKE) -f tools/flat.mk flat-timing flat-compare $(FLAT_ROUTED)" \
 	  spares "$(MAKE) spare-check-portrait spare-check-portrait-negative" \
-	  illegal-size-cost "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk $(PORTRAIT_CHECKS) b3-cost-eco"
-
-# The project's own checks of the ECO: its patched RTL, its netlist and its layout
-own-checks-eco:
-	scripts/run_steps.sh $(SIGNOFF_LOGS)/own_eco \
-	  illegal-size-cost-eco "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk b3-cost-eco" \
-	  patch-mutants "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk patch-mutants patch-mutants-negative" \
-	  spares-eco "$(MAKE) spare-check-eco" \
-	  reset-xcheck-eco "$(MAKE) -f tools/checks.mk xcheck-top-netlist NETLIST=$(ECO_LAYOUT)/11_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
-	  scan-shift-eco "$(MAKE) -f tools/checks.mk scan-top NETLIST=$(ECO_LAYOUT)/11_final.v TILE_NETLIST=$(BUILD)/cms_tile/9_final.v" \
-	  vt-share-eco "$(MAKE) -f tools/checks.mk vt-top INPUT=$(ECO_LAYOUT)/11_final.def" \
-	  keepout-wires-eco "python3 scripts/check_keepout_wires.py $(ECO_LAYOUT)/11_final.def"
+	  pins "$(MAKE) pin-check pin-check-negative" \
+	  illegal-size-cost "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk $(PORTRAIT_CHECKS) b3-cost-eco" \
+	  core-reset "$(MAKE) eco-rtl && $(MAKE) -f tools/checks.mk $(PORTRAIT_CHECKS) core-reset-eco"
 
 # Spare cells of each level against the plan drawn again from its final layout
 .PHONY: spare-check spare-check-negative
@@ -558,77 +542,21 @@ spare-check-negative: $(BUILD)/cms_tile/9_final.def
 	grep '^FAULT place: spare_[a-z0-9]*_inv0 ' $(SPARE_CASE)/spares_check.rpt
 	grep '^FAULT output: spare_[a-z0-9]*_nand20 Y ' $(SPARE_CASE)/spares_check.rpt
 
-# Metal-only ECO of release 1.2.1 on release 1.2's routed top
-# The patched RTL's synthesis is compared with the routed base, its new logic is mapped onto the
-# spares' cells and placed on the nearest free spares, and the touched nets are routed again.
-ECO_MODE ?= placement
-ECO_LAYOUT := $(BUILD)/cms_top_eco$(if $(filter metal,$(ECO_MODE)),_metal)
-ECO_PATCH := $(ECO_LAYOUT)/patch
-ECO_SYNTH := build/eco/synth/synth.v
-ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
-TILE_OUTPUTS := $(shell sed -n 's/^ *output logic *\(\[[^]]*\]\)\? *\([a-z_0-9]*\).*/\2/p' rtl/cms_tile.sv | paste -sd,)
-.PHONY: eco eco-patch
-eco: $(ECO_LAYOUT)/cms_top.gds
-eco-patch: $(ECO_PATCH)/eco_edits.tcl
-
-$(eval $(call stamp,$(ECO_PATCH)/patch.sha,$(BUILD)/cms_top/9_final.odb $(ECO_SYNTH) scripts/eco_patch.py \
-  scripts/netlist.py))
-$(ECO_PATCH)/eco_patch.json: $(ECO_PATCH)/patch.sha
-	python3 scripts/eco_patch.py --top cms_top --base $(BUILD)/cms_top/9_final.v --patched $(ECO_SYNTH) \
-	  --liberty $(ECO_LIBERTY) --macro fakeram_256x128:rd_out --macro cms_tile:$(TILE_OUTPUTS) \
-	  --hold scan_en=0 --ignore 'scan_out*' --out $(@D) > $(@D)/eco_patch.log
-	touch $@
-$(ECO_PATCH)/eco_map.v: $(ECO_PATCH)/eco_patch.json tools/eco_map.tcl
-	$(call map_eco,$(@D)/eco_logic.v,$@,$(shell python3 scripts/spare_plan.py --gate-masters),$(@D)/eco_map.log)
-# The spares do not close the fix in metal alone (runs/eco.rst), so release 1.2.1 places new
-# cells where the logic wants them. ECO_MODE=metal takes the nearest spares instead, in a layout
-# folder of its own.
-ECO_ASSIGN_placement := --new-cells
-ECO_ASSIGN_metal :=
-$(eval $(call stamp,$(ECO_PATCH)/assign.sha,$(ECO_PATCH)/eco_map.v scripts/eco_assign.py $(BUILD)/cms_top/9_final.odb))
-$(ECO_PATCH)/eco_edits.tcl: $(ECO_PATCH)/assign.sha
-	python3 scripts/eco_assign.py $(ECO_ASSIGN_$(ECO_MODE)) --patch $(@D)/eco_patch.json --mapped $(@D)/eco_map.v \
-	  --def $(BUILD)/cms_top/9_final.def --edits $@ --table $(@D)/eco_gates.csv > $(@D)/eco_assign.log
-
-$(eval $(call stamp,$(ECO_LAYOUT)/10_eco.sha,$(BUILD)/cms_top/9_final.odb $(ECO_PATCH)/eco_edits.tcl \
-  flow/cms_top/metal_eco.tcl flow/cms_top/setup.tcl flow/common/views.tcl flow/common/lef.tcl \
-  flow/common/supplies.tcl flow/common/hold.tcl flow/common/reports.tcl constraints/cms_top.sdc \
-  $(LAYOUT_HOOKS) $(TILE_VIEWS)))
-$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/10_eco.sha
-	FLOW_LEVEL=cms_top FLOW_BUILD=$(ECO_LAYOUT) FLOW_OUTPUT=$(ECO_LAYOUT)/10_eco FLOW_REPORTS=$(ECO_LAYOUT)/reports \
-	  FLOW_INPUT=$(BUILD)/cms_top/9_final.odb ECO_EDITS=$(ECO_PATCH)/eco_edits.tcl \
-	  $(call lay_out,flow/cms_top/metal_eco.tcl,$(ECO_LAYOUT)/10_eco.log)
-	$(call log_clean,$(ECO_LAYOUT)/10_eco.log)
-	touch $@
-$(eval $(call stamp,$(ECO_LAYOUT)/11_final.sha,$(ECO_LAYOUT)/10_eco.odb flow/common/final.tcl flow/cms_top/setup.tcl \
-  flow/common/views.tcl flow/common/reports.tcl constraints/cms_top.sdc $(LAYOUT_HOOKS) $(TILE_VIEWS)))
-$(ECO_LAYOUT)/11_final.odb: $(ECO_LAYOUT)/11_final.sha
-	FLOW_LEVEL=cms_top FLOW_BUILD=$(ECO_LAYOUT) FLOW_OUTPUT=$(ECO_LAYOUT)/11_final FLOW_REPORTS=$(ECO_LAYOUT)/reports \
-	  FLOW_INPUT=$(ECO_LAYOUT)/10_eco.odb $(call lay_out,flow/common/final.tcl,$(ECO_LAYOUT)/11_final.log)
-	$(call log_clean,$(ECO_LAYOUT)/11_final.log)
-	touch $@
-$(ECO_LAYOUT)/cms_top.gds: $(ECO_LAYOUT)/11_final.odb $(BUILD)/cms_tile/cms_tile.gds scripts/merge_gds.py
-	$(call merge_gds,$(ECO_LAYOUT)/11_final.def,$@,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BUILD)/cms_tile/views/cms_tile.lef,\
-	  $(BUILD)/cms_tile/cms_tile.gds,--empty 'fakeram_*')
-
-# The ECO's layout against the spare plan: the spares that it took are held to their places only
-.PHONY: spare-check-eco
-spare-check-eco:
-	python3 scripts/check_spares.py cms_top $(ECO_LAYOUT)/11_final.def $(REPAIR_LEFS) \
-	  --taken $(ECO_LAYOUT)/reports/10_eco_taken.txt > $(ECO_LAYOUT)/reports/spares_check.rpt; \
-	  status=$$?; tail -n 1 $(ECO_LAYOUT)/reports/spares_check.rpt; exit $$status
-
-# ECO of release 1.2.1, on a patched copy of the RTL
+# The patched copy of the RTL that every top is built from
 include eco/eco.mk
 
-# Worst setup and hold paths through the ECO's cells, at SS and FF
-.PHONY: eco-paths
-eco-paths: $(ECO_LAYOUT)/11_final.odb
-	FLOW_LEVEL=cms_top FLOW_BUILD=$(ECO_LAYOUT) FLOW_INPUT=$< FLOW_SPEF=$(ECO_LAYOUT)/11_final.spef \
-	  FLOW_OUTPUT=$(ECO_LAYOUT)/reports/eco_paths.rpt \
-	  $(call lay_out,scripts/eco_paths.tcl,$(ECO_LAYOUT)/reports/eco_paths.log)
-	cat $(ECO_LAYOUT)/reports/eco_paths.rpt
+# Signal pins of each top against the release that it replaces
+PIN_TABLE ?= flow/cms_top/pins_release_1_2.txt
+PIN_CASE := $(BUILD)/cms_top/pins_case
+.PHONY: pin-check pin-check-negative
+pin-check: $(BUILD)/cms_top/9_final.odb
+	python3 scripts/pin_table.py $(BUILD)/cms_top/9_final.def --check $(PIN_TABLE)
+# The check must fail on a copy with one pin moved, and name it
+pin-check-negative: $(BUILD)/cms_top/9_final.odb
+	mkdir -p $(PIN_CASE)
+	python3 tests/cases/pins/move_pin.py $(BUILD)/cms_top/9_final.def $(PIN_CASE)/9_final.def
+	! python3 scripts/pin_table.py $(PIN_CASE)/9_final.def --check $(PIN_TABLE) > $(PIN_CASE)/pins_check.rpt
+	grep '^PINS FAIL: cfg_ack is ' $(PIN_CASE)/pins_check.rpt
 
 # The derivative's tile: the product's, held to release 1.2's checksum before the derivative is laid
 # out against it

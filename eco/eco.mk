@@ -1,7 +1,7 @@
-# RTL of the ECO: a copy of rtl/ with the patches applied, and its synthesis
-# The frozen RTL stays as it is, so the base layout still builds from it.
+# The patched copy of rtl/, which every top is built from, and the synthesis of the retired ECO
+# The frozen RTL stays as it is. The patches apply in the order listed.
 ECO_BUILD := build/eco
-RTL_PATCHES := eco/b3_illegal_size.patch
+RTL_PATCHES := eco/b3_illegal_size.patch eco/core_reset.patch
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 PATCHED_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_SOURCES))
 PATCHED_cms_top = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_cms_top))

@@ -14,3 +14,6 @@ SCRIPT_place_cms_top := flow/cms_top/portrait_place.tcl
 
 # The floorplan starts once the product's tile has passed the reference check
 DERIVATIVE_FLOORPLAN_INPUTS := build/flow_portrait/cms_top/tile_reference.txt
+
+# Its signal pins are release 1.4's
+PIN_TABLE := flow/cms_top/pins_release_1_4.txt

@@ -225,3 +225,25 @@ puts $report ""
 puts $report "Full paths of every accumulator: $sessions/flat_CORNER_MODE.paths"
 close $report
 puts "FLAT REPORT $reports/flat_timing.rpt and $reports/accumulators.csv: [llength $keys] accumulators, $failing below zero"
+
+# Verdict
+set faults 0
+foreach {check corner side} $checks {
+  foreach mode $modes {
+    lassign [dict get $flat $check $mode design] value - - endpoints
+    if {![string is double -strict $value] || ![string is integer -strict $endpoints]} {
+      puts "FLAT FAIL: $check $corner $mode has no slack figure ($value, $endpoints endpoints)"
+      incr faults
+    } elseif {$value < 0 || $endpoints > 0} {
+      puts "FLAT FAIL: $check WNS $corner $mode [slack $value] ps, $endpoints failing endpoints"
+      incr faults
+    }
+  }
+}
+if {$failing > 0} {
+  puts "FLAT FAIL: $failing accumulator slack figures below zero"
+  incr faults
+}
+if {$faults} {
+  exit 1
+}

@@ -617,9 +617,15 @@ def draw(rtl, added):
         file_name = Path(name).name
         text, tokens = sources[file_name]
         file_lines = text.splitlines()
-        for number, content in lines:
-            if number > len(file_lines) or file_lines[number - 1] != content:
-                raise PatchError(f"{rtl / file_name}:{number} does not match the patch")
+        # A later patch may have moved the lines, so they are taken at the one offset where all match
+        matching = [shift for shift in sorted(range(-400, 401), key=abs)
+                    if all(0 < number + shift <= len(file_lines) and file_lines[number + shift - 1] == content
+                           for number, content in lines)]
+        if not matching:
+            number = next(number for number, content in lines
+                          if number > len(file_lines) or file_lines[number - 1] != content)
+            raise PatchError(f"{rtl / file_name}:{number} does not match the patch")
+        lines = [(number + matching[0], content) for number, content in lines]
         design = Design(tokens, folder_types, folder_constants)
         found = Sites(text, tokens, design, {number for number, _ in lines}, file_name).run()
         unique = {}

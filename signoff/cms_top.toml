@@ -1,5 +1,6 @@
 include = ["signoff/cms_top.limits.toml", "signoff/cms_top_common.toml"]
-design = "design.json"
+# The patched copy of the RTL (make eco-rtl), which the top is built from
+design = "build/eco/design.json"
 
 [files]
 synth = "build/flow/cms_top/synth.v"

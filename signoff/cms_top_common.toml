@@ -57,8 +57,8 @@ reason = "request and acknowledge levels of the four-phase configuration and sta
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.rst", "u_reg_reset.rst"]
-reason = "each domain's internal reset level, seen by the other domain (STATUS.CORE_RESET, default configuration)"
+from = ["u_cfg_core.restarting", "u_reg_reset.rst"]
+reason = "the core's reset level stretched over its restart wait, and the register port's internal reset, each seen by the other domain (STATUS.CORE_RESET, default configuration)"
 
 [[crossing]]
 scheme = "qualified"

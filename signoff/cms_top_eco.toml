@@ -1,3 +1,5 @@
+# Release 1.2.1's ECO of the illegal-size fix on release 1.2's routed top. Retired with release 1.5, whose
+# tops are built from synthesis: it runs at commit e1e1b5e, where make eco builds its layout.
 include = ["signoff/cms_top.limits.toml", "signoff/cms_top_common.toml"]
 name = "cms_top_eco"
 # The patched RTL's copy: the bench, gate simulation, coverage, mutants and the rtl check run on it

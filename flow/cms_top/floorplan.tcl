@@ -47,7 +47,7 @@ set core_area [expr {($cell_area + $spare_area) / $utilization}]
 # The north core edge lies on the M4 track pitch, so the upper tiles sit flush with it.
 set pitch [[[$db getTech] findLayer M4] getPitch]
 if {[info exists outline_rows]} {
-  # A speed grade keeps the outline of the release that it replaces.
+  # A release or speed grade keeps the outline of the release that it replaces.
   set rows $outline_rows
   set sites $outline_sites
 } else {
@@ -170,9 +170,13 @@ set_io_pin_constraint -pin_names [get_ports cfg_*] -region top:*
 set_io_pin_constraint -pin_names [get_ports {clk rst_n reg_clk reg_rst_n scan_*}] -region bottom:*
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2
 
-# A speed grade takes every signal pin's shape and place from the release that it replaces.
+# The top keeps every signal pin's shape and place from the release that it replaces, and a
+# speed grade takes them from the product's top.
+source flow/common/copy_pins.tcl
+if {[info exists pin_table]} {
+  place_pin_table $block $pin_table
+}
 if {[info exists reference_pins]} {
-  source flow/common/copy_pins.tcl
   copy_pins $block $reference_pins
 }
 

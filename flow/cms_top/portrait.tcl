@@ -25,6 +25,10 @@ set halo_corridors {west east}
 # Interfaces by edge, and where along it their pins may go
 set interface_edges {ld_* bottom res_* top cfg_* left}
 set control_edge bottom
+# Outline and signal pins of release 1.4's top, the pins placed with the cells instead of by them
+set outline_rows 998
+set outline_sites 3849
+set pin_table flow/cms_top/pins_release_1_4.txt
 
 # Spare plan
 # Stage regions in um, fixed here because only registers keep their stage's names once the logic

@@ -59,11 +59,16 @@ proc height_over_width {rows} {
   set core_height [expr {$rows * $row_height}]
   expr {($core_height + 2 * $core_margin) / ($core_area / $core_height + 2 * $core_margin)}
 }
-set rows [expr {round(sqrt($core_area * $outline_ratio) / $row_height)}]
-set below [on_pitch $rows -1]
-set above [on_pitch $rows 1]
-set rows [expr {abs([height_over_width $below] - $outline_ratio) < abs([height_over_width $above] - $outline_ratio) ? $below : $above}]
-set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+if {[info exists outline_rows]} {
+  set rows $outline_rows
+  set sites $outline_sites
+} else {
+  set rows [expr {round(sqrt($core_area * $outline_ratio) / $row_height)}]
+  set below [on_pitch $rows -1]
+  set above [on_pitch $rows 1]
+  set rows [expr {abs([height_over_width $below] - $outline_ratio) < abs([height_over_width $above] - $outline_ratio) ? $below : $above}]
+  set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+}
 set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
 set core_left $core_margin

@@ -52,6 +52,10 @@ set spare_plan_options {}
 set routing_layers M2-M7
 set horizontal_pin_layer M6
 set vertical_pin_layer M7
+# Outline and signal pins of release 1.2's top, so that later releases drop into its place
+set outline_rows 774
+set outline_sites 4944
+set pin_table flow/cms_top/pins_release_1_2.txt
 
 # Macros never abut. The lowest pin of an upper SRAM (rd_out[0], 0.048 um from its edge) is out
 # of the router's reach when it sits on the lower SRAM's obstruction, so the gap parts the SRAMs
