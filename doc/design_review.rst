@@ -188,11 +188,14 @@ Second review
      - serious
      - Synchronizers and held data have no reset, and an initiator waits for
        the peer's old acknowledge to fall before a new request. The core
-       also waits 15 core cycles after its reset before its first status
-       request, which holds at the 1.0 GHz to 250 MHz clock ratio. The
-       suggested stretch of the reset was not needed.
+       also waits 24 core cycles after its reset before its first status
+       request, and the register side sees a reset level that the core
+       stretches until six cycles before that request, so a reset of two
+       core cycles still shows in STATUS.
      - ``core_reset`` with short pulses during status exchanges, then a
-       STATUS read, and ``reg_reset``
+       STATUS read, and ``reg_reset``, and the core-reset bench
+       (``core-reset-eco`` on the patched copy, and ``core-reset-negative``
+       on the frozen RTL, which must fail)
    * - 5
      - Errors had no lossless path to ERRORS. A stray beat with the unit
        idle was dropped with no record behind it, so nothing was sent, and
@@ -308,8 +311,8 @@ G4).
      - Found: the router's own extraction gives about 8% more capacitance
        a net than sign-off's OpenRCX on the same DEF and rules; with the
        same SPEF both timers agree within 0.1 ps. The grade's ECO round
-       and final stage extract as sign-off does; the 1.0 GHz product keeps
-       its extraction, so that its layouts stay as released.
+       and final stage extract as sign-off does. The 1.0 GHz product and
+       the portrait derivative keep the router's extraction.
      - the grade's flow and sign-off figures (``runs/grade_1_3.rst``,
        Agreement with sign-off)
    * - G1
@@ -328,9 +331,10 @@ G4).
        from another's in one net's pin order (the connections are the
        same).
      - minor
-     - The comparison with release 1.2.1's layouts sorts each net's pins
-       before its checksum; the tile's and top's DEFs are also compared
-       byte for byte.
+     - Up to release 1.4.1 the comparison with release 1.2.1's layouts
+       sorted each net's pins before its checksum. Release 1.5 retires the
+       ECO, and the reference check holds the tiles of releases 1.2 and
+       1.3 and the tops of release 1.5 byte for byte.
      - ``make reference-check`` and its failing case
    * - G3
      - In the grade's tile a scan chain ended on an accumulator register,
@@ -697,16 +701,18 @@ text, not in the rules as built.
        bank that the replay is just leaving, and the replay waits about 6
        cycles, or about 36 once it has gone idle.
      - minor
-     - Fixed in release 1.2.1 as an ECO (``eco/b3_illegal_size.patch``).
+     - Fixed in release 1.2.1 as an ECO (``eco/b3_illegal_size.patch``),
+       and every top of release 1.5 is synthesized from the patched copy.
        Such a block takes no bank. Its fields are appended to the context
        of the block before it and pushed right after that block's own
-       context (specification, section Sharing a bank). The frozen RTL
-       stays as it is. Measured on the frozen RTL, this case and an
-       illegal block between two 32x32 passes each lose 36 cycles, not
-       6, and 0 on the patched copy. Two or three illegal blocks in a row
-       still cost the replay about 40 cycles (listed miss).
-     - the illegal-size cost bench ``tb/cms_b3_tb.sv`` on the frozen and
-       the patched RTL, and the top bench on the patched copy
+       context (specification, section Sharing a bank). The fix stays a
+       patch on ``rtl/``. Measured without it, this case and an illegal
+       block between two 32x32 passes each lose 36 cycles, not 6, and 0 on
+       the patched copy. Runs of illegal blocks still cost the replay 42
+       cycles for two and 92 for ten (listed miss,
+       ``runs/illegal_runs.rst``).
+     - the illegal-size cost bench ``tb/cms_b3_tb.sv`` on ``rtl/`` without
+       and with the patch, and the top bench on the patched copy
    * - B4
      - The worked example said C is written one word a cycle and an 8x8
        pass in 16 cycles, the stage table gave 256 cycles at 32x32 for

@@ -310,8 +310,11 @@ until it has seen ``cfg_req`` low at one rising edge.
 
 A request waits in two cases. No request is taken while the register port
 is in reset, and after a register-port reset the first STATUS read waits
-until fresh status has arrived from the core or the core is seen in reset
-(see Resets).
+until the core's first status after the release has arrived, or until the
+core is seen in reset (see Resets). That status can come from the exchange
+that the reset left open, with the RECORDS count from before the reset, so
+the read can miss records delivered during the reset. The next exchange
+brings the count up to date.
 
 ``cfg_rdata`` is 0 whenever ``cfg_ack`` is low, with one exception. In the
 cycle in which a register-port reset asserts, ``cfg_ack`` is held low but
@@ -376,60 +379,86 @@ are ignored.
   two-flop synchronizer, so CFG_PENDING follows it two or three
   register-clock cycles late. When CFG_PENDING reads 0, the core holds the
   value that WEDGE_EN reads.
-* CORE_RESET is the core's internal reset as seen through a two-flop
-  synchronizer on ``reg_clk``. RECORDS reads 0 from the cycle after
-  CORE_RESET rises until the core sends status again after its reset.
+* CORE_RESET is the core's reset level as seen through a two-flop
+  synchronizer on ``reg_clk``. The core raises that level one core cycle
+  after its internal reset asserts and holds it until 18 core cycles after
+  the release, so every core reset shows, however short. RECORDS reads 0
+  from the cycle after CORE_RESET rises until the core sends status again
+  after its reset.
 * ERRORS bits are set by the events of the framing rules and cleared by
   writing 1. An error reaches ERRORS through a status exchange, a few
   register-clock cycles after the offending beat. When RECORDS first
-  counts a block's record, every error raised at the load port before that
-  record was delivered is already in ERRORS, unless software has cleared it
-  since.
+  counts a block's record, every error raised at the load port after the
+  last assertion of either reset and before that record was delivered is
+  already in ERRORS, unless software has cleared it since.
 
 Version
 -------
 
-The version field of ID reads 0x01 in every release so far, 1.0 to 1.4, so
-it does not tell the two ways of handling a block of an illegal size apart.
-Releases 1.0, 1.1 and 1.2 build the frozen RTL, in which such a block takes
-a bank turn like a scored pass. Releases 1.2.1, 1.3 (the 1.1 GHz grade) and
-1.4 (the portrait derivative) carry the fix of ``eco/b3_illegal_size.patch``,
-in which it takes no bank and its record with no scores follows the record
-of the block before it (specification, section Sharing a bank).
+The version field of ID reads 0x01 in every release so far, 1.0 to 1.5, so
+it tells apart neither the two ways of handling a block of an illegal size
+nor the two behaviours of STATUS after a short core reset. Releases 1.0,
+1.1 and 1.2 build the RTL without ``eco/b3_illegal_size.patch``, in which
+such a block takes a bank turn like a scored pass. Releases 1.2.1, 1.3 (the
+1.1 GHz grade), 1.4 (the portrait derivative) and 1.5 carry the patch, in
+which it takes no bank and its record with no scores follows the record of
+the block before it (specification, section Sharing a bank). Releases
+before 1.5 synchronize the core's internal reset itself for CORE_RESET, and
+a core reset of two or three core cycles often slips past that
+synchronizer. Release 1.5 sends the stretched reset level of section
+Register map, so every core reset shows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 22 26 26 26
 
    * - What a driver sees
      - Releases 1.0, 1.1, 1.2
      - Releases 1.2.1, 1.3, 1.4
+     - Release 1.5
    * - records
      - one record with no scores, ``res_err`` = 1, in stream order
+     - the same records, in the same order
      - the same records, in the same order
    * - ERRORS
      - SIZE for the block, as section Malformed blocks gives
      - the same bits
+     - the same bits
    * - ID
+     - 0x434D0102 (LANES = 2)
      - 0x434D0102 (LANES = 2)
      - 0x434D0102 (LANES = 2)
    * - cost of one illegal block between scored passes
      - the replay loses 36 cycles in the bench's three plain cases and 36
        to 180 in its other timed cases, so the records after it come later
-     - no replay cycle is lost
-   * - two or three illegal blocks in a row
+     - none for a block of up to 15 beats, and a longer one can delay the
+       next pass
+     - as releases 1.2.1 to 1.4
+   * - runs of illegal blocks
      - not timed
-     - about 40 cycles for the run (42 and 46 measured)
+     - 42 to 48 cycles for two to four, 78 for five, then about 3 more
+       for each further block (92 for ten)
+     - as releases 1.2.1 to 1.4
+   * - STATUS after a core reset of two or three core cycles
+     - CORE_RESET can stay 0, and RECORDS can keep the old count until the
+       first status exchange after the reset
+     - as releases 1.0 to 1.2
+     - CORE_RESET reads 1 and RECORDS 0, as section Core reset alone gives
 
-The figures are those of the illegal-size bench, which checks every record
-and ERRORS against the model on both RTLs (``tb/README.rst``, section
-Illegal-size bench). Nothing in a record or a register differs, only the
-time that the unit takes. A driver that has to know which handling it has,
-to budget throughput on streams with illegal blocks, cannot learn it from
-the macro. The chip's own identification must tell the macro's releases
-apart, for example a chip version register that the integration sets from
-the release it builds. A next base of the macro will carry a version that a
-metal-only ECO can change (specification, section Next base).
+The cycle figures are those of the illegal-size bench, which checks every
+record and ERRORS against the model on both RTLs (``tb/README.rst``, section
+Illegal-size bench, and ``runs/illegal_runs.rst`` for runs and long
+blocks). The specification explains them (section Sharing a bank). For an
+illegal block nothing in a record or a register differs, only the time that
+the unit takes. The core-reset bench shows the STATUS difference on the RTL
+of each side (``tb/README.rst``, section Core-reset bench). A driver that
+has to know which handling it has, to budget throughput on streams with
+illegal blocks, or whether STATUS shows short core resets, cannot learn it
+from the macro. The chip's own identification must tell the macro's
+releases apart, for example a chip version register that the integration
+sets from the release it builds. A next base of the macro will carry a
+version that a metal-only ECO can change (specification, section Next
+base).
 
 
 Where requests meet
@@ -530,14 +559,17 @@ Core reset alone
 * ``res_valid`` is low from the cycle the internal reset asserts until the
   first new record.
 * STATUS reads CORE_RESET = 1 within three register-clock cycles after the
-  internal reset asserts, and RECORDS = 0 from the cycle after. CFG_PENDING
-  reads 1 from two or three register-clock cycles after the assertion until
-  the core holds a configuration again. The core's first status request
-  comes 15 core cycles after the release at the earliest, and RECORDS then
-  counts from 0.
+  internal reset asserts, and RECORDS = 0 from the cycle after. This holds
+  for a reset of two core cycles, the shortest that a pulse on ``rst_n``
+  can give. CFG_PENDING reads 1 from two or three register-clock cycles
+  after the assertion until the core holds a configuration again.
+* CORE_RESET reads 1 until 18 core cycles and two or three register-clock
+  cycles after the release (about 30 ns at 1.0 GHz and 250 MHz), and then
+  0. The core's first status request comes 24 core cycles after the release
+  at the earliest, so the register side sees CORE_RESET fall before it
+  takes that request, and RECORDS then counts from 0.
 * In the first cycle after the release ``ld_ready`` is low, so an offered
-  beat waits. ``res_valid`` is low. A register access is served as usual, and a
-  STATUS read may still show CORE_RESET = 1.
+  beat waits. ``res_valid`` is low. A register access is served as usual.
 
 Register-port reset alone
 -------------------------

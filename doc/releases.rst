@@ -8,25 +8,74 @@ speed grades with the same outline, pins and function, and as a portrait derivat
 top. Each release is built from one clean clone of its commit with ``make signoff`` and an
 empty build folder, and its record in ``runs/`` names that build. A later change keeps to these rules:
 
-* The RTL stays frozen at ``4b97e1f``. An RTL or test change is a patch in ``eco/``,
-  which make applies to a copy, with an ECO script on the routed database and a
-  sign-off configuration of its own that includes the same limits, adds a
-  ``[frozen]`` table and names its own targets.
+* The RTL stays frozen at ``4b97e1f``. An RTL change is a patch in ``eco/``, which
+  make applies to a copy (``make eco-rtl``). Release 1.2.1 laid its patch out as an ECO
+  on the routed top, with a sign-off configuration of its own. From release 1.5 on
+  every top is built from synthesis of the patched copy and keeps the outline and the
+  signal pins of the release that it replaces, so that it drops into its place.
 * The limits in ``signoff/*.limits.toml`` and the locked benches and vectors stay
   unchanged. A bench fault is listed in ``tb/pending``, not mended.
-* A release keeps its flow. Releases 1.0 and 1.1 build from their own commits, and
-  releases 1.2 and 1.2.1 from ``8d3b15e``, each with ``make signoff`` from an empty
-  build folder. From release 1.3's commit on, the same ``make signoff`` also rebuilds
-  releases 1.2 and 1.2.1, and ``make reference-check`` holds their final DEFs to the
-  clean build of ``8d3b15e`` (``runs/release_1_2_layouts.sha256`` and ``.digest``).
+* A release keeps its flow. Each release builds from its own commit with
+  ``make signoff`` from an empty build folder, and ``make reference-check`` holds the
+  layouts that a later commit still builds to the clean build of their release commit:
+  the tiles of releases 1.2 and 1.3 (``runs/release_1_2_layouts.sha256``,
+  ``runs/release_1_3_layouts.sha256``) and the tops of release 1.5
+  (``runs/release_1_5_layouts.sha256``).
 * A flow change that a speed grade or a derivative needs is a setting of its own
   (``flow/grade_1g1.mk`` and ``flow/LEVEL/grade_1g1.tcl``, ``flow/portrait.mk`` and
-  ``flow/cms_top/portrait*.tcl``). With none set every setting keeps the product's value,
-  so the 1.0 GHz layouts stay as released. From release 1.4's commit on,
-  ``make reference-check`` also holds the 1.1 GHz grade's final DEFs to the clean build
-  of ``c59cb95`` (``runs/release_1_3_layouts.sha256``), and from release 1.4.1's commit
-  on the portrait derivative's to the clean build of ``973c961``
-  (``runs/release_1_4_layouts.sha256``).
+  ``flow/cms_top/portrait*.tcl``). With none set every setting keeps the product's value.
+
+
+Release 1.5, core reset in STATUS
+=================================
+
+Release 1.5 mends two faults in every product and changes no specification target.
+
+* STATUS.CORE_RESET missed many core resets of two or three core cycles, because the
+  register side synchronized the core's internal reset itself, and RECORDS then kept
+  its old count until the core's first status exchange after the reset. The core now
+  sends a reset level from a flop that lasts until 18 core cycles after the release,
+  six cycles before its first status request (interface specification, section Core
+  reset alone, and specification, section Crossings). The mend is
+  ``eco/core_reset.patch``, applied after the B3 patch to the copy of the frozen RTL.
+  The project's core-reset bench (``tb/README.rst``) fails on every one of its 80
+  resets on the frozen RTL and passes on the patched copy at both grades' periods.
+* The project's flat-timing check failed only on structural faults. It now fails on a
+  failing endpoint in any flat session or a negative accumulator loop, and its new
+  failing case cuts the core period by 100 ps.
+
+Every top is built from synthesis of the patched copy, around the unchanged tiles of
+releases 1.2 and 1.3, and keeps the outline and the signal pins of the release that it
+replaces (``flow/cms_top/pins_release_1_2.txt`` for the product and the grade,
+``pins_release_1_4.txt`` for the portrait derivative), so each is a drop-in for it. The
+1.0 GHz product's top therefore carries no ECO, and the placement ECO of release 1.2.1
+is retired. Its scripts stay in the tree, outside the build and CI, and run at commit
+``e1e1b5e``. The figures are in the README's table and in ``runs/release_1_5.rst``.
+The tops against releases 1.2.1, 1.3 and 1.4:
+
+=============================  ==================  ==================  ==================
+figure                         1.0 GHz, 1.2.1      1.1 GHz, 1.3        portrait, 1.4
+                               to 1.5              to 1.5              to 1.5
+=============================  ==================  ==================  ==================
+setup slack, SS                +41.0, +48.3 ps     +52.8, +41.6 ps     +36.8, +40.4 ps
+hold slack, FF                 +1.2, +3.9 ps       +3.7, +4.3 ps       +4.0, +2.1 ps
+power, workload at TT          79.97, 80.03 mW     86.40, 86.35 mW     79.85, 80.00 mW
+own cells' power               11.36, 11.42 mW     12.60, 12.54 mW     11.23, 11.38 mW
+own cell area, routed          3,762.2, 3,797.7    3,756.7, 3,775.4    3,776.2, 3,805.0
+                               um²                 um²                 um²
+SLVT share, top (own check)    7.18%, 11.73%       11.02%, 10.74%      6.49%, 7.75%
+repair cells, top (own check)  1,706, 2,515        1,836, 1,619        1,020, 1,364
+static drop, top               1.59%, 1.59%        1.76%, 1.82%        1.55%, 1.55%
+flat setup, hold               +32.9, +2.3 ps to   +39.4, +3.4 ps to   +29.1, +4.6 ps to
+                               +32.9, +4.9 ps      +39.7, +3.6 ps      +32.9, +4.5 ps
+least accumulator loop         +44.1, +57.0 ps     +59.3, +59.3 ps     +52.8, +48.1 ps
+=============================  ==================  ==================  ==================
+
+The 1.0 GHz product's top has 2,515 repair cells against release 1.2.1's 1,706 and SLVT
+on 11.73% of its cells against 7.18%, both well inside their goals (5,217 and 25%).
+Release 1.2.1's figures were those of release 1.2's base with the ECO's 358 cells, whose
+synthesis had not seen the fix. The new top is a new synthesis of the fixed logic, and
+its repair is the flow's answer to that netlist. It was not traced path by path.
 
 
 Release 1.4.1, platform setting and version notes
@@ -361,13 +410,29 @@ both testbenches (every run passes, mutants and coverage above their bars), the
 constraints of both modes, the flow from synthesis to routed, filled layouts, merged GDS
 and hand-off views, a whole sign-off run of each level and of the ECO that ends in
 SIGNOFF PASS, and the project's own checks (four-state reset, scan shift through all 25
-chains, SLVT share, floorplan and keep-out, repair-buffer count, spare cells, flat
-timing and its accumulator report, the illegal-size bench and the mutants on the
-patched lines). These are open:
+chains, SLVT share, floorplan and keep-out, repair-buffer count, spare cells, signal pins
+against the release replaced, flat timing with its accumulator report, the illegal-size
+bench, the core-reset bench and the mutants on the lines of both patches). These are open:
 
 * The 1.1 GHz grade is signed off at 0.908 ns, not at 0.909 ns, because the locked top
   testbench steps its half period in whole picoseconds and fails its own edge check at
   0.909 ns (review item G1). The figures hold at 0.909 ns with 1 ps more.
+* The core-reset bench reads STATUS every three register-clock cycles after its first
+  read, so an early rise of CORE_RESET and the exact cycle of its fall are not checked
+  at the ports. Its internal checks hold the reset level's rise, its fall 18 cycles after
+  the release and the six cycles before the first status request, on the RTL only. It
+  does not test records held with ``res_ready`` low at the reset, nor a register-port
+  reset. No gate-level or timing-annotated run of it was made; the layouts carry the mend
+  by sign-off's equivalence with the patched copy.
+* The locked top bench fails two of its twelve runs with ``clk`` at twice or ten times
+  its period (``reset_timing``, and ``core_reset`` at ten times), because it gives its
+  reset pulse widths in ns (``runs/illegal_runs.rst``). The other runs pass.
+* Single illegal blocks of 16 to 32 beats cost no replay cycle in the project's runs, and
+  the onset lay between 33 and 36 beats. Figures reported elsewhere with a cost from 16
+  beats did not reproduce, so the documents state only that a block of up to 15 beats
+  costs nothing (``runs/illegal_runs.rst``).
+* The first STATUS read after a register-port reset, and ERRORS across either reset, are
+  described from reading the RTL, not from a run.
 * Flat timing of release 1.2.1's views at the grade's period did not finish its check
   that alike tile instances time alike, on a fault of the router's timer after 918
   failing endpoints (``tools/README.rst``). Its slacks were written before the fault.
@@ -378,27 +443,31 @@ patched lines). These are open:
 * The platform's files are not part of the stages' content stamps, so pointing
   ``FLOW_HOME`` at another copy of the kit does not rerun stages already built in a build
   folder. Each release is built from an empty folder.
-* The 1.2.1 ECO's derivation orders a rewired net's loads differently in each run, so
-  its DEF is reproduced with each net's pins sorted, not byte for byte (G2).
+* The retired 1.2.1 ECO's derivation orders a rewired net's loads differently in each
+  run, so its DEF was reproduced with each net's pins sorted, not byte for byte (G2).
 * The fix is not metal-only. Mapped onto the spares' cells it is about 350 cells, a
   third of them OAI22, and the spares within reach of the replay and residual stages
   hold about 420 logic cells and 66 OAI22. The three attempts in metal alone missed
   setup by 1.5 to 2.1 ns on paths through up to 13 spares 50 to 140 um apart. Release
-  1.2.1 places new cells instead. A plan with about three times the spares near those
-  stages is the amendment for a next base. Release 1.4, the portrait derivative, carries
-  it (86 groups, 72 within 40 um of the two stages), but no ECO has been laid on it, so
-  its reach for a metal-only fix is untested, and the product's base does not have it.
+  1.2.1 placed new cells instead. A plan with about three times the spares near those
+  stages is the amendment for a next base. The portrait derivative carries it (86
+  groups), but no ECO has been laid on it, so its reach for a metal-only fix is
+  untested, and the product's and the grade's tops of release 1.5 keep release 1.2's
+  plan. The ECO machinery is retired with release 1.2.1 and runs at commit ``e1e1b5e``
+  only.
 * The ID register reads version 0x01 in every release, so software can't tell releases
-  1.0 to 1.2 from 1.2.1, 1.3 and 1.4, which handle a block of an illegal size otherwise
-  and differ only in time (interface specification, section Version). The chip's own
-  identification must tell them apart. A version that a metal-only ECO can change, from
+  1.0 to 1.2 from 1.2.1 to 1.5, which handle a block of an illegal size otherwise and
+  differ only in time, nor releases before 1.5 from 1.5, whose STATUS shows every core
+  reset (interface specification, section Version). The chip's own identification must
+  tell them apart. A version that a metal-only ECO can change, from
   one tie cell a bit, and benches that take the expected version from the build are
   specified for a next base (specification, section Next base) and not built.
 * The derivation copies the patched synthesis's logic, about 215 gates, where a hand
   patch over the same nets is 50 to 60. A smaller derivation would also help the
   metal-only target.
-* Two or three illegal blocks in a row still cost the replay about 40 cycles (42 and
-  46 measured), since one appended context waits in a bank pair at a time.
+* Runs of illegal blocks still cost the replay 42 cycles for two and 92 for ten, and a
+  single illegal block of more than 15 beats can delay the next pass
+  (``runs/illegal_runs.rst`` and specification, section Sharing a bank).
 * On the patched lines, 40 of 40 drawn mutants are killed, but a sweep of all 465 left
   four that are not proved harmless (``runs/eco.rst``, section The fix).
 * The tile holds no spare flop. Two cost 70 uW of clock power against 45 uW of
@@ -406,8 +475,8 @@ patched lines). These are open:
 * The tile's repair cells (297) and power (4.638 mW) sit close to their goals (301 and
   4.65 mW), and the repair count moved by about 40 cells between near-identical
   layouts.
-* The top's hold slack at FF is +1.6 ps in release 1.2 and +1.2 ps in release 1.2.1,
-  against +4.3 ps in release 1.1.
+* The tops' hold slack at FF is small: +3.9 ps in the 1.0 GHz product, +4.3 ps in the
+  1.1 GHz grade and +2.1 ps in the portrait derivative of release 1.5.
 * The load port's inputs still take about 150 hold cells, and most of the top's setup
   cells see over 100 ps of slack after routing (``runs/recovery.rst``).
 * The specification's stubs were to sit in their spines. The placer puts them nearer
@@ -419,7 +488,7 @@ patched lines). These are open:
 * The DRC deck runs on a sample of the top's windows, as the command draws them, and
   the SRAMs are black boxes in DRC and LVS. SRAM power and drop are estimates.
 * The tile's equivalence check rests 292 of 4,603 compare points on 20,000 random
-  cycles, and the top's rtl check 226 of 16,876.
+  cycles, and the product top's rtl check in release 1.5 227 of 16,883.
 * A review of the fix's text, from the requirements and the changed specification
   alone, found six faults in the text, one of them serious (how a block with no scores
   moves ``release_last``). The design already followed the safe reading, four are now

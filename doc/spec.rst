@@ -497,27 +497,31 @@ with it. It does so in a cycle with no read in flight, since in that cycle
 it reads the other bank's context; reads are at least two cycles apart, so
 such a cycle comes within two cycles, and no scored context is pushed in
 between. So the record with no scores follows the record of the block before
-it, and the next scored pass starts on time. A bank that the load stage
-opens for a new block takes the whole new context, so nothing of an appended
-context stays behind, and a core reset frees every bank with whatever it
-holds. The dropped beats of such a block set only ``ERRORS.SIZE``, never
-``ERRORS.FRAMING``. For
-example, with 8x8, 8x8, a block of an illegal size, 8x8 and 32x32 offered
-back to back, the replay sends the four scored passes with no idle cycle,
-and the record with no scores leaves two cycles after that of the second
-8x8 pass.
+it, and for a block of up to 15 beats the next scored pass starts on time.
+A bank that the load stage opens for a new block takes the whole new
+context, so nothing of an appended context stays behind, and a core reset
+frees every bank with whatever it holds. The dropped beats of such a block
+set only ``ERRORS.SIZE``, never ``ERRORS.FRAMING``. For example, with 8x8,
+8x8, a block of an illegal size, 8x8 and 32x32 offered back to back, the
+replay sends the four scored passes with no idle cycle, and the record with
+no scores leaves two cycles after that of the second 8x8 pass.
 
 One appended context waits in a bank pair at a time, and the load stage
 appends one only while the select unit's queue holds two contexts at most.
 A second block of an illegal size right behind the first waits at the head
 of the input queue until the first has been pushed, which is after the
-block before them has left the replay. Two or more in a row therefore
-still cost the replay about 40 cycles, because the next scored pass then
-starts from idle. A block of an illegal size with no scored block before it
-since the last core reset is appended to the other, empty bank and pushed
-at once. The beats that the load stage drops take their cycles at the
-port, and blocks with illegal sizes are errors, so the throughput figures
-count only legal blocks.
+block before them has left the replay. Two to four in a row therefore cost
+the replay about 40 to 50 cycles, because the next scored pass then starts
+from idle. From the fifth on, the load stage also waits for the select unit
+to finish the record before the run, about 30 cycles more, and each further
+block adds about 3 cycles as the records with no scores leave one at a time
+(92 cycles for ten, ``runs/illegal_runs.rst``). A block of an illegal size
+with no scored block before it since the last core reset is appended to the
+other, empty bank and pushed at once. The load stage drops the other beats
+of such a block at one a cycle, so a single block of more than 15 beats can
+delay the next scored pass (32 cycles for 36 beats behind the first block
+after a core reset). Blocks with illegal sizes are errors, so the
+throughput figures count only legal blocks.
 
 Short blocks and surplus beats. An early ``ld_eop`` or a new ``ld_sop``
 closes the bank with fewer words. A residual stage that waits at the count
@@ -788,12 +792,10 @@ middle of one.
   acknowledge high waits for it to fall before it raises a new request. A
   short core reset in the middle of a status exchange therefore cannot let
   the old acknowledge complete the new request.
-* The core waits 15 core cycles after its reset before its first status
+* The core waits 24 core cycles after its reset before its first status
   request. The register side can still capture a request cut short by the
   reset up to three register-clock cycles later, and the held data must not
-  change under that capture. The wait rests on the clock ratio, because 15
-  cycles at 1.0 GHz outlast three cycles at 250 MHz (15 ns against 12 ns).
-  A faster core clock or a slower register clock needs a longer wait.
+  change under that capture.
 * The core leaves reset without a configuration. Its ``need_cfg`` level is
   high from the start of a core reset until it holds one, so the register
   side answers however short the reset was, and often has the value waiting
@@ -810,8 +812,23 @@ middle of one.
   next exchange. Any pending error starts an exchange, so an error with no
   record behind it still reaches ERRORS. The register side ORs the received
   bits into ERRORS.
-* Each side synchronizes the other's internal reset level. The register side
-  shows it as STATUS.CORE_RESET.
+* Each side synchronizes the other's reset level. The register side takes
+  the register port's internal reset as it is. A core reset can be as short
+  as two core cycles, which a synchronizer on ``reg_clk`` often misses, so
+  the core sends a level from a flop instead (``u_cfg_core.restarting``).
+  It rises one cycle after the internal reset asserts and falls 18 cycles
+  after the release, six cycles before the first status request can rise.
+  The register side shows it as STATUS.CORE_RESET and holds RECORDS at 0
+  while it is high.
+* The counts rest on the clock ratio. The level lasts at least 19 core
+  cycles, which must outlast three register-clock cycles so that the
+  synchronizer samples it and STATUS shows it within three cycles. The six
+  cycles between its fall and the first status request must outlast one
+  register-clock cycle, so that the register side never takes that request
+  while it still sees the core in reset and drops its count. Both hold while
+  ``reg_clk`` runs faster than a fifth of ``clk`` (19 ns against 15 ns, and
+  6 ns against 5 ns, at 1.0 GHz), and the wait of 24 cycles then outlasts
+  three register-clock cycles too.
 
 Each path between the clocks is bounded in the constraints by a maximum
 delay of one period of the receiving clock, and has no hold check. Each
@@ -850,7 +867,7 @@ instantiated through their wrappers.
 Floorplan
 =========
 
-Both outlines are sized by the floorplan scripts from the synthesized cell
+The outlines were sized by the floorplan scripts from the synthesized cell
 area and a growth for scan, the clock tree and repair that a routed layout
 of the level measured: 13.6% for the tile and 25.8% for the top since
 release 1.1, whose flow repairs only what sign-off checks
@@ -862,10 +879,12 @@ the top's own, which gave a tile of 62.8 x 93.4 um and a top of about
 cells a tile and 18,760 of the top's own, so the outlines were derived again
 from the measured area, never padded. The macro held about 107,000
 placed cells in release 1.0 (8 x 9,581 in the tile and 30,680 of the top's
-own) and holds about 96,000 in release 1.1 (8 x 9,163 and 22,493), rather
-than the 219,000 of the estimates. The portrait derivative sizes its top the
-same way, in an outline 1.3 times as high as it is wide (section Portrait
-derivative).
+own) and about 96,000 in release 1.1 (8 x 9,163 and 22,493), rather than
+the 219,000 of the estimates. Release 1.4 sized the portrait derivative's top
+the same way, in an outline 1.3 times as high as it is wide. Every top of
+release 1.5 keeps the outline of the release that it replaces, so for the
+tops the scripts take the row and site counts from the settings rather than
+from the area (sections Top and Portrait derivative).
 
 Tile
 ----
@@ -877,9 +896,12 @@ outline height is a multiple of the 0.048 um M4 track pitch, so that the top
 can stack tiles on its own rows and tracks, which gives 228 rows (61.56 um);
 the height can only move in steps of 16 rows (4.32 um). The width then
 follows the area, 737 sites, but no narrower than keeps the outline within
-2% of 1.5:1, which sets 739 sites (39.906 um). With the margin the outline
-is 40.986 x 62.640 um (1.528:1, a die of 2,567.4 um²), and the placed tile
-fills 58.1% of its core. Release 1.0's tile, 41.742 x 62.640 um, took its
+2% of 1.5:1, which sets 739 sites (39.906 um). With the margin release
+1.1's outline was 40.986 x 62.640 um (1.528:1, a die of 2,567.4 um²), and
+its placed tile filled 58.1% of its core. Release 1.2 added the tile's
+spares (section Spare cells) and widened it to 747 sites, 41.418 x 62.640 um
+(a die of 2,594.4 um²), which is the tile of the 1.0 GHz product and of the
+portrait derivative. Release 1.0's tile, 41.742 x 62.640 um, took its
 width from the ratio alone; with release 1.1's flow its placed cells filled
 only 56.7% of it.
 
@@ -912,13 +934,17 @@ core at 54% utilization                55,232
 
 A landscape 1.3:1 core of 55,232 um² is 763 rows high. Rows are added until
 the north core edge lies on the M4 track pitch, so that the upper tiles sit
-flush with it, which gives 766 rows (206.82 um). The width is then 4,945
-sites (267.03 um), and the outline is 268.110 x 207.900 um (1.290:1), a die
-of 55,739.9 um², against release 1.0's 273.186 x 212.220 um (57,976 um²).
-The width follows the top's synthesized area, so it moves by a site or two
-when the top's logic changes. The 1.1 GHz grade keeps release 1.2's outline
-and takes its wider tiles out of the channel and the spines (section 1.1 GHz
-grade, Area).
+flush with it, which gave release 1.1 766 rows (206.82 um), 4,945 sites
+(267.03 um) and an outline of 268.110 x 207.900 um (1.290:1), a die of
+55,739.9 um², against release 1.0's 273.186 x 212.220 um (57,976 um²).
+Release 1.2 added the spare cells (section Spare cells) and wider tiles, and
+its outline came to 774 rows of 4,944 sites, 268.056 x 210.060 um (1.276:1),
+a die of 56,307.8 um². The top of the 1.0 GHz product and that of the
+1.1 GHz grade keep this outline, so that each drops into release 1.2's place.
+The floorplan script takes the row and site counts from the settings
+(``flow/cms_top/setup.tcl``), and the figures below are those of this
+outline. The 1.1 GHz grade takes its wider tiles out of the channel and the
+spines (section 1.1 GHz grade, Area).
 
 From west to east the regions are:
 
@@ -927,40 +953,42 @@ Region             x (um)            Contents
 =================  ================  =========================================
 west SRAM stack    0.54 to 17.26     ``u_sp_buf0`` and ``u_sp_buf1``, MY,
                                      pins east
-SRAM channel       17.26 to 25.41    load and residual logic, 8.154 um
-east SRAM stack    25.41 to 42.13    ``u_res_buf0`` and ``u_res_buf1``, R0,
+SRAM channel       17.26 to 24.98    load and residual logic, 7.722 um
+east SRAM stack    24.98 to 41.70    ``u_res_buf0`` and ``u_res_buf1``, R0,
                                      pins west
-gap                42.13 to 43.21    1.08 um
-column 1           43.21 to 84.20    tiles, MY, pins east
-spine S1           84.20 to 112.39   facing pins of columns 1 and 2, 28.188 um
-column 2           112.39 to 153.37  tiles, R0, pins west
-plain channel      153.37 to 157.37  no logic, 4 um
-column 3           157.37 to 198.36  tiles, MY, pins east
-spine S2           198.36 to 226.55  facing pins of columns 3 and 4, 28.188 um
-column 4           226.55 to 267.53  tiles, R0, pins west
+gap                41.70 to 42.78    1.08 um
+column 1           42.78 to 84.20    tiles, MY, pins east
+spine S1           84.20 to 111.69   facing pins of columns 1 and 2, 27.486 um
+column 2           111.69 to 153.10  tiles, R0, pins west
+plain channel      153.10 to 157.10  no logic, 4 um
+column 3           157.10 to 198.52  tiles, MY, pins east
+spine S2           198.52 to 226.01  facing pins of columns 3 and 4, 27.486 um
+column 4           226.01 to 267.43  tiles, R0, pins west
 =================  ================  =========================================
 
 Both SRAM pin edges face the channel with the load and residual logic. The
-SRAMs never abut. A gap of 1.08 um separates the two SRAMs of each stack,
-and the residual stack from column 1, because the lowest pin of an upper
+SRAMs never abut. A gap separates the two SRAMs of each stack, and the
+residual stack from column 1 (1.08 um), because the lowest pin of an upper
 SRAM (``rd_out[0]``, 0.048 um from its edge) could not be routed clean on
 the obstruction of the SRAM below. The stacks are centred in height on
-whole rows (y 19.44 to 103.44 and 104.54 to 188.54).
+whole rows, and the macro placer then puts each SRAM on the M4 track grid,
+so they stand at y 20.544 to 104.544 and 105.600 to 189.600, 1.056 um
+apart.
 
 The channel between the stacks is what remains once column 1 ends a
 corridor of at least 6 um west of the keep-out halo. With the halo's west
-edge at 0.4·W - 17 = 90.244 um, the channel is
-90.244 - 6 - 40.986 - 0.54 - 2 · 16.72 - 1.08 = 8.198 um, cut to whole
-sites as 8.154 um, and the corridor becomes 6.044 um. The flow stops if the
+edge at 0.4·W - 17 = 90.222 um, the channel is
+90.222 - 6 - 41.418 - 0.54 - 2 · 16.72 - 1.08 = 7.744 um, cut to whole
+sites as 7.722 um, and the corridor becomes 6.022 um. The flow stops if the
 channel would be narrower than 6 um. The two spines share what remains east
 of column 1 after three more tiles and the plain channel,
-(267.570 - 84.200 - 3 · 40.986 - 4) / 2 = 28.206 um, cut to whole sites as
-28.188 um. Column 4 therefore ends 0.036 um short of the east core edge. The
+(267.516 - 84.200 - 3 · 41.418 - 4) / 2 = 27.531 um, cut to whole sites as
+27.486 um. Column 4 therefore ends 0.090 um short of the east core edge. The
 plain channel must stay at most 10 um.
 
 The tiles form two rows of four, the lower row on the south core edge (y
-0.576 to 63.216) and the upper row flush with the north core edge (y 144.72
-to 207.36). Between them a band of 81.50 um holds the replay root beside
+0.576 to 63.216) and the upper row flush with the north core edge (y 146.88
+to 209.52). Between them a band of 83.664 um holds the replay root beside
 the SRAMs, the top slot and the unmasked sums next to it, the trunk to S1
 and S2, the register block and the select unit at the east end next to the
 result pins. Each stub feeds the two tiles whose pins face each other across
@@ -983,41 +1011,46 @@ rows are cut around it so that no rail crosses it.
 ===================================  ==========================
 Edge                                 Position (um)
 ===================================  ==========================
-keep-out centre                      (107.244, 124.740)
-keep-out                             x 92.244 to 122.244,
-                                     y 109.740 to 139.740
-halo                                 x 90.244 to 124.244,
-                                     y 107.740 to 141.740
-bottom of the upper tile row         y 144.720
+keep-out centre                      (107.222, 126.036)
+keep-out                             x 92.222 to 122.222,
+                                     y 111.036 to 141.036
+halo                                 x 90.222 to 124.222,
+                                     y 109.036 to 143.036
+bottom of the upper tile row         y 146.880
 ===================================  ==========================
 
 The keep-out falls at the top of the band, over the east part of spine S1
 and the west part of column 2's span. The halo's top edge lies
 0.4·H - 17 um below the die top, so its clearance to the upper row is
-0.4 · 207.90 - 17 - 0.54 - 62.64 = 2.980 um. This is why the upper row sits
+0.4 · 210.06 - 17 - 0.54 - 62.64 = 3.844 um. This is why the upper row sits
 flush with the north edge and tile heights are whole rows. The upper row's
 S1 tiles are reached through the corridor west of the halo and over the
 keep-out on M6 and M7, and the trunk passes under it. The floorplan check
 reports both margins on every layout, and fails if the clearance is negative
 or the corridor is narrower than the least corridor of 6 um.
-On the layout of release 1.1 (``runs/recovery.rst``) it reports a halo
-clearance of 2.980 um and an S1 corridor of 6.044 um. The portrait
-derivative's keep-out falls inside its one spine, beside tiles 4 and 5
-(section Portrait derivative).
+On this outline it reports a halo clearance of 3.844 um and an S1 corridor
+of 6.022 um. The portrait derivative's keep-out falls inside its one spine,
+beside tiles 4 and 5 (section Portrait derivative).
 
 Pins
 ----
 
 The load pins (140) sit on the west edge and the result pins (261) on the
 east edge, both on M6 and within the band's height less 2 um at each end
-(y 65.22 to 142.72), because the tile columns cover the rest of those
-edges. In release 1.1 the pin placer puts the result pins within 49.3 um
-next to the select unit (y 81.30 to 130.58) and the load pins within
-77.3 um (y 65.30 to 142.61). The register pins sit on the north edge and the
-clock, reset and test pins on the south edge, both on M7. The integration
-notes list them. The portrait derivative puts the load pins on the south
+(y 65.216 to 144.880), because the tile columns cover the rest of those
+edges. The register pins sit on the north edge and the clock, reset and test
+pins on the south edge, both on M7. The integration notes give the span of
+each interface. The portrait derivative puts the load pins on the south
 edge, the result pins on the north edge and the register pins on the west
 edge (section Portrait derivative).
+
+The product's top keeps every signal pin of release 1.2, on the same layer,
+with the same shape and in the same place, so that its LEF matches release
+1.2's. ``scripts/pin_table.py`` wrote the pins of release 1.2's final DEF to
+``flow/cms_top/pins_release_1_2.txt``, and the floorplan script places the
+pins from that table. ``make pin-check`` holds the final DEF to the table,
+and it fails on a copy with one pin moved. The 1.1 GHz grade copies its pins
+from the product's top (section 1.1 GHz grade).
 
 Routing and power
 -----------------
@@ -1090,10 +1123,11 @@ delay is 30 ps.
 
 The top's clock tree must reach the tile clock pins early by the tile's
 insertion delay, so that tile flops and stub flops are clocked together.
-The routed tile's insertion delay is 166 ps at SS and 94 ps at FF, with 8 ps
-of spread (release 1.1, ``runs/recovery.rst``; 152 and 85 ps in release
-1.0). The top's tree takes it from the tile's Liberty model, and reaches the
-tile clock pins 161 ps before the mean of its own registers at SS.
+The routed tile's insertion delay is 182 ps at SS and 103 ps at FF in
+release 1.2's tile (166 and 94 ps in release 1.1, ``runs/recovery.rst``, and
+152 and 85 ps in release 1.0). The top's tree takes it from the tile's
+Liberty model, and reaches the tile clock pins 161 ps before the mean of its
+own registers at SS.
 
 The SRAMs ask for 50 ps of hold at every corner. The tree clocks them with
 the registers. Building their clock pins ahead of the registers, so that the
@@ -1138,9 +1172,10 @@ where timing needs it, and at most 25% of the cells at each level. The
 wrapper cells of the reset synchronizer and the clock gate are RVT. The SLVT
 share is measured by the project's own script on the final layout of each
 level. It is 13.7% in the routed tile and 2.75% in the routed top
-(``runs/closure_signoff.rst``), 12.52% and 7.18% in release 1.2, and 18.27%
-and 11.02% in the 1.1 GHz grade, whose plan by path class is given in
-section 1.1 GHz grade.
+(``runs/closure_signoff.rst``), 12.52% and 7.18% in release 1.2, and in
+release 1.5 12.52% and 11.73% in the 1.0 GHz product, 18.27% and 10.74% in
+the 1.1 GHz grade (whose plan by path class is given in section 1.1 GHz
+grade) and 7.75% in the portrait derivative's top (``runs/release_1_5.rst``).
 
 
 Spare cells
@@ -1151,10 +1186,12 @@ fix can be made in the metal layers alone: an ECO connects spares to the
 logic that it changes and routes the touched nets again, and no cell moves.
 The plan is drawn from the placed layout by ``scripts/spare_plan.py``. The
 flow places the spares right after global placement, lets an incremental
-placement spread the cells that they overlap, and the spare check holds each
-final layout to the plan drawn again from it. The portrait derivative places
-its groups by stage regions and holds its final layout to the plan stored at
-the spare stage (section Portrait derivative).
+placement spread the cells that they overlap, and the spare check
+(``make spare-check``) holds each final layout to the plan drawn again from
+it. Every layout carries its spares for a later ECO, release 1.2's plan in
+the tops of the product and the grade. The portrait derivative places its
+groups by stage regions and holds its final layout to the plan stored at the
+spare stage (section Portrait derivative).
 
 Mix
 ---
@@ -1262,17 +1299,19 @@ goals (``runs/eco.rst``).
 1.1 GHz grade
 =============
 
-Release 1.3 is a second speed grade of the macro for encoder cores on a
-faster clock, a drop-in for release 1.2.1. It carries release 1.2.1's
-function, the frozen RTL with ``eco/b3_illegal_size.patch``, synthesized
-from the patched copy as a base of its own rather than as an ECO, and it
-keeps release 1.2.1's outline and every pin (names, layers and places), so
-that chip integration can take either grade. Everything else stands as for
-the 1.0 GHz product: the corners, derates and uncertainty, scan shift at
-100 MHz, the port budgets in nanoseconds, the SLVT cap, the shares of the
-static drop, the routing layers, the keep-out, the tile latency and the
-throughput in cycles. ``make GRADE=1g1`` builds it in ``build/flow_1g1``,
-with its settings in ``flow/grade_1g1.mk`` and
+The 1.1 GHz grade is a second speed grade of the macro for encoder cores
+on a faster clock, first released as release 1.3. It has the product's
+function, and its top is synthesized from the patched copy of the RTL like
+the product's. It copies the outline and every signal pin (names, layers,
+shapes and places) from the product's top, which keeps release 1.2's, so
+that chip integration can take either grade. Its ``[frozen]`` sign-off
+check holds the outline and pins equal to the product's top. Its tile is
+release 1.3's, and in release 1.5 only the top is laid out again. Everything
+else stands as for the 1.0 GHz product: the corners, derates and
+uncertainty, scan shift at 100 MHz, the port budgets in nanoseconds, the
+SLVT cap, the shares of the static drop, the routing layers, the keep-out,
+the tile latency and the throughput in cycles. ``make GRADE=1g1`` builds it
+in ``build/flow_1g1``, with its settings in ``flow/grade_1g1.mk`` and
 ``flow/LEVEL/grade_1g1.tcl``.
 
 Period and clocks
@@ -1392,8 +1431,9 @@ top: replay spine                 184          41.8%     48.4%     9.8%
 ================================  ===========  ========  ========  ========
 
 Over each level the SLVT share stays well inside the cap: 18.27% of the
-tile's 9,801 cells and 11.02% of the top's own 23,837 (own count on the final
-layouts, against 12.52% and 7.18% in release 1.2).
+tile's 9,801 cells and 11.02% of the top's own 23,837 in release 1.3 (own
+count on the final layouts, against 12.52% and 7.18% in release 1.2), and
+10.74% of the top's own 23,977 in release 1.5.
 
 Agreement with sign-off
 -----------------------
@@ -1406,8 +1446,8 @@ in the flow's view. The timers agree to 0.1 ps once they read the same
 parasitics. The grade's ECO round and final stage therefore extract as
 sign-off does (``flow/common/extract.tcl``), and the grade's flow and
 sign-off then give the same figures at both levels (run record). The
-1.0 GHz product keeps its own extraction, so that its layouts stay as
-released.
+1.0 GHz product, at both levels, and the portrait derivative keep the
+router's own extraction.
 
 Scan
 ----
@@ -1422,13 +1462,13 @@ reset check.
 Portrait derivative
 ===================
 
-Release 1.4 is a portrait derivative of the top, a new base of ``cms_top``
-at 1.0 GHz for a chip whose encoder cores run from south to north. It is the
-same design as the product, with the same RTL, tile and function, in a
-second outline, so the repository holds one design in two outlines as it
-holds it at two speed grades. It carries release 1.2.1's function, the
-frozen RTL with ``eco/b3_illegal_size.patch`` synthesized from the patched
-copy as a base of its own, and eight copies of release 1.2's tile
+The portrait derivative, first released as release 1.4, is a second base
+of ``cms_top`` at 1.0 GHz for a chip whose encoder cores run from south to
+north. It is the same design as the product, with the same RTL, tile and
+function, in a second outline, so the repository holds one design in two
+outlines as it holds it at two speed grades. Its top is synthesized from the
+patched copy of the RTL like the product's, and it holds eight copies of
+release 1.2's tile
 (41.418 x 62.640 um, pins on M4 along the west long edge in R0). The tile is
 not laid out again. The flow reads its layout and views from the product's
 build once the tile's final DEF has matched release 1.2's checksum. The
@@ -1501,6 +1541,10 @@ core ratio         1.2964, high to wide        1.2775, wide to high
 
 Both dies stay under the ceiling of 58,200 um², and the derivative's die
 ratio lies 0.4% under 1.3, inside the 2% that the floorplan check allows.
+Release 1.5 keeps this outline, so that its derivative drops into release
+1.4's place. The settings (``flow/cms_top/portrait.tcl``) give the 998 rows
+and 3,849 sites, which the floorplan script takes in place of the
+derivation above.
 
 Arrangement
 -----------
@@ -1789,9 +1833,10 @@ The load and result pins therefore move from M6 to M7 and the register pins
 from M7 to M6. Each span is the edge over its region less 2 um at each end,
 and ``flow/cms_top/portrait_pins.tcl`` finds the regions by query. The
 result pins stay over the spine, next to the select, so that the result
-paths cross no tile. In attempt B the pin placer put them at x 56.6 to
-99.9, the load pins at x 157.7 to 179.2, the clock, reset and test pins at
-x 44.0 to 104.6 and the register pins at y 2.1 to 268.4. The register pins lie along
+paths cross no tile. In release 1.4 (attempt B) the pin placer put them at
+x 56.6 to 99.9, the load pins at x 157.7 to 179.2, the clock, reset and test
+pins at x 44.0 to 104.6 and the register pins at y 2.1 to 268.4, and these
+places stand in release 1.5. The register pins lie along
 the west column, and their wires cross it on M6 to the register block
 (x 44 to 54, y 127 to 142), at most about 190 um, which the 2.0 ns budget
 easily covers.
@@ -1802,11 +1847,18 @@ setup at SS and the load port +145.8 ps (``make DERIVATIVE=portrait
 path-classes``), and sign-off finds the port registers of each interface
 within 8 ps of each other.
 
-The order along each edge follows the data flow. The placement
-(``flow/cms_top/portrait_place.tcl``) first places the cells without the
-pins, then puts each pin next to the cells that it reaches, and then runs
-timing-driven placement with the pins in place. The resulting places are in
-the LEF of the hand-off.
+The order along each edge follows the data flow. Release 1.4's placement
+first placed the cells without the pins, then put each pin next to the
+cells that it reaches, and then ran timing-driven placement with the pins
+in place. Release 1.5 keeps every signal pin of release 1.4 (layer, shape
+and place), so that its LEF matches release 1.4's. ``scripts/pin_table.py``
+wrote the pins of release 1.4's final DEF to
+``flow/cms_top/pins_release_1_4.txt``, the placement
+(``flow/cms_top/portrait_place.tcl``) places the pins from that table before
+it places the cells, and the pin check of the derivative's own checks holds
+the final DEF to the table. Placing the pins by the cells that they reach
+stays in ``flow/cms_top/portrait_pins.tcl`` for a derivative that has no
+such table.
 
 Power grid
 ----------
@@ -1943,12 +1995,13 @@ again, and a group moved off its planned sites fails it.
 Next base
 =========
 
-A next base is a new synthesis of the top from the frozen RTL with the
-released patches folded in, laid out from the floorplan on, as releases 1.3
-and 1.4 were, and metal-only ECOs then patch that base. Two things in it
-serve later ECOs, the amended spare plan and a version that an ECO can
-change.
-Neither is built in the product yet.
+A next base is a new synthesis of the top from the RTL with the released
+patches folded in, laid out from the floorplan on, and metal-only ECOs then
+patch that base. Two things in it serve later ECOs, the amended spare plan
+and a version that an ECO can change. Release 1.5 lays every top out from
+synthesis, but the product and the grade keep release 1.2's spare plan and
+every top keeps the constant version, so neither is built in the product
+yet.
 
 Spares
 ------
@@ -1956,8 +2009,8 @@ Spares
 The next base takes the amended spare plan, with about three times the spares
 of release 1.2 within reach of the replay and residual stages, since the fix
 of release 1.2.1 mapped onto about 350 spare cells and did not close in the
-product's plan (section Spare cells, Count and area). Release 1.4, the portrait
-derivative, carries such a plan, with 86 groups, 72 of them within 40 um of the
+product's plan (section Spare cells, Count and area). The portrait
+derivative carries such a plan, with 86 groups, 72 of them within 40 um of the
 two stages, with 1,386 logic cells and 216 OAI22 there (section Portrait
 derivative, Spare cells). No ECO has been laid on it, so its reach for a
 metal-only fix is untested.
@@ -1965,10 +2018,11 @@ metal-only fix is untested.
 Version
 -------
 
-Every release so far reads version 0x01 in ID[15:8] (interface
-specification, section Version), although releases 1.2.1, 1.3 and 1.4 handle
-a block of an illegal size otherwise than releases 1.0 to 1.2, and a driver
-sees the difference only as time. The value is a constant of the RTL
+Every release so far, 1.0 to 1.5, reads version 0x01 in ID[15:8]
+(interface specification, section Version), although releases 1.2.1 to 1.5
+handle a block of an illegal size otherwise than releases 1.0 to 1.2, a
+difference that a driver sees only as time, and only release 1.5 shows
+every short core reset in STATUS. The value is a constant of the RTL
 (``ID_VALUE`` in ``rtl/cms_pkg.sv``), which synthesis folds into the read
 multiplexer of the register block, so no metal-only ECO can change it. The
 next base carries the version as follows.
@@ -1989,10 +2043,9 @@ next base carries the version as follows.
   ECO's patch changes the version parameter, its script makes that edit by
   name on the routed database, and the sign-off's equivalence check proves
   the patched netlist against the patched RTL, as for any other ECO.
-* The first next base reads version 0x02, which stands for the handling of
-  release 1.2.1 for a block of an illegal size, now told apart from
-  releases 1.0 to 1.2.
-  Each later change that software can see raises the version by one.
+* The first next base reads version 0x02, which tells it apart from
+  releases 1.0 to 1.5. Each later change that software can see raises the
+  version by one.
 * The benches of the next base take the expected version from the build,
   not from a constant. The base's design description gives the version
   beside the RTL files, make writes it into the bench's plusargs, and an ECO
@@ -2003,8 +2056,8 @@ next base carries the version as follows.
   its bit, and are seen to fail on a layout in which one of them was
   removed.
 
-The released layouts of 1.2.1, 1.3 and 1.4 keep version 0x01, and their
-locked benches keep the constant that expects it.
+Releases 1.2.1 to 1.5 keep version 0x01, and the locked benches keep the
+constant that expects it.
 
 
 Status
@@ -2012,27 +2065,43 @@ Status
 
 The RTL was first frozen at commit ``42dbee4``, after both levels passed the
 whole sign-off. The architecture then changed once, for design review
-finding D5 (shared banks, section Sharing a bank), and the RTL is frozen
-again as it stands at commit ``4b97e1f``, the commit of that change, which
-touched only the load, residual and replay stages and the top's bank
-multiplexer. An RTL change from here on needs a reason from a report, a
-review finding or a failing test, and is made as an ECO: the frozen RTL and
-scripts stay as they are, the change is a patch that make applies to a
-copy, and the ECO has a sign-off configuration of its own with the same
-limits. Release 1.0 is commit ``823ff45``, built and signed off from a clean
-checkout (``runs/release_1_0.rst``), with outlines of 41.742 x 62.640 um for
-the tile and 273.186 x 212.220 um for the top. Release 1.1 keeps the RTL and
-the limits and changes the flow alone (``runs/recovery.rst``); its outlines
-are 40.986 x 62.640 um and 268.110 x 207.900 um, under the limits' ceilings
-of 2,660 and 58,200 um² of die area.
+finding D5 (shared banks, section Sharing a bank), and the RTL was frozen
+again at commit ``4b97e1f``, the commit of that change, which touched only
+the load, residual and replay stages and the top's bank multiplexer. After
+that freeze an RTL change needed a reason from a report, a review finding or
+a failing test, and was made as an ECO: the frozen RTL and scripts stayed as
+they were, the change was a patch that make applies to a copy, and the ECO
+had a sign-off configuration of its own with the same limits. Release 1.0 is
+commit ``823ff45``, built and signed off from a clean checkout
+(``runs/release_1_0.rst``), with outlines of 41.742 x 62.640 um for the tile
+and 273.186 x 212.220 um for the top. Release 1.1 keeps the RTL and the
+limits and changes the flow alone (``runs/recovery.rst``); its outlines are
+40.986 x 62.640 um and 268.110 x 207.900 um, under the limits' ceilings of
+2,660 and 58,200 um² of die area.
 Release 1.2 adds the spare cells of section Spare cells and keeps the RTL and
 the limits; its outlines are 41.418 x 62.640 um and 268.056 x 210.060 um.
 Release 1.2.1 is the first such ECO: the fix of review item B3 (section
 Sharing a bank) as ``eco/b3_illegal_size.patch``, laid out on release 1.2's
 routed top with new cells beside the logic that it changes, since it did not
 close in the spares alone (``runs/eco.rst``). Both are commit ``8d3b15e``
-(``runs/release_1_2.rst``). The frozen RTL in ``rtl/`` still describes
-releases 1.0 to 1.2; the patched copy describes release 1.2.1 and release
-1.3, the 1.1 GHz grade of section 1.1 GHz grade, which builds it from
-synthesis as a base of its own at 0.908 ns with release 1.2's outline and
-pins (``runs/grade_1_3.rst``).
+(``runs/release_1_2.rst``). Release 1.3, the 1.1 GHz grade, built the
+patched copy from synthesis as a base of its own at 0.908 ns with release
+1.2's outline and pins (``runs/grade_1_3.rst``), and release 1.4, the
+portrait derivative, did the same in an outline of its own
+(``runs/portrait_1_4.rst``). The RTL of ``4b97e1f`` describes releases 1.0
+to 1.2, and its copy with the B3 patch releases 1.2.1 to 1.4.
+
+Release 1.5 mends STATUS.CORE_RESET (section Crossings) with a second patch,
+``eco/core_reset.patch``. The RTL stays frozen, and ``make eco-rtl`` applies
+both patches, B3's first, to a copy of ``rtl/`` in ``build/eco/rtl``. Every
+top of release 1.5 (the
+1.0 GHz product's, the 1.1 GHz grade's and the portrait derivative's) is
+built from synthesis of that copy, so each has the illegal-size handling of
+release 1.2.1 and the mended STATUS. The tiles are unchanged. The
+product and the derivative hold release 1.2's tile and the grade holds
+release 1.3's, and ``make reference-check`` holds their layouts byte for
+byte to those releases. Each top keeps the outline and signal pins of the
+release that it replaces (sections Floorplan, Top and Pins, and Portrait
+derivative), so all three are drop-ins for the layouts that they replace.
+The product's top carries no ECO, and the ECO flow of release 1.2.1 is
+retired (integration notes, section Spare cells and ECOs).

@@ -68,6 +68,14 @@ portrait B, flat      macro     routed      +29.1     0         +4.6     n/a    
 release 1.4           top       sign-off    +36.8     0         +4.0     1 edge    0      3,776       release_1_4.rst
 platform via link     tile      placed      see       0         see      n/a       n/a    see record  release_1_4_1.rst
 release 1.4.1         all       sign-off    see       0         see      see       0      see record  release_1_4_1.rst
+illegal-size runs     top       RTL         n/a       n/a       n/a      n/a       n/a    n/a         illegal_runs.rst
+1.5 base and ECO      top       routed      -80.8     -80.8     +4.1     n/a       n/a    n/a         release_1_5.rst
+1.5 product           top       sign-off    +48.3     0         +3.9     1 edge    0      3,798       release_1_5.rst
+1.5 grade             top       sign-off    +41.6     0         +4.3     4 edges   0      3,775       release_1_5.rst
+1.5 portrait          top       sign-off    +40.4     0         +2.1     2 edges   0      3,805       release_1_5.rst
+1.5 flat, product     macro     routed      +32.9     0         +4.9     n/a       n/a    n/a         release_1_5.rst
+1.5 flat, grade       macro     routed      +39.7     0         +3.6     n/a       n/a    n/a         release_1_5.rst
+1.5 flat, portrait    macro     routed      +32.9     0         +4.5     n/a       n/a    n/a         release_1_5.rst
 ====================  ========  ==========  ========  ========  =======  ========  =====  ==========  =====================
 
 ``signoff.csv`` holds the figures that the sign-off command recorded with
