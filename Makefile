@@ -399,7 +399,7 @@ ci:
 SIGNOFF_LOGS := build/signoff_logs
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_LOGS) \
-	  handoff "$(MAKE) handoff gds check" \
+	  handoff "$(MAKE) handoff gds check eco-rtl" \
 	  tile-signoff "signoff run signoff/cms_tile.toml" \
 	  top-signoff "signoff run signoff/cms_top.toml" \
 	  own-checks "$(MAKE) own-checks" \
