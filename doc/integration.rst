@@ -80,9 +80,8 @@ carries no ECO. The 1.1 GHz grade's views, the same files, go into
 ``build/handoff/1g1``, and the portrait derivative's into
 ``build/handoff/portrait`` (section Portrait derivative). The target
 rebuilds only what its inputs' content changed. From an empty build folder
-it took about 15 minutes on eight cores for both grades and the ECO of
-release 1.2.1 in the clean build of release 1.3 (880 s,
-``runs/release_1_3.rst``).
+it took under 6 minutes on eight cores for both grades and the derivative in
+the clean build of release 1.5 (335 s, ``runs/release_1_5.rst``).
 
 =====================================  ======================================================
 File                                   Contents

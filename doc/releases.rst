@@ -29,7 +29,8 @@ empty build folder, and its record in ``runs/`` names that build. A later change
 Release 1.5, core reset in STATUS
 =================================
 
-Release 1.5 mends two faults in every product and changes no specification target.
+Release 1.5 is commit ``6366259``. It mends two faults in every product and changes no
+specification target.
 
 * STATUS.CORE_RESET missed many core resets of two or three core cycles, because the
   register side synchronized the core's internal reset itself, and RECORDS then kept
@@ -50,8 +51,10 @@ replaces (``flow/cms_top/pins_release_1_2.txt`` for the product and the grade,
 ``pins_release_1_4.txt`` for the portrait derivative), so each is a drop-in for it. The
 1.0 GHz product's top therefore carries no ECO, and the placement ECO of release 1.2.1
 is retired. Its scripts stay in the tree, outside the build and CI, and run at commit
-``e1e1b5e``. The figures are in the README's table and in ``runs/release_1_5.rst``.
-The tops against releases 1.2.1, 1.3 and 1.4:
+``e1e1b5e``. It is built with ``make signoff`` at the release commit from an empty
+build folder, and the clean build ended in SIGNOFF PASS for all five sign-off runs with
+every own check passing (``runs/release_1_5.rst``). The figures are in the README's
+table. The tops against releases 1.2.1, 1.3 and 1.4:
 
 =============================  ==================  ==================  ==================
 figure                         1.0 GHz, 1.2.1      1.1 GHz, 1.3        portrait, 1.4

@@ -97,7 +97,7 @@ tiles are byte-identical to releases 1.2 and 1.3 (``make reference-check``)::
     SIGNOFF PASS cms_top_portrait: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS cms_top_1g1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The own checks passed: 20 of the product (``make own-checks``), 14 of the grade and 12 of
+The own checks passed: 19 of the product (``make own-checks``), 14 of the grade and 12 of
 the derivative. Their figures, with sign-off's:
 
 ===============================  ==================  ==================  ==================
@@ -127,4 +127,42 @@ and the portrait gained 3.6 ps of setup and lost 1.9 ps of hold. Power moved by 
 Clean build
 -----------
 
-To be run on the release commit.
+Release 1.5 is commit ``6366259``. A first clean build, of ``63908d0``, passed every step
+but the product top's sign-off, which found no ``build/eco/design.json``: the ECO step had
+written it before, and ``make signoff`` now writes it with the hand-off. A clean clone of
+``6366259``, built with an empty build folder and ``FLOW_HOME`` at the installed location
+by ``make signoff THREADS=8``, then ended as follows, in 42 minutes::
+
+    PASS handoff                    335 s
+    PASS tile-signoff               214 s
+    PASS top-signoff                489 s
+    PASS own-checks                 109 s
+    PASS grade-handoff                5 s
+    PASS grade-tile-signoff         225 s
+    PASS grade-top-signoff          497 s
+    PASS own-checks-grade            47 s
+    PASS portrait-handoff             4 s
+    PASS portrait-signoff           531 s
+    PASS own-checks-portrait         59 s
+    PASS reference-layouts            1 s
+    12 passed, 0 failed
+
+    SIGNOFF PASS cms_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cms_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cms_tile_1g1: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cms_top_1g1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS cms_top_portrait: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``record`` passed in all five, so each figure that sign-off records equals the working
+build's row in ``signoff.csv``. The own checks passed, 19 of the product, 14 of the grade
+and 12 of the derivative. The reference check found the tiles byte-identical to the clean
+builds of releases 1.2 and 1.3 and the three tops to the working build's DEFs
+(``release_1_5_layouts.sha256``), and each comparison failed on its edited copy::
+
+    build/flow/cms_tile/9_final.def: FAILED
+    build/flow/cms_top/9_final.def: FAILED
+    build/flow_1g1/cms_top/9_final.def: FAILED
+    build/flow_portrait/cms_top/9_final.def: FAILED
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of ``63908d0`` passed its 14 steps in
+7 min 45 s (new: ``core-reset``, 17 s).
