@@ -164,5 +164,10 @@ builds of releases 1.2 and 1.3 and the three tops to the working build's DEFs
     build/flow_1g1/cms_top/9_final.def: FAILED
     build/flow_portrait/cms_top/9_final.def: FAILED
 
-``.ci/run`` with an empty ``HOME`` on a clean clone of ``63908d0`` passed its 14 steps in
-7 min 45 s (new: ``core-reset``, 17 s).
+In the same clone, ``signoff run --release`` (the release bars, nothing may be open) ended
+in SIGNOFF PASS for each top: ``cms_top`` 29 in 11 min, ``cms_top_1g1`` 30 in 9 min and
+``cms_top_portrait`` 29.
+
+``.ci/run`` with an empty ``HOME`` on clean clones passed its 14 steps: on ``63908d0`` in
+7 min 45 s (new: ``core-reset``, 17 s), and on ``5b5d4a3``, the record commit, in
+10 min 15 s beside the release runs.
