@@ -708,9 +708,11 @@ text, not in the rules as built.
        context (specification, section Sharing a bank). The fix stays a
        patch on ``rtl/``. Measured without it, this case and an illegal
        block between two 32x32 passes each lose 36 cycles, not 6, and 0 on
-       the patched copy. Runs of illegal blocks still cost the replay 42
-       cycles for two and 92 for ten (listed miss,
-       ``runs/illegal_runs.rst``).
+       the patched copy. Runs of one-beat illegal blocks still cost the
+       replay 42 cycles for two and 92 for ten, longer blocks more, and a
+       single block of three beats or more can cost 32 cycles behind
+       earlier illegal blocks (listed miss, specification, section Sharing
+       a bank).
      - the illegal-size cost bench ``tb/cms_b3_tb.sv`` on ``rtl/`` without
        and with the patch, and the top bench on the patched copy
    * - B4

@@ -18,8 +18,10 @@ release 1.0 or 1.1 must take the outline, pin positions and clock arrivals
 from this note.
 
 The function differs from release 1.2 in two cases. From release 1.2.1 on, a
-single block of an illegal size of up to 15 beats costs the passes around it
-no replay cycles, where release 1.2 lost 36 (``runs/eco.rst``). In release
+single block of an illegal size takes no bank turn, and one of one or two
+beats cost the passes around it no replay cycle in the project's runs, where
+release 1.2 lost 36 (``runs/eco.rst``). A longer one can still cost 32
+cycles or more (section Results for mode decision). In release
 1.5, STATUS shows every core reset, also one of two or three core cycles,
 which earlier releases can miss (section Identification).
 
@@ -142,9 +144,11 @@ These counts must outlast three and one ``reg_clk`` cycles (specification,
 section Crossings), so ``reg_clk`` must run faster than a fifth of ``clk``
 (200 MHz with ``clk`` at 1.0 GHz). In shift mode both run at 100 MHz.
 
-``clk`` may run at its rated period or slower, with ``reg_clk`` inside the
-bound above and no faster than 250 MHz (``runs/illegal_runs.rst``, section
-Slower core clock).
+``clk`` may run at its rated period or slower, as long as its period stays
+below two ``reg_clk`` periods (8 ns at 250 MHz), so that the core sees the
+shortest register-port reset, and with ``reg_clk`` inside the bound above
+and no faster than 250 MHz (specification, section Crossings, and
+``runs/illegal_runs.rst``, section Slower core clock).
 
 The macro's own clock tree balances its port registers, SRAMs and tiles.
 Inside, the tile clock pins are reached early by the tile's insertion delay
@@ -375,11 +379,13 @@ mixed sizes, give one record every pass time of the later block (512 cycles
 for 32x32, 32 for 8x8), with the load port offered a beat every cycle and
 ``res_ready`` high. The bench measured no lost cycle over 88 passes with
 every step between sizes (``runs/shared_banks.rst``). A single block of an
-illegal size of up to 15 beats between two passes costs the replay no
-cycle. A longer one can delay the next pass, because the port drops its
-beats at one a cycle, and runs of such blocks cost 42 cycles for two and 92
-for ten (``runs/illegal_runs.rst`` and specification, section Sharing a
-bank). An SSE is the sum over the block
+illegal size between two passes costs the replay nothing while the load
+stage's lead covers its beats, which the port drops at one a cycle. No block
+of one or two beats cost a cycle in the project's runs. One of three beats
+or more can delay the next pass by 32 cycles or more where illegal blocks in
+the gaps before have taken that lead. Runs of one-beat blocks cost 42 cycles
+for two and 92 for ten, and runs of longer blocks more (specification,
+section Sharing a bank). An SSE is the sum over the block
 of the squared error between the source and the unrounded blend, in 10-bit sample
 units, rounded to an integer. It can differ slightly from the error of the
 rounded prediction that the decoder forms, which does not matter for
@@ -420,10 +426,11 @@ of its own. Releases 1.2.1 to 1.5 handle it as
 order and the ERRORS bits are the same in both, as the illegal-size bench
 checks against the model on both RTLs. Only the time differs. One illegal
 block between two scored passes costs the replay 36 cycles in the older
-releases (36 to 180 in the bench's other timed cases) and none in the newer
-if it has up to 15 beats. Runs of them cost the newer 42 cycles for two and
-92 for ten (``runs/illegal_runs.rst`` and interface specification,
-section Version).
+releases (36 to 180 in the bench's other timed cases). In the newer it cost
+none in the project's runs if it has one or two beats, and a longer one can
+cost 32 cycles or more. Runs of one-beat blocks cost the newer 42 cycles for
+two and 92 for ten, and longer blocks more (interface specification, section
+Version).
 
 Releases before 1.5 can also miss a core reset of two or three core cycles
 in STATUS.CORE_RESET and keep the old RECORDS count until the first status

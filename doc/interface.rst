@@ -431,13 +431,16 @@ Register map, so every core reset shows.
    * - cost of one illegal block between scored passes
      - the replay loses 36 cycles in the bench's three plain cases and 36
        to 180 in its other timed cases, so the records after it come later
-     - none for a block of up to 15 beats, and a longer one can delay the
-       next pass
+     - none for a block of one or two beats in the project's runs. From three
+       beats on, 32 cycles or more where the illegal blocks before it have
+       taken the load stage's lead (specification, section Sharing a bank)
      - as releases 1.2.1 to 1.4
    * - runs of illegal blocks
      - not timed
-     - 42 to 48 cycles for two to four, 78 for five, then about 3 more
-       for each further block (92 for ten)
+     - for blocks of one beat, 42 to 48 cycles for two to four, 78 for five,
+       then about 3 more for each further block (92 for ten). Each further
+       beat of a block takes a port cycle, so longer blocks cost more
+       (specification, section Sharing a bank)
      - as releases 1.2.1 to 1.4
    * - STATUS after a core reset of two or three core cycles
      - CORE_RESET can stay 0, and RECORDS can keep the old count until the
@@ -579,9 +582,11 @@ Register-port reset alone
 * It keeps all passes in flight, each with its WEDGE_EN snapshot. The load
   and result ports keep running.
 * The core sees the register side in reset within three core cycles after
-  its internal reset asserts, and from then on gives the default WEDGE_EN of
-  0xFFFF to every beat it accepts. When the register side leaves reset it
-  sends the defaults again, and CFG_PENDING falls once the core has them.
+  its internal reset asserts, as long as the ``clk`` period stays below two
+  ``reg_clk`` periods (specification, section Crossings), and from then on
+  gives the default WEDGE_EN of 0xFFFF to every beat it accepts. When the
+  register side leaves reset it sends the defaults again, and CFG_PENDING
+  falls once the core has them.
 * ``cfg_ack`` is low from the cycle the internal reset asserts until the
   release.
 * Status exchanges pause while the register side is in reset. Error events

@@ -430,10 +430,10 @@ bench, the core-reset bench and the mutants on the lines of both patches). These
 * The locked top bench fails two of its twelve runs with ``clk`` at twice or ten times
   its period (``reset_timing``, and ``core_reset`` at ten times), because it gives its
   reset pulse widths in ns (``runs/illegal_runs.rst``). The other runs pass.
-* Single illegal blocks of 16 to 32 beats cost no replay cycle in the project's runs, and
-  the onset lay between 33 and 36 beats. Figures reported elsewhere with a cost from 16
-  beats did not reproduce, so the documents state only that a block of up to 15 beats
-  costs nothing (``runs/illegal_runs.rst``).
+* No length of a single illegal block that never costs a replay cycle is derived from the
+  design. Blocks of one or two beats cost nothing in the project's runs, and from three
+  beats on a block can cost 32 cycles or more behind earlier illegal blocks
+  (``runs/illegal_runs.rst``).
 * The first STATUS read after a register-port reset, and ERRORS across either reset, are
   described from reading the RTL, not from a run.
 * Flat timing of release 1.2.1's views at the grade's period did not finish its check
@@ -468,9 +468,9 @@ bench, the core-reset bench and the mutants on the lines of both patches). These
 * The derivation copies the patched synthesis's logic, about 215 gates, where a hand
   patch over the same nets is 50 to 60. A smaller derivation would also help the
   metal-only target.
-* Runs of illegal blocks still cost the replay 42 cycles for two and 92 for ten, and a
-  single illegal block of more than 15 beats can delay the next pass
-  (``runs/illegal_runs.rst`` and specification, section Sharing a bank).
+* Runs of illegal blocks still cost the replay 42 cycles for two one-beat blocks and 92
+  for ten, more for longer blocks, and a single illegal block of three beats or more can
+  delay the next pass (specification, section Sharing a bank).
 * On the patched lines, 40 of 40 drawn mutants are killed, but a sweep of all 465 left
   four that are not proved harmless (``runs/eco.rst``, section The fix).
 * The tile holds no spare flop. Two cost 70 uW of clock power against 45 uW of

@@ -497,7 +497,8 @@ with it. It does so in a cycle with no read in flight, since in that cycle
 it reads the other bank's context; reads are at least two cycles apart, so
 such a cycle comes within two cycles, and no scored context is pushed in
 between. So the record with no scores follows the record of the block before
-it, and for a block of up to 15 beats the next scored pass starts on time.
+it, and the next scored pass starts on time while the load stage's lead
+covers the block's beats (below).
 A bank that the load stage opens for a new block takes the whole new
 context, so nothing of an appended context stays behind, and a core reset
 frees every bank with whatever it holds. The dropped beats of such a block
@@ -515,13 +516,31 @@ the replay about 40 to 50 cycles, because the next scored pass then starts
 from idle. From the fifth on, the load stage also waits for the select unit
 to finish the record before the run, about 30 cycles more, and each further
 block adds about 3 cycles as the records with no scores leave one at a time
-(92 cycles for ten, ``runs/illegal_runs.rst``). A block of an illegal size
-with no scored block before it since the last core reset is appended to the
-other, empty bank and pushed at once. The load stage drops the other beats
-of such a block at one a cycle, so a single block of more than 15 beats can
-delay the next scored pass (32 cycles for 36 beats behind the first block
-after a core reset). Blocks with illegal sizes are errors, so the
-throughput figures count only legal blocks.
+(92 cycles for ten, ``runs/illegal_runs.rst``). These figures are for blocks
+of one beat. Each further beat takes a port cycle, so runs of longer blocks
+cost more: 42 to 48 cycles for two blocks of one to six beats, and about 80
+for four blocks of five beats, as for five of one beat. A block of an
+illegal size with no scored block before it since the last core reset is
+appended to the other, empty bank and pushed at once.
+
+The load stage drops the other beats of such a block at one a cycle, and the
+next block's ``ld_sop`` beat waits behind them. The replay keeps its pace
+while the load stage's lead on it covers these cycles. Illegal blocks in the
+gaps before take that lead, and a block that then holds the next one back
+too long makes the replay start that pass from idle, 32 cycles late, and 2
+cycles more for every two further beats. In the runs, how many beats that
+took depended on the illegal blocks before, not on the sizes of the scored
+blocks, and one gap without an illegal block restored the lead. It was
+as few as three in the project's runs: after five scored blocks of one size
+with illegal blocks of 17, 17 and 6 beats between the first four, a block of
+three beats before the fifth costs 32 cycles, and one of one or two beats
+costs none. In a stream of scored blocks with one illegal block between each
+pair, no block of one or two beats cost a cycle in these runs, and blocks of
+three to six beats did in some. That is a measurement, not a bound derived from the
+design. Behind the first block after a core reset the lead is far larger,
+and the first cost came at 33 to 36 beats (``runs/illegal_runs.rst``).
+Blocks with illegal sizes are errors, so the throughput figures count only
+legal blocks.
 
 Short blocks and surplus beats. An early ``ld_eop`` or a new ``ld_sop``
 closes the bank with fewer words. A residual stage that waits at the count
@@ -829,6 +848,12 @@ middle of one.
   ``reg_clk`` runs faster than a fifth of ``clk`` (19 ns against 15 ns, and
   6 ns against 5 ns, at 1.0 GHz), and the wait of 24 cycles then outlasts
   three register-clock cycles too.
+* The register port's internal reset lasts two register-clock cycles at the
+  least, and the core samples it with a synchronizer on ``clk``
+  (``u_reg_reset_sync``). The ``clk`` period must therefore stay below two
+  ``reg_clk`` periods (8 ns at 250 MHz). With a slower ``clk`` the core can
+  miss a register-port reset and score blocks with the written WEDGE_EN
+  until the register side sends the defaults after the release.
 
 Each path between the clocks is bounded in the constraints by a maximum
 delay of one period of the receiving clock, and has no hold check. Each

@@ -1,9 +1,12 @@
-Illegal-size blocks: runs, long blocks and a slower core clock
-==============================================================
+Illegal-size blocks: runs, single blocks and a slower core clock
+================================================================
 
-We measured what runs of illegal blocks and single long ones cost the replay on the
-patched copy of the RTL (``build/eco/rtl``), the function of every product of release
-1.5, with the core's stretched reset level already in it. The
+This record gives what runs of illegal blocks and single ones cost the replay, measured
+on the patched copy of the RTL (``build/eco/rtl``), the function of every product of
+release 1.5, with the core's stretched reset level already in it. The families runs,
+singles, triples, streams and cuts of ``model/gen_b3_runs.py`` ran with release 1.5
+(commit ``6366259``), and the families lead, beatruns, dense, probes, floors and
+floorruns with the commit that adds them, on the same copy. The
 illegal-size bench ran unchanged with vectors that ``model/gen_b3_runs.py`` writes into
 folders of 24 cases, with measurements in the nine timed slots and two 8x8 blocks in the
 others. Every record and ERRORS value was checked against the model, and none differed.
@@ -29,6 +32,29 @@ Two to four cost the restart of the next pass from idle. From the fifth on the l
 stage appends no context while the select unit's queue holds more than two, so it waits
 for the scored record before the run (the step of 30 from four to five), and then about
 3 cycles a block as the records with no scores leave.
+
+Runs of longer blocks
+---------------------
+
+Two scored blocks of one size, N illegal blocks of b beats each (size code 12), then
+one more scored block of that size, all of compound kind (``ld_kind`` 0). The figures
+are the same for 8x8, 16x16 and 32x32, and N = 1 cost 0 for every b.
+
+=====  ====  ====  ====  ====  ====  ====
+N      b 1   2     3     4     5     6
+=====  ====  ====  ====  ====  ====  ====
+2      42    44    44    46    46    48
+3      46    46    48    50    52    54
+4      48    50    50    54    80    80
+5      78    78    80    80    84    86
+6      80    82    82    84    90    92
+=====  ====  ====  ====  ====  ====  ====
+
+Each further beat takes a port cycle, so longer blocks cost more, and four blocks of
+five or six beats cost about what five blocks of one beat cost. Runs of 0 to 6 blocks of
+one beat at gaps 5, 15 and 25 of the floor streams (below), where a single block of
+three beats already costs, gave the one-beat figures again (0, 0, 42, 46, 48, 78, 80 at
+all 36 places).
 
 Single long blocks
 ------------------
@@ -59,6 +85,84 @@ L              singles, A    A twice       A three       triples    streams    c
 Where the figure is above 0 it is the same for every pair, except at three A blocks.
 Past the onset the cost grows one cycle a beat, since the port drops the beats at one a
 cycle, and the next pass then starts from idle.
+
+These sequences start from a core reset, or have at most one block before A, so the load
+stage leads the replay by far more than in a long stream with illegal blocks in it.
+
+Single blocks behind earlier illegal blocks
+-------------------------------------------
+
+Each illegal block below is of size code 12 unless drawn, and each block of the first
+three families is of compound kind. The cost of a block is the figure less that of the
+same sequence without it.
+
+Seven groups back to back after the core reset, each a scored block, an illegal block
+and a scored block: 16x32, 1 beat, 32x8; 16x32, 5, 8x8; 8x32, 15, 32x32; 8x32, 14,
+16x32; 8x32, 12, 8x32; 16x8, 10, 32x16; 32x8, k, 16x16. The first six groups cost
+nothing, and the seventh costs:
+
+=============  ======  ====  =====  ======  ======  ======
+k              0 to 6  7, 8  9, 10  11, 12  13, 14  15, 16
+=============  ======  ====  =====  ======  ======  ======
+seven groups   0       32    34     36      38      40
+last alone     0       0     0      0       0       0
+=============  ======  ====  =====  ======  ======  ======
+
+Five scored blocks of one size with illegal blocks of 17, 17 and 6 beats between the
+first four cost nothing, and a block of b beats before the fifth costs 0 for b = 1 and 2
+and 32 for 3 and 4, the same for each of the nine sizes. With one, two, four or eight
+more scored blocks of that size and no illegal block before the last gap, three beats
+cost 0 (8x8, 16x16, 32x32).
+
+Floor streams: twelve streams of 26 scored blocks of random sizes with illegal blocks of
+17, 17, 6 and then 2 beats between each pair, the longest that cost nothing at each gap
+as a search over the same streams found them. At each of the 25 gaps of each stream
+the block was replaced by one of 0 to 17 beats and the stream cut after the next scored
+block. The threshold at a gap, the fewest beats that cost there, was none up to 17 at
+gaps 1 and 2, 7 at gap 3 and 3 at every later gap, in every stream. Blocks of one and
+two beats cost nothing at all 600 places, blocks from the threshold on cost 32 cycles,
+and 2 more for every two further beats (42 and 46 for 17 beats).
+
+Probes: sixty streams of random sizes and kinds with an illegal block of 1 to 15 beats,
+drawn for each gap and of a drawn size code, between each pair, cut after 8, 16 and 24
+scored blocks, then one illegal block of 0 to 15 beats and one more scored block (180
+places).
+
+============================  ===  ===  ===  ===  ===  ===  ===  ====  ====
+probe beats                   1    2    3    5    7    9    11   13    15
+============================  ===  ===  ===  ===  ===  ===  ===  ====  ====
+places where it cost          0    0    7    19   29   38   49   53    60
+============================  ===  ===  ===  ===  ===  ===  ===  ====  ====
+
+A block of an even number of beats cost as the odd one below it. The thresholds were 3
+(7 places), 5 (12), 7 (10), 9 (9), 11 (11), 13 (4), 15 (7) and none up to 15 (120), and
+each cost was 32 cycles plus 2 for every two beats past the threshold.
+
+Dense streams: streams of up to 40 scored blocks of random sizes and kinds, fewer where
+the bench's 4,096 commands end them, with one illegal block of b beats of a drawn size
+code between each pair.
+
+==========  =======  ==============  =====================  ===================
+b           streams  illegal blocks  streams that lost      lost in a stream
+==========  =======  ==============  =====================  ===================
+1           300      11,511          0                      0
+2           300      11,366          0                      0
+3           300      11,340          0                      0
+4           300      11,252          300                    32 to 64
+5           300      11,299          300                    32 to 96
+6           300      11,207          300                    98 to 134
+1 to 6      300      11,240          63                     0 to 64
+7 to 15     40 each  1,405 to 1,491  40 each                96 to 468
+==========  =======  ==============  =====================  ===================
+
+In "1 to 6" each gap's block has 1 to 6 beats, drawn. So in these runs no illegal block
+of one or two beats cost a cycle (22,877 blocks in the dense streams, 600 floor places,
+360 probe places and 18 places of the five-block sequences), and a block of three beats
+or more cost 32 cycles or more where the illegal blocks in the gaps before it had taken
+the load stage's lead. The threshold was always odd and depended on those earlier
+blocks, not on the sizes of the scored blocks, and one gap without an illegal block
+restored the lead for three beats. No bound on the beats that cost nothing was derived
+from the RTL.
 
 Slower core clock
 -----------------
@@ -94,20 +198,31 @@ cycles and has ended when the bench reads STATUS 20 register cycles later. That 
 passed at 4.0 ns and failed at 6.0 ns, where CORE_RESET still read 1 but CFG_PENDING
 had fallen.
 
+Read from the RTL, not run: the register port's internal reset lasts at least two
+``reg_clk`` cycles (``cms_reset_sync``: it asserts at a ``reg_clk`` edge and falls two
+edges after the release), and the core samples it with the two-flop synchronizer
+``u_reg_reset_sync`` in ``cms_cfg_core`` on ``clk``. A ``clk`` period of two ``reg_clk``
+periods or more can put no ``clk`` edge inside the reset, so the core does not see it
+and keeps the written WEDGE_EN until the register side sends the defaults after the
+release. The documents therefore bound the ``clk`` period below two ``reg_clk`` periods
+(8 ns at 250 MHz). Reported from another setup: with ``clk`` at 16.086 ns and ``reg_clk``
+at 4.000 ns, a block taken 58.9 ns after such a reset was scored with the old WEDGE_EN,
+and no such case appeared with ``clk`` from 4.0 to 7.9 ns.
+
 The 0.908 ns period was not run. The illegal-size bench fixes its period at 1.0 ns, and
 in the RTL its figures are core cycles, which do not depend on the period.
 
-Not matched
------------
+Reported figures
+----------------
 
-The runs of illegal blocks match figures reported for them from another setup
-exactly. The single-block figures reported with them do not reproduce here. They gave
-32 lost cycles for 16 to 18 beats between some pairs (8x16 then 32x16, 16x16 then
-16x16, 32x32 then 32x8), up to 36 for 20 beats, 40 for 32, 64 for 48 and 110 to 114
-for 128. In these runs no block of up to 32 beats cost a cycle,
-the onset was between 33 and 36 beats, and 128 beats cost 102 to 124. The documents
-therefore keep 15 beats as the length that costs nothing and state only that a longer
-block can delay the next pass.
+The runs of one-beat blocks, the seven groups and the runs of longer blocks match
+figures reported for them from another setup exactly. That report also found no block
+of 1 to 6 beats that cost a cycle, over 100,000 blocks. Here blocks of three to six
+beats cost, in the floor streams, the probes and the dense streams. Figures reported
+earlier still, 32 lost cycles for 16 to 18 beats between some pairs of scored blocks,
+up to 36 for 20 beats, 40 for 32, 64 for 48 and 110 to 114 for 128, were not reproduced
+by the singles, triples and streams above, whose illegal block has at most two blocks
+before it. They fit a load stage with less lead, as behind earlier illegal blocks.
 
 Read from the RTL, not run: the first STATUS read after a register-port reset is
 released by the first capture after the release, which can be the exchange left open
@@ -124,12 +239,16 @@ folder outside the repository::
     python3 model/gen_b3_runs.py write WORK/triples --family triples
     python3 model/gen_b3_runs.py write WORK/streams --family streams
     python3 model/gen_b3_runs.py write WORK/cuts --family cuts
+    # one folder each: lead, beatruns, dense, probes, floors, floorruns
+    python3 model/gen_b3_runs.py write WORK/FAMILY --family FAMILY
 
     # each folder in turn as DIR
     ls -d DIR/*/ | xargs -P 3 -I {} make --no-print-directory -f tools/checks.mk b3-cost-eco \
       CHECKS=WORK/checks LOGS={} B3_ECO_LOST= \
       'b3_bench=$(simulate) --top cms_b3_tb $(1) $(SRAM_MODEL) tb/cms_b3_tb.sv +cases={} $(2)'
     python3 model/gen_b3_runs.py collect DIR > DIR.txt
+    # dense, probes, floors and floorruns: the tables above
+    python3 model/gen_b3_runs.py summary DIR.txt --family FAMILY
 
 No figure is expected, so each batch reports FAIL for the missing ``+expect``. The
 collect step prints one line a measurement and fails on any other bench failure or a
