@@ -313,6 +313,8 @@ def read_figures(path):
     figures = {}
     for line in open(path):
         label, value = line.rsplit(maxsplit=1)
+        if label in figures:
+            raise SystemExit(f"{path}: {label} given twice")
         figures[label] = int(value)
     return figures
 
@@ -320,6 +322,17 @@ def read_figures(path):
 def summary(family, path):
     """Tables for the run record from a collection of the dense, probes or floors family."""
     figures = read_figures(path)
+    if family not in ("dense", "probes", "floors", "floorruns"):
+        print(f"no summary for {family}")
+        return 1
+    # The collection must hold the family's figures, each once, and nothing else
+    labels = [label for label, _ in FAMILIES[family]()]
+    missing = set(labels) - set(figures)
+    extra = set(figures) - set(labels)
+    if missing or extra:
+        print(f"collection does not match family {family}: {len(missing)} figures missing, "
+              f"{len(extra)} labels not in the family")
+        return 1
     if family == "dense":
         rows = {}
         for label, items in dense():
@@ -367,8 +380,6 @@ def summary(family, path):
                 found = sorted(by_gap[gap], key=lambda t: 99 if t is None else t)
                 print(f"{gap} {','.join('none' if t is None else str(t) for t in found)}")
         return 0
-    print(f"no summary for {family}")
-    return 1
 
 
 def main():

@@ -6,7 +6,7 @@ on the patched copy of the RTL (``build/eco/rtl``), the function of every produc
 release 1.5, with the core's stretched reset level already in it. The families runs,
 singles, triples, streams and cuts of ``model/gen_b3_runs.py`` ran with release 1.5
 (commit ``6366259``), and the families lead, beatruns, dense, probes, floors and
-floorruns with the commit that adds them, on the same copy. The
+floorruns with commit ``312fab5``, which adds them, on the same copy. The
 illegal-size bench ran unchanged with vectors that ``model/gen_b3_runs.py`` writes into
 folders of 24 cases, with measurements in the nine timed slots and two 8x8 blocks in the
 others. Every record and ERRORS value was checked against the model, and none differed.
@@ -252,7 +252,13 @@ folder outside the repository::
 
 No figure is expected, so each batch reports FAIL for the missing ``+expect``. The
 collect step prints one line a measurement and fails on any other bench failure or a
-missing figure. For the top bench, for each period P and run T::
+missing figure. The summary step fails unless the collection holds each figure of the
+family once and nothing else; it was seen to fail on a collection without its last line
+and on one with a line given twice, for the probes and floorruns families. For the top
+bench, for each period P and run T::
 
     make -f tools/checks.mk patch-bench CHECKS=WORK/checks \
       LOGS=WORK/top_P_T 'BENCH_RUNS=print("T +test=T +period_ns=P")'
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of ``312fab5`` passed its 14 steps in
+6 min 43 s.
